@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. A second set of cases came later from a
+reading of the plan alone. Every finding below was fixed in the plan and then
+in the specification (``doc/spec.rst``). None eases a requirement. The last
+column names the testbench run (``+test=NAME``, cases in
+``tests/cases/NAME``), assertion, check or flow run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The slot start was taken from each event's first word. A first word
+       two cycles late, or a core reset ending at jet 1's eleventh word,
+       moved every later event and cut words from every jet.
+     - high
+     - A free-running 864-cycle frame, locked by the first word after a
+       reset. An event-opening word outside its slot's first cycle
+       re-locks, and the jets in flight are abandoned.
+     - runs ``protocol`` (leading gap, first crossing number 0),
+       ``corereset`` (reset ending at window offset 10)
+   * - 2
+     - Reading the image out of its SRAM after binning put conv1 at cycle
+       217, 47 cycles over the 170-cycle budget.
+     - high
+     - Binning writes each sum, shifted to 8 bits, into a conv1 image
+       buffer of flops. Radix-4 divides and two CORDIC iterations a cycle
+       leave 32 cycles of margin.
+     - RTL assertion in the scheduler (image complete at the CNN start), in
+       every run; run ``workload`` (full 32-constituent jets)
+   * - 3
+     - A ring reset in a dense frame made D7 a header, misframed every later
+       word, and tore words in every downstream node.
+     - high
+     - Self-delimiting frames (idle between frames, marker and parity,
+       whole-frame discard), a wait for an idle cycle after reset, and idle
+       cycles on ``ring_out`` for words not forwarded.
+     - run ``ringreset`` (reset at each word position of a CW and a DW
+       frame, header in the first cycle after reset, ``ring_out`` checked
+       every cycle)
+   * - 4
+     - A ring reset alone cleared the write pointer only, so the core read
+       seven never-written entries.
+     - high
+     - A reset handshake across the FIFO. Both pointers are cleared and
+       released after a request and acknowledge round trip, and the core
+       reset is held until the ring domain has seen it.
+     - run ``fiforeset`` (each reset alone with the write pointer non-zero
+       and after it wrapped); the all-ones start of sign-off's gate-level
+       runs
+   * - 5
+     - A synchronous reset never reached registers behind a closed clock
+       gate, so an image mask kept its power-up ones.
+     - high
+     - The synchronized reset of each domain is ORed into every register
+       gate enable of that domain (synthesis infers the gates from
+       reset-or-enable), and the minimum reset length is two cycles.
+     - four-state run (``tb/bzura_xcheck_tb.sv``), run ``corereset``
+       (reset in mid-binning), sign-off's gate-level runs from all ones
+   * - 6
+     - A reload during traffic left about 256 score words undefined and
+       unchecked.
+     - medium
+     - Weight words are applied only in two write cycles at each jet
+       boundary, or at once while no CNN runs, and each jet runs on one
+       weight set.
+     - run ``reload``, every score checked
+   * - 7
+     - FM0 and FM1 flush with the north edge could not face the array, and
+       the abutted north row left pin sides with no channel.
+     - high
+     - The north row of the plan, with 14, 30 and 16 um channels facing
+       every pin side and only R0 or MY orientations.
+     - ``flow/check_floorplan.tcl`` in CI; congestion map of the first
+       placed database (``runs/``)
+   * - 8
+     - Free-running SRAM clocks added about 43 mW, and the drop budget used
+       the die average where the array runs at about 3.5 W/mm2.
+     - high
+     - A clock gate per SRAM enabled by the access. M8 and M9 straps and the
+       feed pitch sized from the array's density.
+     - sign-off's power and ir checks on the routed layout, with the feed
+       points of ``doc/integration.rst``
+   * - 9
+     - The tree from the north-centre pin to a south-west gate needs about
+       400 ps in RVT, and ungated port registers fall outside the port skew
+       window.
+     - medium
+     - LVT clock cells, clock wires on M5 to M7, and port registers behind
+       always-enabled gates of the same cell.
+     - ``scripts/check_clock.tcl`` (insertion delay) and sign-off's clocks
+       check at the first clock-tree run
+   * - 10
+     - A dense reduction east of the array pulled 2,560 accumulator bits
+       across its 60 um east boundary.
+     - medium
+     - The column reduction runs in the north spine beside
+       post-processing.
+     - congestion map of the first placed database at the array's east
+       boundary (``runs/``)
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - A stray word of the next crossing 20 cycles early re-locked the
+       frame. The next event then opened inside its window at the held
+       frame, so the frame was kept and every later jet lost 20 words.
+     - high
+     - An event-opening word keeps the frame only in the first cycle of its
+       slot, where the sorter always starts. Otherwise it re-locks.
+     - run ``protocol`` (stray early word, then back-to-back events)
+   * - 12
+     - A reload takes about 83 jet slots, and jets in between ran new conv1
+       weights with old dense weights.
+     - high
+     - Two complete weight sets in CW and DW and a commit frame. The CNN
+       takes the active set once a jet.
+     - run ``reload`` (set 1 written during traffic, then committed)
+   * - 13
+     - With one crossing number in every event, events never closed, so the
+       frame was never re-locked after a reset that ended mid-jet and every
+       later jet lost words.
+     - high
+     - The open event closes at the end of its 864-cycle frame.
+     - run ``protocol`` (repeated crossing number after a core reset that
+       ends mid-jet)
+   * - 14
+     - After a node's ring reset, the tail of a cut dense frame, forwarded
+       after an idle cycle, could pass downstream as a well-formed CW frame.
+     - high
+     - After its ring reset a node keeps ``ring_out`` idle until it has
+       seen an idle cycle on ``ring_in``.
+     - run ``ringreset`` (cut DW frame whose tail forms a valid CW frame,
+       ``ring_out`` checked)

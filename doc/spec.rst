@@ -1,0 +1,397 @@
+Bzura-JIT specification
+=======================
+
+Bzura-JIT tags the four leading jets of every 24th bunch crossing for the
+Level-1 calorimeter trigger. For each jet it computes the ET-weighted centroid
+and principal axis of the constituents, builds an 8x8 image with an EM and a
+hadronic plane in the jet's own frame, and runs a small integer CNN on it. It
+sends five signed 10-bit scores (gluon, quark, W, Z, top) at a fixed latency.
+The block is one flat ASAP7 macro, ``bzura``, clocked at 1.443 GHz (0.693 ns)
+and signed off at SS, 0.63 V, 100 C.
+
+This document is the reference for the RTL, the model (``model/bzura_model.py``)
+and the testbench. Every arithmetic rule below is bit-exact. The port-level
+view, the configuration address map and the ordering rules are in
+``doc/interface.rst``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 0.693 ns (36 times the bunch clock)
+     - datapath, input and output streams, weight store
+   * - ``ring_clk``
+     - 25 ns (40 MHz), asynchronous to ``clk``
+     - configuration ring
+
+Both resets are active low and synchronous. Each passes a two-flop
+synchronizer in its own domain, so a level on ``rst_n`` sampled at rising
+edge *e* acts on the logic from edge *e* + 2 on. In the port-level terms of
+``doc/interface.rst``: a stream word sampled at edge *e* is taken only if
+``rst_n`` was sampled high at edge *e* - 1. The minimum reset pulse is two
+cycles of its own clock. The synchronized reset of a domain is ORed into the
+enable of every clock gate of that domain, so a reset reaches registers whose
+unit is idle.
+
+There are two modes. In ``func`` the scan enable is 0. In ``shift`` the scan
+enable is 1 and both clocks run at 10 ns. Scan ports stand in the RTL with
+``scan_out`` tied low until the chains are stitched in the layout.
+
+Event framing
+-------------
+
+An event lasts 864 core cycles (24 bunch crossings of 36 cycles). It is cut
+into four jet slots of 216 cycles. Slot *j* starts at frame cycle 216 *j*,
+and its arrival window is the first 32 cycles of the slot. The sorter starts
+every non-empty jet in the first cycle of its slot and sends at most 32
+words, one a cycle, gaps allowed, inside the window.
+
+The block keeps a free-running frame counter (0 to 863) once it is locked.
+The rules, applied to each word in the order of arrival:
+
+* After a reset no frame is locked and no event is open.
+* The open event closes when the frame counter wraps from 863 to 0.
+* A word opens a new event when no event is open, or when its crossing
+  number differs from that of the open event. The new event's crossing
+  number is the word's.
+* An event-opening word keeps the held frame only if it arrives in the first
+  cycle of its own slot (frame cycle 216 *j*). Otherwise, or with no frame
+  locked, the frame is re-locked so that the word's cycle becomes the first
+  cycle of its slot.
+* A re-lock abandons every jet that has not yet sent its score word. No
+  score word is ever sent for an abandoned jet.
+* A word that does not open an event is accepted when it arrives inside the
+  window of its own jet index and its jet holds fewer than 32 words.
+  Otherwise it is dropped.
+* An event-opening word is always accepted, as word 0 of its jet.
+
+Each new event toggles the constituent bank (CR0 or CR1). A jet's words are
+written to its bank at address 32 *j* + *n*, where *n* counts the jet's
+accepted words. A jet that holds no word at the end of its window is empty.
+It starts no computation and sends no score word, so empty events leave the
+datapath idle.
+
+Note that a stray early word of a new crossing is re-locked to and abandons
+the rest, but the next real event opens on a slot boundary again and re-locks
+once more, so one misplaced word never shifts later events. The first event
+after a reset or a re-lock can be partial.
+
+Jet schedule
+------------
+
+Every step runs at a fixed cycle from the slot start *s*, whatever the number
+of constituents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles from *s*
+   * - arrival window
+     - 0 to 31
+   * - moment accumulation drained, sums valid
+     - 38
+   * - five divides (radix 4), central moments, CORDIC vectoring
+     - 38 to 62
+   * - re-read, centring, rotation, read-modify-write of the image
+     - 62 to 138
+   * - CNN, two weight-write cycles first
+     - 170 to 386
+   * - score word on ``out_data``
+     - L = 390
+
+The schedule is exact at the pins: when the first word of a jet is on
+``in_data`` at rising edge *s*, its score word is on ``out_data`` with
+``out_valid`` high at edge *s* + 390. The CNN of jet *k* ends exactly when
+that of jet *k* + 1 starts, so the sustained rate is one jet per 216 cycles.
+
+Arithmetic
+----------
+
+All integers are two's complement. ``>>`` is an arithmetic shift right
+(rounds toward minus infinity). ``trunc(a / b)`` rounds toward zero and is 0
+when *b* is 0. ``sat(v, lo, hi)`` clamps *v* to [*lo*, *hi*].
+
+Constituent fields
+~~~~~~~~~~~~~~~~~~
+
+For each accepted word *n* of a jet: ``em`` and ``had`` are unsigned 12-bit
+(0.25 GeV steps), ``eta`` and ``phi`` are signed 12-bit offsets. ET is
+``et = em + had`` (13 bits).
+
+Moments
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sum
+     - Definition
+     - Width
+   * - S0
+     - sum of et
+     - 18 bits unsigned
+   * - Sx, Sy
+     - sum of et * eta, et * phi
+     - 30 bits signed
+   * - Sxx, Syy
+     - sum of et * eta * eta, et * phi * phi
+     - 40 bits unsigned
+   * - Sxy
+     - sum of et * eta * phi
+     - 41 bits signed
+
+None of these can overflow with 32 words.
+
+Axis
+~~~~
+
+.. code-block:: text
+
+   cx  = trunc(Sx / S0)            cy  = trunc(Sy / S0)         (12 bits signed)
+   Mxx = trunc(Sxx / S0)           Myy = trunc(Syy / S0)        (23 bits unsigned)
+   Mxy = trunc(Sxy / S0)                                        (24 bits signed)
+   Cxx = Mxx - cx * cx    Cyy = Myy - cy * cy    Cxy = Mxy - cx * cy
+   X0  = Cxx - Cyy        Y0  = 2 * Cxy                         (26 bits signed)
+
+The double angle is found by a CORDIC in vectoring mode. X and Y are 28-bit
+signed, z is a 12-bit angle in units of 2 pi / 4096 that wraps modulo 4096.
+
+.. code-block:: text
+
+   if X0 < 0 and Y0 >= 0:  X, Y, z = Y0, -X0, +1024
+   elif X0 < 0:            X, Y, z = -Y0, X0, -1024
+   else:                   X, Y, z = X0, Y0, 0
+   for i in 0 .. 11:
+       if Y >= 0:  X, Y, z = X + (Y >> i), Y - (X >> i), z + A[i]
+       else:       X, Y, z = X - (Y >> i), Y + (X >> i), z - A[i]
+   phi_code = z                                                 (12 bits signed)
+
+``A[i] = floor(atan(2^-i) * 4096 / (2 pi) + 1/2)``, which is 512, 302, 160,
+81, 41, 20, 10, 5, 3, 1, 1, 0. The principal angle is half the double angle,
+theta = phi_code * pi / 4096, in [-pi/2, pi/2).
+
+Binning
+~~~~~~~
+
+Each accepted constituent is re-read in arrival order, centred and rotated by
+-theta with a CORDIC in rotation mode. X and Y are 15-bit signed and z is
+14-bit signed, in units of 2 pi / 8192 so that theta needs no halving.
+
+.. code-block:: text
+
+   X, Y, z = eta - cx, phi - cy, -phi_code
+   for i in 0 .. 11:
+       if z >= 0:  X, Y, z = X - (Y >> i), Y + (X >> i), z - B[i]
+       else:       X, Y, z = X + (Y >> i), Y - (X >> i), z + B[i]
+   ix = ((X + 64) >> 7) + 4        iy = ((Y + 64) >> 7) + 4
+
+``B[i] = floor(atan(2^-i) * 8192 / (2 pi) + 1/2)``, which is 1024, 605, 319,
+162, 81, 41, 20, 10, 5, 3, 1, 1. The rotation carries the CORDIC gain
+(about 1.647), so one pixel is 128 rotated units, about 77.7 offset steps.
+ix and iy are the pixel rounded half up, with the centroid in pixel (4, 4). A
+constituent with ix or iy outside 0 to 7 is dropped. Otherwise it is added
+into pixel address a = 8 iy + ix of the jet's image:
+
+.. code-block:: text
+
+   em_pixel[a]  = min(em_pixel[a]  + em,  16383)
+   had_pixel[a] = min(had_pixel[a] + had, 16383)
+
+Pixels start at zero for each jet. Because every addend is non-negative,
+the saturated sums do not depend on the order. The first CNN layer sees each
+pixel shifted to 8 bits with round-half-up and saturation:
+
+.. code-block:: text
+
+   img[0][iy][ix] = min((em_pixel[a]  + 32) >> 6, 255)
+   img[1][iy][ix] = min((had_pixel[a] + 32) >> 6, 255)
+
+CNN
+~~~
+
+Weights are signed 4-bit (-8 to 7). Biases are signed 16-bit. Each layer has
+a 4-bit shift *s*. The post-processing of an accumulator *v* is
+
+.. code-block:: text
+
+   post(v, s, lo, hi) = sat((v + R) >> s, lo, hi),   R = 2^(s-1) if s > 0 else 0
+
+Each accumulator starts at its bias and adds products of an unsigned 8-bit
+activation and a weight. It is 20 bits wide. No sum of 128 such products and
+a bias can leave that range, so no wrap is possible.
+
+.. code-block:: text
+
+   conv1  a1[o][y][x] = post(b1[o] + sum over i<2, ky<3, kx<3 of
+                             w1[o][i][ky][kx] * img[i][y+ky-1][x+kx-1], s1, 0, 255)
+   pool   p[o][Y][X]  = max of a1[o][2Y+dy][2X+dx], dy, dx in {0, 1}
+   conv2  a2[o][y][x] = post(b2[o] + sum over i<8, ky<3, kx<3 of
+                             w2[o][i][ky][kx] * p[i][y+ky-1][x+kx-1], s2, 0, 255)
+   dense1 h[o]        = post(b3[o] + sum over j<128 of wd1[o][j] * x[j], s3, 0, 255)
+   dense2 score[k]    = post(b4[k] + sum over o<16 of wd2[k][o] * h[o], s4, -512, 511)
+
+Conv1 runs on 8x8 with 2 input and 8 output channels, conv2 on the pooled
+4x4 with 8 and 8, both with zero padding outside the map. The dense input is
+``x[16 c + 4 y + x] = a2[c][y][x]``. Dense1 has 16 outputs and dense2 has 5,
+in the order gluon, quark, W, Z, top. That is 20,560 multiply-accumulates a
+jet.
+
+Weight sets
+-----------
+
+The weight store holds two complete sets (0 and 1). The CNN reads one set, the
+active one, for a whole jet: it takes the active set number in the third
+cycle of its run, after the two weight-write cycles. The configuration ring
+writes any word of either set and moves the active set by a commit frame.
+A reload during traffic writes the inactive set and then commits it, so every
+jet is computed from one complete set. A core reset makes set 0 active. The
+address map is in ``doc/interface.rst``.
+
+Weight words reach the SRAMs only in the two write cycles at the start of
+each CNN run, or in any cycle while no CNN runs. Commits are applied in the
+same cycles and in the order of the ring frames. At most one queued entry is
+applied per write cycle.
+
+Configuration ring
+------------------
+
+The ring forwards every word from ``ring_in`` to ``ring_out`` one ring cycle
+later, unchanged, so every node loads the same weights. A frame is a header
+word followed by its data words on consecutive ring cycles. At least one idle
+ring cycle (valid low) separates two frames, and none lies inside one.
+
+A node takes a frame only when its header follows an idle cycle seen since
+the last reset, the header is well formed (``doc/interface.rst``), exactly
+the header's number of data words follows, and the next cycle is idle. Any
+other frame is discarded whole, and the node waits for an idle cycle before
+it takes a header again. After a ring reset a node also keeps ``ring_out``
+idle until it has seen an idle cycle on ``ring_in``, so it never forwards the
+tail of a frame that it cut.
+
+Taken frames cross into the core through an asynchronous FIFO of four
+entries with Gray pointers. An entry holds one whole SRAM word or a commit.
+A frame that completes while the FIFO is full is dropped. With frames of at
+least three ring cycles (75 ns) and two write cycles every 216 core cycles
+(150 ns), this does not happen while frames follow the format.
+
+Resets of one domain
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect
+   * - core reset alone
+     - drops every jet in flight and every FIFO entry, closes the event,
+       unlocks the frame, makes set 0 active, and keeps the SRAM contents.
+       The ring keeps forwarding.
+   * - ring reset alone
+     - discards a partial frame and every FIFO entry not yet applied, idles
+       ``ring_out`` as above, and leaves tagging running on the weights
+       already written
+   * - both
+     - as both rows
+
+The FIFO has a reset handshake. Each domain's reset is synchronized into the
+other, and a core reset is held as a request until the ring domain has
+acknowledged it, so the ring domain always sees it. While either side is in
+reset, or has not yet seen the other's release, the core side reads empty
+and the ring side drops frames whole. Both pointers are cleared, and they are
+released only after the request and acknowledge round trip, which takes at
+most eight ring cycles after both resets end.
+
+Microarchitecture
+-----------------
+
+The five parts follow the data from west to east.
+
+* The input stage registers the stream, runs the framing rules and writes
+  each accepted word into the event's constituent bank. A central scheduler
+  keeps the frame counter and one context a slot (valid, crossing number,
+  bank, word count), and starts every later step at its fixed cycle.
+* The moment unit accumulates the six sums with multipliers pipelined over
+  two stages.
+* The axis unit runs five radix-4 restoring divides in parallel, forms the
+  central moments and runs the vectoring CORDIC at two iterations a cycle.
+* The binning unit re-reads the constituents, centres and rotates them in a
+  six-stage CORDIC pipeline (two iterations a stage) and read-modify-writes
+  image SRAM *j* (IMG0 to IMG3, one 28-bit pixel a word, {hadronic, EM}). A
+  constituent is read on even cycles and written three cycles later, so
+  reads and writes alternate on the single port. A constituent whose pixel
+  equals that of the one before it takes the forwarded sum instead of the
+  stale word. A 64-bit written-pixel mask per image, cleared when binning
+  starts, makes an unwritten pixel read as zero, so no clearing pass is
+  needed. Every sum is also converted to 8 bits and written into the conv1
+  image buffer (flops), which has its own mask.
+* The MAC array has 128 lanes (LANES), 8 output-channel rows by 16 pixel
+  columns, each an INT8 by INT4 multiplier and a 20-bit accumulator. For the
+  convolutions a cycle broadcasts one weight along each row and one
+  activation down each column. For dense1 each lane takes its own weight
+  from the 512-bit dense word (DW0 and DW1 at one address) and row *g* takes
+  input ``x[16 g + t]`` in step *t*, and the 8 rows are then summed down each
+  column. Dense2 runs on five lanes for 16 steps. Post-processing adds
+  nothing to the accumulators (they start at the bias) and applies shift,
+  rounding, saturation and the 2x2 pool. Pooled conv1 rows go to FM0 and
+  conv2 rows to FM1, 32 activations (256 bits) a word.
+* The output stage holds the five scores and sends the word at slot start
+  plus 390.
+
+.. list-table:: CNN schedule a jet
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - weight writes from the ring
+     - 2
+   * - conv1, 4 passes of 18 steps (2 channels x 9 taps)
+     - 72
+   * - conv2, 1 pass of 72 steps (8 channels x 9 taps)
+     - 72
+   * - dense1, 16 steps, and the column reduction
+     - 20
+   * - dense2, 16 steps
+     - 16
+   * - fills, drains and post-processing not hidden
+     - at most 34
+   * - total
+     - 216
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+   * - ``u_cr0``, ``u_cr1``
+     - fakeram7_128x64
+     - constituents, ping-pong by event, raw 64-bit words
+   * - ``u_img0`` to ``u_img3``
+     - fakeram7_64x28
+     - image of jet *j*, {hadronic[27:14], EM[13:0]} at address 8 iy + ix
+   * - ``u_fm0``, ``u_fm1``
+     - fakeram7_64x256
+     - pooled conv1 rows, conv2 rows
+   * - ``u_cw``
+     - fakeram7_128x64
+     - conv weights, biases, shifts and dense2 weights of both sets
+   * - ``u_dw0``, ``u_dw1``
+     - fakeram7_64x256
+     - dense1 weights of both sets, lanes of rows 0 to 3 and 4 to 7
+
+Each macro sits in a wrapper with its own clock gate, enabled by the access,
+because the macro's Liberty charges 1.35 pJ on every clock edge. The kit
+ships no simulation model for these macros, so the project's own models are
+in ``rtl/models``. A read returns the word on ``rd_out`` after the clock
+edge. A write leaves ``rd_out`` unchanged. The macro views are typical only,
+so every figure that rests on them is an estimate.

@@ -1,0 +1,23 @@
+// Behavioural model of the kit's fakeram7_128x64 macro.
+module fakeram7_128x64 (
+  output reg [63:0] rd_out,
+  input      [6:0]   addr_in,
+  input            we_in,
+  input      [63:0] wd_in,
+  input            clk,
+  input            ce_in
+);
+
+  reg [63:0] memory [0:127];
+
+  // A write leaves the read port unchanged
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
+      else
+        rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
