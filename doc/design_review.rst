@@ -142,7 +142,9 @@ Second set of cases
        frame was never re-locked after a reset that ended mid-jet and every
        later jet lost words.
      - high
-     - The open event closes at the end of its 864-cycle frame.
+     - The open event closes at frame cycle 768, between the last arrival
+       window and the next frame, so the next event's first word always
+       opens an event and re-locks a frame that is off by up to 88 cycles.
      - run ``protocol`` (repeated crossing number after a core reset that
        ends mid-jet)
    * - 14

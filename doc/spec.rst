@@ -56,7 +56,8 @@ The block keeps a free-running frame counter (0 to 863) once it is locked.
 The rules, applied to each word in the order of arrival:
 
 * After a reset no frame is locked and no event is open.
-* The open event closes when the frame counter wraps from 863 to 0.
+* The open event closes at frame cycle 768, 88 cycles after the last
+  arrival window ends.
 * A word opens a new event when no event is open, or when its crossing
   number differs from that of the open event. The new event's crossing
   number is the word's.
@@ -79,8 +80,11 @@ datapath idle.
 
 Note that a stray early word of a new crossing is re-locked to and abandons
 the rest, but the next real event opens on a slot boundary again and re-locks
-once more, so one misplaced word never shifts later events. The first event
-after a reset or a re-lock can be partial.
+once more, so one misplaced word never shifts later events. The event closes
+between the last window and the next frame, so a frame locked up to 88 cycles
+early or late (a stray word, or a reset that ends in mid-jet) is corrected by
+the next event even when every event carries the same crossing number. The
+first event after a reset or a re-lock can be partial.
 
 Jet schedule
 ------------
@@ -320,7 +324,10 @@ The five parts follow the data from west to east.
 * The moment unit accumulates the six sums with multipliers pipelined over
   two stages.
 * The axis unit runs five radix-4 restoring divides in parallel, forms the
-  central moments and runs the vectoring CORDIC at two iterations a cycle.
+  central moments and runs the vectoring CORDIC at one iteration a cycle.
+  Two 28-bit iterations do not fit the cycle, so the centroid divides, which
+  need only six steps, feed the central moments early. Iteration 11 adds
+  A[11] = 0 and is left out.
 * The binning unit re-reads the constituents, centres and rotates them in a
   six-stage CORDIC pipeline (two iterations a stage) and read-modify-writes
   image SRAM *j* (IMG0 to IMG3, one 28-bit pixel a word, {hadronic, EM}). A

@@ -1,0 +1,298 @@
+// Centroid and principal angle of a jet from its moment sums.
+module bzura_axis (
+  input  logic               clk,
+  input  logic               reset,
+  input  logic               start,
+  input  logic [17:0]        sum_et,
+  input  logic signed [29:0] sum_eta,
+  input  logic signed [29:0] sum_phi,
+  input  logic [39:0]        sum_eta2,
+  input  logic [39:0]        sum_phi2,
+  input  logic signed [40:0] sum_etaphi,
+  output logic signed [11:0] centre_eta,
+  output logic signed [11:0] centre_phi,
+  output logic signed [11:0] angle,
+  output logic               done
+);
+
+  typedef struct packed {
+    logic signed [27:0] x;
+    logic signed [27:0] y;
+    logic [11:0]        z;
+  } vector_t;
+
+  // SEQUENCE
+  logic       dividing;
+  logic [3:0] divide_count;
+  logic       centre_ready;
+  logic       square_ready;
+  logic       quotient_ready;
+  logic       rotating;
+  logic [3:0] rotate_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dividing <= 1'b0;
+      divide_count <= '0;
+      centre_ready <= 1'b0;
+      square_ready <= 1'b0;
+      quotient_ready <= 1'b0;
+      rotating <= 1'b0;
+      rotate_count <= '0;
+      done <= 1'b0;
+    end else if (start || dividing || centre_ready || square_ready || quotient_ready || rotating || done) begin
+      centre_ready <= dividing && divide_count == 4'd5;
+      square_ready <= centre_ready;
+      quotient_ready <= dividing && divide_count == 4'd11;
+      done <= rotating && rotate_count == 4'd9;
+      if (start) begin
+        dividing <= 1'b1;
+        divide_count <= '0;
+      end else if (dividing) begin
+        dividing <= divide_count != 4'd11;
+        divide_count <= divide_count + 4'd1;
+      end
+      if (quotient_ready) begin
+        rotating <= 1'b1;
+        rotate_count <= '0;
+      end else if (rotating) begin
+        rotating <= rotate_count != 4'd9;
+        rotate_count <= rotate_count + 4'd1;
+      end
+    end
+  end
+
+  // DIVISOR AND SIGNS
+  // A zero ET sum is replaced by one and its dividends by zero, so every quotient is zero.
+  logic        divisor_zero;
+  logic [17:0] divisor;
+  logic [19:0] divisor_3;
+  logic        negative_x;
+  logic        negative_y;
+  logic        negative_xy;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      divisor <= divisor_zero ? 18'd1 : sum_et;
+      divisor_3 <= divisor_zero ? 20'd3 : {2'b0, sum_et} + {1'b0, sum_et, 1'b0};
+      negative_x <= sum_eta[29];
+      negative_y <= sum_phi[29];
+      negative_xy <= sum_etaphi[40];
+    end
+  end
+
+  assign divisor_zero = sum_et == '0;
+
+  // DIVIDES
+  logic [29:0] magnitude_x;
+  logic [29:0] magnitude_y;
+  logic [39:0] dividend_xx;
+  logic [39:0] dividend_yy;
+  logic [40:0] magnitude_xy;
+  logic [11:0] quotient_x;
+  logic [11:0] quotient_y;
+  logic [23:0] quotient_xx;
+  logic [23:0] quotient_yy;
+  logic [23:0] quotient_xy;
+
+  // The centroid quotients have 12 bits and finish after six steps.
+  logic dividing_centre;
+
+  assign dividing_centre = dividing && divide_count < 4'd6;
+  assign magnitude_x = divisor_zero ? '0 : (sum_eta[29] ? 30'(-sum_eta) : 30'(sum_eta));
+  assign magnitude_y = divisor_zero ? '0 : (sum_phi[29] ? 30'(-sum_phi) : 30'(sum_phi));
+  assign dividend_xx = divisor_zero ? '0 : sum_eta2;
+  assign dividend_yy = divisor_zero ? '0 : sum_phi2;
+  assign magnitude_xy = divisor_zero ? '0 : (sum_etaphi[40] ? 41'(-sum_etaphi) : 41'(sum_etaphi));
+
+  bzura_divide #(.DIVIDEND_WIDTH(30), .QUOTIENT_WIDTH(12)) u_divide_x (
+    .clk       (clk),
+    .load      (start),
+    .step      (dividing_centre),
+    .dividend  (magnitude_x),
+    .divisor   (divisor),
+    .divisor_3 (divisor_3),
+    .quotient  (quotient_x)
+  );
+
+  bzura_divide #(.DIVIDEND_WIDTH(30), .QUOTIENT_WIDTH(12)) u_divide_y (
+    .clk       (clk),
+    .load      (start),
+    .step      (dividing_centre),
+    .dividend  (magnitude_y),
+    .divisor   (divisor),
+    .divisor_3 (divisor_3),
+    .quotient  (quotient_y)
+  );
+
+  bzura_divide #(.DIVIDEND_WIDTH(40), .QUOTIENT_WIDTH(24)) u_divide_xx (
+    .clk       (clk),
+    .load      (start),
+    .step      (dividing),
+    .dividend  (dividend_xx),
+    .divisor   (divisor),
+    .divisor_3 (divisor_3),
+    .quotient  (quotient_xx)
+  );
+
+  bzura_divide #(.DIVIDEND_WIDTH(40), .QUOTIENT_WIDTH(24)) u_divide_yy (
+    .clk       (clk),
+    .load      (start),
+    .step      (dividing),
+    .dividend  (dividend_yy),
+    .divisor   (divisor),
+    .divisor_3 (divisor_3),
+    .quotient  (quotient_yy)
+  );
+
+  bzura_divide #(.DIVIDEND_WIDTH(41), .QUOTIENT_WIDTH(24)) u_divide_xy (
+    .clk       (clk),
+    .load      (start),
+    .step      (dividing),
+    .dividend  (magnitude_xy),
+    .divisor   (divisor),
+    .divisor_3 (divisor_3),
+    .quotient  (quotient_xy)
+  );
+
+  // CENTROID AND SQUARE PARTIAL PRODUCTS
+  // The centroid divides finish after six steps, so the squares are ready before the other quotients.
+  logic [17:0] square_x_low;
+  logic [17:0] square_x_high;
+  logic [17:0] square_y_low;
+  logic [17:0] square_y_high;
+  logic [17:0] cross_low;
+  logic [17:0] cross_high;
+  logic        cross_negative;
+
+  always_ff @(posedge clk) begin
+    if (centre_ready) begin
+      centre_eta <= negative_x ? -quotient_x : quotient_x;
+      centre_phi <= negative_y ? -quotient_y : quotient_y;
+      square_x_low <= quotient_x * {12'd0, quotient_x[5:0]};
+      square_x_high <= quotient_x * {12'd0, quotient_x[11:6]};
+      square_y_low <= quotient_y * {12'd0, quotient_y[5:0]};
+      square_y_high <= quotient_y * {12'd0, quotient_y[11:6]};
+      cross_low <= quotient_x * {12'd0, quotient_y[5:0]};
+      cross_high <= quotient_x * {12'd0, quotient_y[11:6]};
+      cross_negative <= negative_x ^ negative_y;
+    end
+  end
+
+  // SQUARES
+  logic [23:0] square_x;
+  logic [23:0] square_y;
+  logic [23:0] cross_product;
+
+  always_ff @(posedge clk) begin
+    if (square_ready) begin
+      square_x <= {6'd0, square_x_low} + {square_x_high, 6'd0};
+      square_y <= {6'd0, square_y_low} + {square_y_high, 6'd0};
+      cross_product <= {6'd0, cross_low} + {cross_high, 6'd0};
+    end
+  end
+
+  // CENTRAL MOMENTS AND QUADRANT
+  // Both signs of X0 and Y0 are formed in parallel so that the quadrant fold fits in the same cycle.
+  logic signed [25:0] vector_x0;
+  logic signed [25:0] vector_y0;
+  logic signed [25:0] negated_x0;
+  logic signed [25:0] negated_y0;
+  logic signed [24:0] central_xy;
+  logic signed [24:0] negated_xy;
+  logic [24:0]        mean_xy;
+  logic [24:0]        cross_term;
+
+  assign mean_xy = {1'b0, quotient_xy};
+  assign cross_term = {1'b0, cross_product};
+  assign vector_x0 = {3'd0, quotient_xx[22:0]} - {2'd0, square_x} - {3'd0, quotient_yy[22:0]} + {2'd0, square_y};
+  assign negated_x0 = {2'd0, square_x} - {3'd0, quotient_xx[22:0]} + {3'd0, quotient_yy[22:0]} - {2'd0, square_y};
+
+  always_comb begin
+    case ({negative_xy, cross_negative})
+      2'b00: central_xy = mean_xy - cross_term;
+      2'b01: central_xy = mean_xy + cross_term;
+      2'b10: central_xy = -mean_xy - cross_term;
+      default: central_xy = cross_term - mean_xy;
+    endcase
+    case ({negative_xy, cross_negative})
+      2'b00: negated_xy = cross_term - mean_xy;
+      2'b01: negated_xy = -mean_xy - cross_term;
+      2'b10: negated_xy = mean_xy + cross_term;
+      default: negated_xy = mean_xy - cross_term;
+    endcase
+  end
+
+  assign vector_y0 = {central_xy, 1'b0};
+  assign negated_y0 = {negated_xy, 1'b0};
+
+  // VECTORING CORDIC
+  // One iteration a cycle, as two do not fit the period at 28 bits. The twelfth angle step is zero, so
+  // the eleventh iteration gives the result and needs only the sign after the tenth.
+  localparam logic [11:0] ANGLE [12] = '{12'd512, 12'd302, 12'd160, 12'd81, 12'd41, 12'd20,
+                                         12'd10, 12'd5, 12'd3, 12'd1, 12'd1, 12'd0};
+
+  function automatic vector_t vector_step(vector_t value, int shift);
+    vector_t result;
+    if (!value.y[27]) begin
+      result.x = value.x + (value.y >>> shift);
+      result.y = value.y - (value.x >>> shift);
+      result.z = value.z + ANGLE[shift];
+    end else begin
+      result.x = value.x - (value.y >>> shift);
+      result.y = value.y + (value.x >>> shift);
+      result.z = value.z - ANGLE[shift];
+    end
+    return result;
+  endfunction
+
+  vector_t vector;
+  vector_t vector_next;
+
+  always_comb begin
+    case (rotate_count)
+      4'd0: vector_next = vector_step(vector, 0);
+      4'd1: vector_next = vector_step(vector, 1);
+      4'd2: vector_next = vector_step(vector, 2);
+      4'd3: vector_next = vector_step(vector, 3);
+      4'd4: vector_next = vector_step(vector, 4);
+      4'd5: vector_next = vector_step(vector, 5);
+      4'd6: vector_next = vector_step(vector, 6);
+      4'd7: vector_next = vector_step(vector, 7);
+      default: vector_next = vector_step(vector, 8);
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (quotient_ready) begin
+      assert (!quotient_xx[23] && !quotient_yy[23]) else $error("second moment quotient above 23 bits");
+      if (vector_x0[25] && !vector_y0[25]) begin
+        vector.x <= 28'(vector_y0);
+        vector.y <= 28'(negated_x0);
+        vector.z <= 12'd1024;
+      end else if (vector_x0[25]) begin
+        vector.x <= 28'(negated_y0);
+        vector.y <= 28'(vector_x0);
+        vector.z <= 12'd3072;
+      end else begin
+        vector.x <= 28'(vector_x0);
+        vector.y <= 28'(vector_y0);
+        vector.z <= 12'd0;
+      end
+    end else if (rotating && rotate_count != 4'd9) begin
+      vector <= vector_next;
+    end
+  end
+
+  logic signed [27:0] last_y;
+  logic [11:0]        last_z;
+
+  assign last_y = vector.y[27] ? vector.y + (vector.x >>> 9) : vector.y - (vector.x >>> 9);
+  assign last_z = vector.y[27] ? vector.z - ANGLE[9] : vector.z + ANGLE[9];
+
+  always_ff @(posedge clk) begin
+    if (rotating && rotate_count == 4'd9)
+      angle <= last_y < 0 ? last_z - ANGLE[10] : last_z + ANGLE[10];
+  end
+
+endmodule
