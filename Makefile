@@ -1,0 +1,77 @@
+BUILD ?= build/bzura
+THREADS ?= 4
+OPENROAD ?= openroad
+
+include tools/tools.mk
+
+RTL := $(sort $(wildcard rtl/*.sv))
+FLOW_COMMON := flow/common.tcl flow/settings.tcl constraints/bzura_func.sdc tools/tools.mk
+FLOW_BACK := $(FLOW_COMMON) flow/settings_back.tcl
+
+.PHONY: synth floorplan place cts groute route final check-floorplan clean-flow FORCE
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/1_floorplan.odb
+place: $(BUILD)/2_place.odb
+cts: $(BUILD)/3_cts.odb
+groute: $(BUILD)/4_groute.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.odb
+
+# CONTENT STAMPS
+# A stamp holds the checksums of a stage's inputs and changes only when one of them does,
+# so a stage is redone on a change of content, never of a date alone.
+# $(call stamp,NAME,FILES,SETTINGS)
+define stamp
+$(BUILD)/stamps/$(1).md5: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ md5sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp,synth,$(RTL) tools/synth.tcl constraints/bzura_func.sdc tools/tools.mk,$(call synth_run)))
+$(eval $(call stamp,floorplan,$(BUILD)/synth.v flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON),$(call pnr_run,flow/floorplan.tcl)))
+$(eval $(call stamp,place,$(BUILD)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/layout_image.tcl $(FLOW_COMMON),$(call pnr_run,flow/place.tcl)))
+$(eval $(call stamp,cts,$(BUILD)/2_place.odb flow/cts.tcl $(FLOW_BACK),$(call pnr_run,flow/cts.tcl)))
+$(eval $(call stamp,groute,$(BUILD)/3_cts.odb flow/groute.tcl $(FLOW_BACK),$(call pnr_run,flow/groute.tcl)))
+$(eval $(call stamp,route,$(BUILD)/4_groute.odb flow/route.tcl $(FLOW_BACK),$(call pnr_run,flow/route.tcl)))
+$(eval $(call stamp,final,$(BUILD)/5_route.odb flow/final.tcl $(FLOW_BACK),$(call pnr_run,flow/final.tcl)))
+
+# STAGES
+# $(call run_logged,LOG,COMMAND)
+run_logged = mkdir -p $(BUILD)/logs && ( $(2) ) > $(BUILD)/logs/$(1).log 2>&1 \
+	|| { tail -n 40 $(BUILD)/logs/$(1).log; exit 1; }
+
+$(BUILD)/synth.v: $(BUILD)/stamps/synth.md5
+	$(call run_logged,synth,$(call synth_run))
+
+$(BUILD)/1_floorplan.odb: $(BUILD)/stamps/floorplan.md5
+	$(call run_logged,1_floorplan,$(call pnr_run,flow/floorplan.tcl))
+
+$(BUILD)/2_place.odb: $(BUILD)/stamps/place.md5
+	$(call run_logged,2_place,$(call pnr_run,flow/place.tcl))
+	$(call run_logged,2_place_image,DEF=$(BUILD)/2_place.def IMAGE=$(BUILD)/reports/2_place.png \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/layout_image.tcl)
+
+$(BUILD)/3_cts.odb: $(BUILD)/stamps/cts.md5
+	$(call run_logged,3_cts,$(call pnr_run,flow/cts.tcl))
+
+$(BUILD)/4_groute.odb: $(BUILD)/stamps/groute.md5
+	$(call run_logged,4_groute,$(call pnr_run,flow/groute.tcl))
+
+$(BUILD)/5_route.odb: $(BUILD)/stamps/route.md5
+	$(call run_logged,5_route,$(call pnr_run,flow/route.tcl))
+
+$(BUILD)/6_final.odb: $(BUILD)/stamps/final.md5
+	$(call run_logged,6_final,$(call pnr_run,flow/final.tcl))
+
+# CHECKS
+check-floorplan: $(BUILD)/2_place.odb
+	STAGE=floorplan DEF=$(BUILD)/1_floorplan.def $(OPENROAD) -exit flow/check_floorplan.tcl \
+		> $(BUILD)/logs/check_floorplan.log 2>&1 || { grep -E 'MISS|Error' $(BUILD)/logs/check_floorplan.log; exit 1; }
+	STAGE=place DEF=$(BUILD)/2_place.def $(OPENROAD) -exit flow/check_floorplan.tcl \
+		> $(BUILD)/logs/check_place.log 2>&1 || { grep -E 'MISS|Error' $(BUILD)/logs/check_place.log; exit 1; }
+	@grep -h '^ok\|^chain\|check:' $(BUILD)/logs/check_floorplan.log $(BUILD)/logs/check_place.log
+
+clean-flow:
+	rm -rf $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/synth.v

@@ -1,0 +1,72 @@
+# CLOCKS
+create_clock -name clk -period 693 [get_ports clk]
+create_clock -name ring_clk -period 25000 [get_ports ring_clk]
+set_clock_uncertainty -setup 21 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM views are typical only, so their delays carry twice the usual derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_*]
+
+# MODE
+if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
+  # Scan is off in functional mode. The flow leaves scan_en free (flow_scan_free) so that shift paths get hold repair.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# CORE INTERFACE
+set core_clock [at_mean_arrival clk]
+set core_inputs [get_ports {rst_n in_valid in_data[*]}]
+set core_outputs [get_ports {out_valid out_data[*]}]
+set_input_delay {*}$core_clock -max 280 $core_inputs
+set_input_delay {*}$core_clock -min 0 $core_inputs
+set_output_delay {*}$core_clock -max 350 $core_outputs
+set_output_delay {*}$core_clock -min 0 $core_outputs
+
+# RING INTERFACE
+set ring_clock [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data[*]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay {*}$ring_clock -max 11000 $ring_inputs
+set_input_delay {*}$ring_clock -min 0 $ring_inputs
+set_output_delay {*}$ring_clock -max 11000 $ring_outputs
+set_output_delay {*}$ring_clock -min 0 $ring_outputs
+
+# SCAN PORTS
+# Chains end near the south edge, so the idle scan ports are held to the stream budgets here.
+# Chains 0 to 14 run on clk and chain 15 on ring_clk.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_inputs scan_in[$chain]
+  lappend core_scan_outputs scan_out[$chain]
+}
+set_input_delay {*}$core_clock -max 280 [get_ports $core_scan_inputs]
+set_input_delay {*}$core_clock -min 0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core_clock -max 350 [get_ports $core_scan_outputs]
+set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_outputs]
+set_input_delay {*}$ring_clock -max 280 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring_clock -max 350 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[15]}]
+
+# CLOCK CROSSINGS
+# Core to ring: synchronized core reset, handshake and read pointer (Gray) into two-flop synchronizers.
+# The bound of one core period keeps the bits of a Gray pointer within one code of each other.
+set_max_delay -ignore_clock_latency 693 -from [get_clocks clk] -to [get_clocks ring_clk]
+# Ring to core: synchronized ring reset, handshake and write pointer (Gray), and the FIFO entries, which
+# are read only once the synchronized pointer shows them written. Bounded as above.
+set_max_delay -ignore_clock_latency 693 -from [get_clocks ring_clk] -to [get_clocks clk]
+# The clocks are asynchronous, so no hold relation exists from clk to ring_clk
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# Likewise from ring_clk to clk
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
