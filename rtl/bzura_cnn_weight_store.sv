@@ -1,0 +1,136 @@
+// Weight store for both weight sets, with the entry write port and the active set.
+module bzura_cnn_weight_store (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_enable,
+  input  logic         write_window,          // entries may be applied this cycle
+  input  logic         sample_set,            // CNN cycle 2
+  input  logic         cw_read,               // reads for the next cycle
+  input  logic [5:0]   cw_word,
+  input  logic         dw_read,
+  input  logic [3:0]   dw_step,
+  input  logic         entry_valid,
+  input  logic [1:0]   entry_target,
+  input  logic [6:0]   entry_address,
+  input  logic [255:0] entry_data,
+  output logic         entry_pop,
+  output logic [63:0]  cw_data,
+  output logic [511:0] dw_data
+);
+
+  localparam logic [1:0] TARGET_CW = 2'd0;
+  localparam logic [1:0] TARGET_DW0 = 2'd1;
+  localparam logic [1:0] TARGET_DW1 = 2'd2;
+  localparam logic [1:0] TARGET_COMMIT = 2'd3;
+
+  logic pop;
+  logic pop_cw;
+  logic pop_dw0;
+  logic pop_dw1;
+  logic pop_commit;
+
+  assign pop = entry_valid & write_window & ~reset;
+  assign entry_pop = pop;
+  assign pop_cw = pop & (entry_target == TARGET_CW);
+  assign pop_dw0 = pop & (entry_target == TARGET_DW0);
+  assign pop_dw1 = pop & (entry_target == TARGET_DW1);
+  assign pop_commit = pop & (entry_target == TARGET_COMMIT);
+
+  // ACTIVE SET
+  logic active_set;
+  logic jet_set;
+  logic set_now;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      active_set <= 1'b0;
+    else if (pop_commit)
+      active_set <= entry_data[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      jet_set <= 1'b0;
+    else if (sample_set)
+      jet_set <= active_set;
+  end
+
+  assign set_now = sample_set ? active_set : jet_set;
+
+  // SRAM INPUT REGISTERS
+  logic         cw_enable;
+  logic         cw_write;
+  logic [6:0]   cw_address;
+  logic         dw0_enable;
+  logic         dw1_enable;
+  logic         dw_write;
+  logic [5:0]   dw_address;
+  logic [255:0] write_data;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cw_enable <= 1'b0;
+      cw_write <= 1'b0;
+      dw0_enable <= 1'b0;
+      dw1_enable <= 1'b0;
+      dw_write <= 1'b0;
+    end else begin
+      cw_enable <= pop_cw | cw_read;
+      cw_write <= pop_cw;
+      dw0_enable <= pop_dw0 | dw_read;
+      dw1_enable <= pop_dw1 | dw_read;
+      dw_write <= pop_dw0 | pop_dw1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop_cw)
+      cw_address <= entry_address;
+    else if (cw_read)
+      cw_address <= {set_now, cw_word};
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop_dw0 | pop_dw1)
+      dw_address <= entry_address[5:0];
+    else if (dw_read)
+      dw_address <= {set_now, 1'b0, dw_step};
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop_cw | pop_dw0 | pop_dw1)
+      write_data <= entry_data;
+  end
+
+  // WEIGHT SRAMS
+  bzura_sram_128x64 u_cw (
+    .clk         (clk),
+    .test_enable (scan_enable),
+    .enable      (cw_enable),
+    .write       (cw_write),
+    .address     (cw_address),
+    .write_data  (write_data[63:0]),
+    .read_data   (cw_data)
+  );
+
+  bzura_sram_64x256 u_dw0 (
+    .clk         (clk),
+    .test_enable (scan_enable),
+    .enable      (dw0_enable),
+    .write       (dw_write),
+    .address     (dw_address),
+    .write_data  (write_data),
+    .read_data   (dw_data[255:0])
+  );
+
+  bzura_sram_64x256 u_dw1 (
+    .clk         (clk),
+    .test_enable (scan_enable),
+    .enable      (dw1_enable),
+    .write       (dw_write),
+    .address     (dw_address),
+    .write_data  (write_data),
+    .read_data   (dw_data[511:256])
+  );
+
+endmodule
