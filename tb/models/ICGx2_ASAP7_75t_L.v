@@ -8,9 +8,11 @@ module ICGx2_ASAP7_75t_L (
 
   reg enable_latch;
 
+  // verilator lint_off LATCH
   always @(CLK or ENA or SE)
     if (!CLK)
       enable_latch = ENA | SE;
+  // verilator lint_on LATCH
 
   assign GCLK = CLK & enable_latch;
 
