@@ -139,10 +139,12 @@ Configuration ring
 
 ``ring_out_valid`` and ``ring_out_data`` at edge *e* + 1 equal
 ``ring_in_valid`` and ``ring_in_data`` at edge *e*, while forwarding is on.
-Forwarding is off, with both outputs zero, while ``ring_rst_n`` was sampled
-low at edge *e* - 1, and from the end of a ring reset until the first edge
-at which ``ring_in_valid`` is sampled low outside reset. That idle word is
-forwarded.
+Forwarding is off, with both outputs zero, for a word sampled at edge *e*
+while ``ring_rst_n`` was sampled low at edge *e* - 2, and from the end of a
+ring reset until the first edge at which ``ring_in_valid`` is sampled low
+with forwarding otherwise on. That idle word is forwarded. Note that this is
+one edge earlier than the reset rule of the frame parser (edge *e* - 1),
+because words are forwarded straight from the pins.
 
 Frames
 ~~~~~~

@@ -415,7 +415,8 @@ def ring_forward(reset_n, valid, data):
     out_data = np.zeros(count + 1, dtype=np.int64)
     waiting = True
     for e in range(count):
-        if e == 0 or not reset_n[e - 1]:
+        # forwarding reads the synchronized reset one edge older than framing
+        if e < 2 or not reset_n[e - 2]:
             waiting = True
             continue
         if waiting:

@@ -227,7 +227,7 @@ def check_framing():
 def check_ring():
     frame = model.cw_frame(9, 0x1122334455667788)
     reset_n = np.ones(60, dtype=np.int64)
-    reset_n[:3] = 0
+    reset_n[:2] = 0
     reset_n[30:32] = 0
     valid = np.zeros(60, dtype=np.int64)
     data = [0] * 60
