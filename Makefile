@@ -75,3 +75,40 @@ check-floorplan: $(BUILD)/2_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/synth.v
+
+# VERIFICATION
+BENCH_RUNS := workload empty onejet collide protocol reload ringreset corereset fiforeset random
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/bzura.toml
+SIGNOFF_JOBS ?= 8
+
+.PHONY: bench cases xcheck ci ci-function ci-early picture
+
+bench:
+	BUILD=build/bench tb/run_bench.sh $(BENCH_RUNS)
+
+cases:
+	python3 model/check_model.py
+	python3 model/gen_cases.py > /dev/null
+	git diff --exit-code --stat tests/cases
+
+xcheck:
+	tools/xcheck.sh
+
+# CONTINUOUS INTEGRATION
+# Each sign-off run gets its own folder, because a run empties its folder first.
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+
+ci-early: $(BUILD)/2_place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/2_place.def --out build/signoff/ci-early
+
+ci: cases ci-function check-floorplan ci-early
+
+# PICTURE
+# The README's picture, from the newest layout; committed with this rule as its generator.
+PICTURE_DEF ?= $(BUILD)/2_place.def
+picture:
+	DEF=$(PICTURE_DEF) IMAGE=$(BUILD)/reports/picture.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit flow/layout_image.tcl > $(BUILD)/logs/picture.log 2>&1
+	convert $(BUILD)/reports/picture.png -resize 50% doc/layout.png

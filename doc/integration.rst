@@ -1,0 +1,98 @@
+Bzura-JIT integration notes
+===========================
+
+``bzura`` is one flat hard macro. It sits between the jet sorter, which abuts
+its west edge, and the score serializer on its east side. These notes give
+what the chip must provide and what it can rely on. The ports and their
+behaviour are in ``doc/interface.rst``.
+
+Outline and pins
+----------------
+
+The die is 272.16 x 136.08 um (core 267.84 x 131.76 um, 2:1, long west to
+east), sized for 62% utilization with the macros counted. Signal pins are on
+M4 (west and east edges) and M5 (north and south edges).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - north, centre
+     - ``clk``, ``rst_n``
+   * - west, between CR0 and CR1
+     - ``in_valid``, ``in_data``
+   * - east, between DW0 and DW1
+     - ``out_valid``, ``out_data``
+   * - south
+     - ``ring_clk``, ``ring_rst_n``, ring input and output, ``scan_en``,
+       ``scan_in``, ``scan_out``
+
+Signals use M1 to M7 only. M8 and M9 inside the outline carry the block's
+power mesh, so chip routing may cross the block on M8 and M9 only where the
+chip's grid is joined to it.
+
+Clocks and port timing
+----------------------
+
+``clk`` must come from the same balanced root as the sorter's and the
+serializer's registers, because the trigger keeps a fixed latency without
+retiming. The block's insertion delay from the ``clk`` pin to its registers is
+at most 380 ps at SS. Port budgets count from the mean clock arrival at the
+block's registers (``doc/spec.rst``, Clocks, resets and modes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside the block
+   * - ``in_valid``, ``in_data``
+     - 280 ps input delay
+   * - ``out_valid``, ``out_data``
+     - 350 ps output delay
+   * - ring ports
+     - 11 ns each way on ``ring_clk``
+   * - scan ports (``shift`` mode, 10 ns clocks)
+     - 4.5 ns each way
+
+The port registers sit behind always-open clock gates of the same cell as the
+other gates, so their clock arrival stays within the port skew window of the
+mean.
+
+Resets
+------
+
+Both resets are synchronized inside and may be driven asynchronously. Each
+must stay low for at least two cycles of its own clock. A core reset alone
+keeps the weights, so a node can be reset during a run without a reload. The
+FIFO between the domains is cleared on either reset and released after a
+handshake of at most eight ring cycles.
+
+Weight loading
+--------------
+
+Every node on the ring receives the same frames. The host loads set 0 after
+power-up, because a core reset makes set 0 active. During a run it writes the
+whole inactive set and then sends a commit frame. Each jet is computed from
+one complete set. The ring needs at least one idle cycle between frames and
+must not hold ``ring_in_valid`` high inside a frame gap.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS. The power grid has M1 and M2
+rails, M5 and M6 straps, M7 straps that join M6 to M8, and an M8 and M9 mesh.
+The M9 straps of each net are 1.6 um wide on an 11.52 um pitch. We assume
+that the chip feeds the block from bump sites on every third M9 strap of
+each net, about 35 um apart, and the static drop is checked with exactly
+these feed points. The limit of 2.5% per rail is the block's own share. The
+chip's drop from the bumps to the M9 straps adds to it.
+
+Scan
+----
+
+There are 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``.
+Chains 0 to 14 run on ``clk`` and chain 15 on ``ring_clk``. ``scan_en`` is 0
+in functional mode and 1 in shift mode, where both clocks run at 10 ns. The
+ASAP7 scan flop has only an inverting output, so each chain inverts at every
+flop. The chain lengths are in ``runs/``.
