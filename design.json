@@ -19,6 +19,7 @@
     "rtl/bzura_input.sv",
     "rtl/bzura_moment.sv",
     "rtl/bzura_output.sv",
+    "rtl/bzura_prefix_adder.sv",
     "rtl/bzura_reset_sync.sv",
     "rtl/bzura_ring.sv",
     "rtl/bzura_ring_fifo.sv",
@@ -33,18 +34,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.693, "target_ns": 0.693},
-    {"port": "ring_clk", "period_ns": 25.0, "target_ns": 25.0}
+    {
+      "port": "clk",
+      "period_ns": 0.693,
+      "target_ns": 0.693
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": true}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "bzura_tb",
-    "files": ["tb/bzura_tb.sv"],
+    "files": [
+      "tb/bzura_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -62,9 +83,24 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/bzura_model.py",
-  "macros": ["fakeram7_128x64", "fakeram7_64x256", "fakeram7_64x28"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram7_64x256",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/bzura_func.sdc"]},
-  "goal": {"figure": "bench_jet_interval_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/bzura_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_jet_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -25,7 +25,9 @@ module bzura_axis (
   logic       dividing;
   logic [3:0] divide_count;
   logic       centre_ready;
+  logic       product_ready;
   logic       square_ready;
+  logic       difference_ready;
   logic       quotient_ready;
   logic       rotating;
   logic [3:0] rotate_count;
@@ -35,14 +37,19 @@ module bzura_axis (
       dividing <= 1'b0;
       divide_count <= '0;
       centre_ready <= 1'b0;
+      product_ready <= 1'b0;
       square_ready <= 1'b0;
+      difference_ready <= 1'b0;
       quotient_ready <= 1'b0;
       rotating <= 1'b0;
       rotate_count <= '0;
       done <= 1'b0;
-    end else if (start || dividing || centre_ready || square_ready || quotient_ready || rotating || done) begin
+    end else if (start || dividing || centre_ready || product_ready || square_ready || difference_ready
+                 || quotient_ready || rotating || done) begin
       centre_ready <= dividing && divide_count == 4'd5;
-      square_ready <= centre_ready;
+      product_ready <= centre_ready;
+      square_ready <= product_ready;
+      difference_ready <= square_ready;
       quotient_ready <= dividing && divide_count == 4'd11;
       done <= rotating && rotate_count == 4'd9;
       if (start) begin
@@ -67,6 +74,8 @@ module bzura_axis (
   logic        divisor_zero;
   logic [17:0] divisor;
   logic [19:0] divisor_3;
+  logic [17:0] centre_divisor;           // copy for the centroid divides
+  logic [19:0] centre_divisor_3;
   logic        negative_x;
   logic        negative_y;
   logic        negative_xy;
@@ -75,6 +84,8 @@ module bzura_axis (
     if (start) begin
       divisor <= divisor_zero ? 18'd1 : sum_et;
       divisor_3 <= divisor_zero ? 20'd3 : {2'b0, sum_et} + {1'b0, sum_et, 1'b0};
+      centre_divisor <= divisor_zero ? 18'd1 : sum_et;
+      centre_divisor_3 <= divisor_zero ? 20'd3 : {2'b0, sum_et} + {1'b0, sum_et, 1'b0};
       negative_x <= sum_eta[29];
       negative_y <= sum_phi[29];
       negative_xy <= sum_etaphi[40];
@@ -110,8 +121,8 @@ module bzura_axis (
     .load      (start),
     .step      (dividing_centre),
     .dividend  (magnitude_x),
-    .divisor   (divisor),
-    .divisor_3 (divisor_3),
+    .divisor   (centre_divisor),
+    .divisor_3 (centre_divisor_3),
     .quotient  (quotient_x)
   );
 
@@ -120,8 +131,8 @@ module bzura_axis (
     .load      (start),
     .step      (dividing_centre),
     .dividend  (magnitude_y),
-    .divisor   (divisor),
-    .divisor_3 (divisor_3),
+    .divisor   (centre_divisor),
+    .divisor_3 (centre_divisor_3),
     .quotient  (quotient_y)
   );
 
@@ -155,27 +166,39 @@ module bzura_axis (
     .quotient  (quotient_xy)
   );
 
-  // CENTROID AND SQUARE PARTIAL PRODUCTS
-  // The centroid divides finish after six steps, so the squares are ready before the other quotients.
-  logic [17:0] square_x_low;
-  logic [17:0] square_x_high;
-  logic [17:0] square_y_low;
-  logic [17:0] square_y_high;
-  logic [17:0] cross_low;
-  logic [17:0] cross_high;
+  // CENTROID
+  // The centroid magnitudes are held for the square products, which are not needed before the other
+  // quotients and so can take a cycle more, away from the divider fan-out.
+  logic [11:0] magnitude_eta;
+  logic [11:0] magnitude_phi;
   logic        cross_negative;
 
   always_ff @(posedge clk) begin
     if (centre_ready) begin
       centre_eta <= negative_x ? -quotient_x : quotient_x;
       centre_phi <= negative_y ? -quotient_y : quotient_y;
-      square_x_low <= quotient_x * {12'd0, quotient_x[5:0]};
-      square_x_high <= quotient_x * {12'd0, quotient_x[11:6]};
-      square_y_low <= quotient_y * {12'd0, quotient_y[5:0]};
-      square_y_high <= quotient_y * {12'd0, quotient_y[11:6]};
-      cross_low <= quotient_x * {12'd0, quotient_y[5:0]};
-      cross_high <= quotient_x * {12'd0, quotient_y[11:6]};
+      magnitude_eta <= quotient_x;
+      magnitude_phi <= quotient_y;
       cross_negative <= negative_x ^ negative_y;
+    end
+  end
+
+  // SQUARE PARTIAL PRODUCTS
+  logic [17:0] square_x_low;
+  logic [17:0] square_x_high;
+  logic [17:0] square_y_low;
+  logic [17:0] square_y_high;
+  logic [17:0] cross_low;
+  logic [17:0] cross_high;
+
+  always_ff @(posedge clk) begin
+    if (product_ready) begin
+      square_x_low <= magnitude_eta * {12'd0, magnitude_eta[5:0]};
+      square_x_high <= magnitude_eta * {12'd0, magnitude_eta[11:6]};
+      square_y_low <= magnitude_phi * {12'd0, magnitude_phi[5:0]};
+      square_y_high <= magnitude_phi * {12'd0, magnitude_phi[11:6]};
+      cross_low <= magnitude_eta * {12'd0, magnitude_phi[5:0]};
+      cross_high <= magnitude_eta * {12'd0, magnitude_phi[11:6]};
     end
   end
 
@@ -192,6 +215,13 @@ module bzura_axis (
     end
   end
 
+  logic signed [25:0] square_difference;
+
+  always_ff @(posedge clk) begin
+    if (difference_ready)
+      square_difference <= {2'd0, square_x} - {2'd0, square_y};
+  end
+
   // CENTRAL MOMENTS AND QUADRANT
   // Both signs of X0 and Y0 are formed in parallel so that the quadrant fold fits in the same cycle.
   logic signed [25:0] vector_x0;
@@ -205,8 +235,8 @@ module bzura_axis (
 
   assign mean_xy = {1'b0, quotient_xy};
   assign cross_term = {1'b0, cross_product};
-  assign vector_x0 = {3'd0, quotient_xx[22:0]} - {2'd0, square_x} - {3'd0, quotient_yy[22:0]} + {2'd0, square_y};
-  assign negated_x0 = {2'd0, square_x} - {3'd0, quotient_xx[22:0]} + {3'd0, quotient_yy[22:0]} - {2'd0, square_y};
+  assign vector_x0 = {3'd0, quotient_xx[22:0]} - {3'd0, quotient_yy[22:0]} - square_difference;
+  assign negated_x0 = square_difference - {3'd0, quotient_xx[22:0]} + {3'd0, quotient_yy[22:0]};
 
   always_comb begin
     case ({negative_xy, cross_negative})
@@ -232,55 +262,90 @@ module bzura_axis (
   localparam logic [11:0] ANGLE [12] = '{12'd512, 12'd302, 12'd160, 12'd81, 12'd41, 12'd20,
                                          12'd10, 12'd5, 12'd3, 12'd1, 12'd1, 12'd0};
 
-  function automatic vector_t vector_step(vector_t value, int shift);
-    vector_t result;
-    if (!value.y[27]) begin
-      result.x = value.x + (value.y >>> shift);
-      result.y = value.y - (value.x >>> shift);
-      result.z = value.z + ANGLE[shift];
-    end else begin
-      result.x = value.x - (value.y >>> shift);
-      result.y = value.y + (value.x >>> shift);
-      result.z = value.z - ANGLE[shift];
-    end
-    return result;
-  endfunction
-
-  vector_t vector;
-  vector_t vector_next;
+  // The shift is a one-hot register for each of X and Y, and the direction is held twice beside Y, so
+  // that the selects of an iteration come from flops with a small load.
+  vector_t     vector;
+  vector_t     vector_load;
+  vector_t     vector_next;
+  vector_t     vector_in;
+  logic [8:0]  shift_x;                  // one-hot, selects Y >>> i for X
+  logic [8:0]  shift_y;                  // one-hot, selects X >>> i for Y
+  logic        negative_x_step;          // Y below zero, for X and z
+  logic        negative_y_step;          // Y below zero, for Y
+  logic [27:0] shifted_x;
+  logic [27:0] shifted_y;
+  logic [11:0] step_angle;
 
   always_comb begin
-    case (rotate_count)
-      4'd0: vector_next = vector_step(vector, 0);
-      4'd1: vector_next = vector_step(vector, 1);
-      4'd2: vector_next = vector_step(vector, 2);
-      4'd3: vector_next = vector_step(vector, 3);
-      4'd4: vector_next = vector_step(vector, 4);
-      4'd5: vector_next = vector_step(vector, 5);
-      4'd6: vector_next = vector_step(vector, 6);
-      4'd7: vector_next = vector_step(vector, 7);
-      default: vector_next = vector_step(vector, 8);
-    endcase
+    if (vector_x0[25] && !vector_y0[25]) begin
+      vector_load.x = 28'(vector_y0);
+      vector_load.y = 28'(negated_x0);
+      vector_load.z = 12'd1024;
+    end else if (vector_x0[25]) begin
+      vector_load.x = 28'(negated_y0);
+      vector_load.y = 28'(vector_x0);
+      vector_load.z = 12'd3072;
+    end else begin
+      vector_load.x = 28'(vector_x0);
+      vector_load.y = 28'(vector_y0);
+      vector_load.z = 12'd0;
+    end
   end
+
+  always_comb begin
+    shifted_x = '0;
+    shifted_y = '0;
+    step_angle = '0;
+    for (int i = 0; i < 9; i++) begin
+      if (shift_x[i]) begin
+        shifted_x = shifted_x | 28'(vector.y >>> i);
+        step_angle = step_angle | ANGLE[i];
+      end
+      if (shift_y[i])
+        shifted_y = shifted_y | 28'(vector.x >>> i);
+    end
+  end
+
+  // X moves by +(Y >>> i) when Y is not negative and Y by -(X >>> i), both as an add of the inverted
+  // term and a carry.
+  bzura_prefix_adder #(.WIDTH(28)) u_step_x (
+    .a        (vector.x),
+    .b        (shifted_x ^ {28{negative_x_step}}),
+    .carry_in (negative_x_step),
+    .sum      (vector_next.x)
+  );
+
+  bzura_prefix_adder #(.WIDTH(28)) u_step_y (
+    .a        (vector.y),
+    .b        (shifted_y ^ {28{!negative_y_step}}),
+    .carry_in (!negative_y_step),
+    .sum      (vector_next.y)
+  );
+
+  assign vector_next.z = negative_x_step ? vector.z - step_angle : vector.z + step_angle;
+  assign vector_in = quotient_ready ? vector_load : vector_next;
 
   always_ff @(posedge clk) begin
     if (quotient_ready) begin
       assert (!quotient_xx[23] && !quotient_yy[23]) else $error("second moment quotient above 23 bits");
-      if (vector_x0[25] && !vector_y0[25]) begin
-        vector.x <= 28'(vector_y0);
-        vector.y <= 28'(negated_x0);
-        vector.z <= 12'd1024;
-      end else if (vector_x0[25]) begin
-        vector.x <= 28'(negated_y0);
-        vector.y <= 28'(vector_x0);
-        vector.z <= 12'd3072;
-      end else begin
-        vector.x <= 28'(vector_x0);
-        vector.y <= 28'(vector_y0);
-        vector.z <= 12'd0;
-      end
-    end else if (rotating && rotate_count != 4'd9) begin
-      vector <= vector_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (quotient_ready || (rotating && rotate_count != 4'd9)) begin
+      vector <= vector_in;
+      negative_x_step <= vector_in.y[27];
+      negative_y_step <= vector_in.y[27];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (quotient_ready) begin
+      shift_x <= 9'd1;
+      shift_y <= 9'd1;
+    end else if (rotating) begin
+      shift_x <= shift_x << 1;
+      shift_y <= shift_y << 1;
     end
   end
 

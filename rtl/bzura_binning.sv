@@ -24,16 +24,36 @@ module bzura_binning (
     logic signed [14:0] y;
   } point_t;
 
+  // Sum of two 15-bit words through a Kogge-Stone carry network, because two
+  // rotation iterations in a row do not fit the cycle with ripple carries.
+  function automatic logic [14:0] prefix_add(input logic [14:0] a, input logic [14:0] b, input logic carry_in);
+    logic [14:0] half_sum;
+    logic [14:0] carry_generate;
+    logic [14:0] carry_propagate;
+    logic [14:0] generate_next;
+    logic [14:0] propagate_next;
+    half_sum = a ^ b;
+    carry_generate = a & b;
+    carry_generate[0] = carry_generate[0] | (half_sum[0] & carry_in);
+    carry_propagate = half_sum;
+    for (int span = 1; span < 15; span = span * 2) begin
+      generate_next = carry_generate;
+      propagate_next = carry_propagate;
+      for (int i = span; i < 15; i++) begin
+        generate_next[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i - span]);
+        propagate_next[i] = carry_propagate[i] & carry_propagate[i - span];
+      end
+      carry_generate = generate_next;
+      carry_propagate = propagate_next;
+    end
+    return half_sum ^ {carry_generate[13:0], carry_in};
+  endfunction
+
   // One rotation iteration. Direction 1 is the branch taken when z >= 0.
   function automatic point_t rotate(point_t value, int shift, logic direction);
     point_t result;
-    if (direction) begin
-      result.x = value.x - (value.y >>> shift);
-      result.y = value.y + (value.x >>> shift);
-    end else begin
-      result.x = value.x + (value.y >>> shift);
-      result.y = value.y - (value.x >>> shift);
-    end
+    result.x = prefix_add(value.x, 15'(value.y >>> shift) ^ {15{direction}}, direction);
+    result.y = prefix_add(value.y, 15'(value.x >>> shift) ^ {15{!direction}}, !direction);
     return result;
   endfunction
 
@@ -93,8 +113,8 @@ module bzura_binning (
       6'b010000: {step_first, step_second} = {14'd5, 14'd3};
       default: {step_first, step_second} = {14'd1, 14'd1};
     endcase
-    direction_first = direction_angle[13] ? direction_angle + step_first : direction_angle - step_first;
-    direction_second = direction_first[13] ? direction_first + step_second : direction_first - step_second;
+    direction_first = 14'(prefix_add(15'(direction_angle), 15'(step_first ^ {14{!direction_angle[13]}}), !direction_angle[13]));
+    direction_second = 14'(prefix_add(15'(direction_first), 15'(step_second ^ {14{!direction_first[13]}}), !direction_first[13]));
   end
 
   always_ff @(posedge clk) begin
@@ -164,8 +184,8 @@ module bzura_binning (
   point_t      point [1:6];
   logic [23:0] energy [1:6];
 
-  assign centred.x = 15'(capture_eta) - 15'(centre_eta);
-  assign centred.y = 15'(capture_phi) - 15'(centre_phi);
+  assign centred.x = prefix_add(15'(capture_eta), ~15'(centre_eta), 1'b1);
+  assign centred.y = prefix_add(15'(capture_phi), ~15'(centre_phi), 1'b1);
 
   always_ff @(posedge clk) begin
     if (valid[1]) begin

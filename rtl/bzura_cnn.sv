@@ -36,9 +36,8 @@ module bzura_cnn #(
   logic         tap_channel;
   logic [1:0]   tap_row;
   logic [1:0]   tap_column;
-  logic         plane_fill;
-  logic [1:0]   fill_row;
-  logic [2:0]   fill_channel;
+  logic [3:0]   plane_fill;
+  logic [11:0]  fill_channel;
   logic         plane_swap;
   logic         forward_current;
   logic         forward_next;
@@ -79,6 +78,7 @@ module bzura_cnn #(
   logic [63:0]  row_activation;
   logic [31:0]  row_weights;
   logic [127:0] bias;
+  logic         bias_loaded;
   logic [319:0] bus_even;
   logic [319:0] bus_odd;
   logic [127:0] hidden;
@@ -109,7 +109,6 @@ module bzura_cnn #(
     .tap_row         (tap_row),
     .tap_column      (tap_column),
     .plane_fill      (plane_fill),
-    .fill_row        (fill_row),
     .fill_channel    (fill_channel),
     .plane_swap      (plane_swap),
     .forward_current (forward_current),
@@ -176,7 +175,8 @@ module bzura_cnn #(
     .bias_high     (bias_high),
     .bias_clear    (bias_clear),
     .row_weights   (row_weights),
-    .bias          (bias)
+    .bias          (bias),
+    .bias_loaded   (bias_loaded)
   );
 
   // FEATURE MAPS
@@ -213,7 +213,6 @@ module bzura_cnn #(
     .tap_column        (tap_column),
     .fm0_data          (fm0_data),
     .plane_fill        (plane_fill),
-    .fill_row          (fill_row),
     .fill_channel      (fill_channel),
     .plane_swap        (plane_swap),
     .forward_current   (forward_current),
@@ -245,6 +244,7 @@ module bzura_cnn #(
     .row_weights       (row_weights),
     .dense_weights     (dw_data),
     .bias              (bias),
+    .bias_loaded       (bias_loaded),
     .bus_even          (bus_even),
     .bus_odd           (bus_odd)
   );

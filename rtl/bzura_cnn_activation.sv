@@ -10,9 +10,8 @@ module bzura_cnn_activation (
   input  logic [1:0]    tap_row,              // ky
   input  logic [1:0]    tap_column,           // kx
   input  logic [255:0]  fm0_data,
-  input  logic          plane_fill,
-  input  logic [1:0]    fill_row,
-  input  logic [2:0]    fill_channel,
+  input  logic [3:0]    plane_fill,           // one-hot plane row
+  input  logic [11:0]   fill_channel,         // row r at bits 3r
   input  logic          plane_swap,
   input  logic          forward_current,      // pooled row 3 of channel 0
   input  logic          forward_next,         // pooled row 3 of channel 1
@@ -60,8 +59,8 @@ module bzura_cnn_activation (
 
   for (genvar r = 0; r < 4; r++) begin : g_plane_row
     always_ff @(posedge clk) begin
-      if (plane_fill && fill_row == 2'(r))
-        plane_next[r] <= fm0_data[32*fill_channel +: 32];
+      if (plane_fill[r])
+        plane_next[r] <= fm0_data[32*fill_channel[3*r +: 3] +: 32];
       else if (forward_next && r == 3)
         plane_next[r] <= forward_data[63:32];
     end

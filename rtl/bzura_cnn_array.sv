@@ -14,6 +14,7 @@ module bzura_cnn_array #(
   input  logic [31:0]  row_weights,           // pair j at bits 8j
   input  logic [4*LANES-1:0] dense_weights,
   input  logic [127:0] bias,
+  input  logic         bias_loaded,
   output logic [20*(LANES/8)-1:0] bus_even,
   output logic [20*(LANES/8)-1:0] bus_odd
 );
@@ -69,6 +70,24 @@ module bzura_cnn_array #(
     end
   end
 
+  // BIAS COPIES
+  // Each row's bias is copied once for every four columns, one cycle after
+  // the weight feed takes it, so that the bias reaches the accumulator input
+  // select as early as the accumulator does. The first accumulate of a row
+  // comes at least two cycles after its bias is taken.
+  localparam int GROUPS = (COLUMNS + 3) / 4;
+
+  logic [15:0] bias_copy [ROWS][GROUPS];
+
+  for (genvar g = 0; g < ROWS; g++) begin : g_bias_row
+    for (genvar q = 0; q < GROUPS; q++) begin : g_bias_group
+      always_ff @(posedge clk) begin
+        if (bias_loaded)
+          bias_copy[g][q] <= bias[16*g +: 16];
+      end
+    end
+  end
+
   // LANES
   logic [7:0]         activation [ROWS][COLUMNS];
   logic signed [19:0] accumulator [ROWS][COLUMNS];
@@ -101,7 +120,7 @@ module bzura_cnn_array #(
         .first         (multiply_first[PAIR]),
         .activation_in (activation_in),
         .weight_in     (weight_in),
-        .bias          (bias[16*g +: 16]),
+        .bias          (bias_copy[g][c/4]),
         .activation    (activation[g][c]),
         .accumulator   (accumulator[g][c])
       );

@@ -14,8 +14,12 @@ module bzura_cnn_lane (
 
   logic signed [3:0]  weight;
   logic signed [11:0] product;
-  logic               product_first;
+  logic [1:0]         product_first;     // one copy a half of the addend
+  logic signed [19:0] bias_wide;
   logic signed [19:0] addend;
+  logic [12:0]        low_sum;
+  logic [7:0]         high_step;
+  logic               high_moves;
 
   // INPUT REGISTERS
   always_ff @(posedge clk) begin
@@ -26,21 +30,29 @@ module bzura_cnn_lane (
   end
 
   // MULTIPLY
-  // The first flag is held in every lane to keep the select of the
+  // The first flag is held twice in every lane to keep the select of the
   // accumulator input off a net that reaches all lanes of a pair.
   always_ff @(posedge clk) begin
     if (multiply) begin
       product <= $signed({1'b0, activation}) * weight;
-      product_first <= first;
+      product_first <= {2{first}};
     end
   end
 
   // ACCUMULATE
-  assign addend = product_first ? 20'(bias) : accumulator;
+  assign bias_wide = 20'(bias);
+  assign addend[9:0] = product_first[0] ? bias_wide[9:0] : accumulator[9:0];
+  assign addend[19:10] = product_first[1] ? bias_wide[19:10] : accumulator[19:10];
+
+  // The sign-extended product moves the top eight bits by -1, 0 or +1, so
+  // that step is formed beside the low twelve-bit sum and picked by its carry.
+  assign low_sum = {1'b0, addend[11:0]} + {1'b0, product[11:0]};
+  assign high_step = product[11] ? addend[19:12] - 8'd1 : addend[19:12] + 8'd1;
+  assign high_moves = low_sum[12] ^ product[11];
 
   always_ff @(posedge clk) begin
     if (accumulate)
-      accumulator <= addend + 20'(product);
+      accumulator <= {high_moves ? high_step : addend[19:12], low_sum[11:0]};
   end
 
 endmodule

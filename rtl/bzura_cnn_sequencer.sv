@@ -29,9 +29,8 @@ module bzura_cnn_sequencer (
   output logic       tap_channel,
   output logic [1:0] tap_row,
   output logic [1:0] tap_column,
-  output logic       plane_fill,
-  output logic [1:0] fill_row,
-  output logic [2:0] fill_channel,
+  output logic [3:0] plane_fill,              // one-hot plane row
+  output logic [11:0] fill_channel,           // row r at bits 3r
   output logic       plane_swap,
   output logic       forward_current,
   output logic       forward_next,
@@ -339,9 +338,8 @@ module bzura_cnn_sequencer (
       image_select <= 1'b0;
       image_spread <= 1'b0;
       plane_spread <= 1'b0;
-      plane_fill <= 1'b0;
-      fill_row <= 2'd0;
-      fill_channel <= 3'd0;
+      plane_fill <= '0;
+      fill_channel <= '0;
       plane_swap <= 1'b0;
       forward_current <= 1'b0;
       forward_next <= 1'b0;
@@ -379,9 +377,10 @@ module bzura_cnn_sequencer (
       fm0_write <= fm0_store & running;
       fm0_address <= fm0_store ? store_row : read_row;
       fm0_channel <= read_channel[2:0];
-      plane_fill <= fm0_enable & ~fm0_write;
-      fill_row <= fm0_address;
-      fill_channel <= fm0_channel;
+      for (int r = 0; r < 4; r++) begin
+        plane_fill[r] <= fm0_enable & ~fm0_write & (fm0_address == 2'(r));
+        fill_channel[3*r +: 3] <= fm0_channel;
+      end
       fm1_enable <= running & (fm1_store | fm1_fetch);
       fm1_write <= fm1_store;
       fm1_address <= fm1_row;

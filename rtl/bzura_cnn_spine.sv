@@ -52,11 +52,28 @@ module bzura_cnn_spine (
   logic signed [19:0] colsum [COLUMNS];
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_colsum
+    logic [19:0] partial_sum;
+    logic [19:0] partial_carry;
+    logic [19:0] total;
+
+    // Carry-save step, then one carry-propagate add
+    assign partial_sum = colsum[c] ^ held_even[c] ^ held_odd[c];
+    assign partial_carry = {(colsum[c][18:0] & held_even[c][18:0])
+                          | (colsum[c][18:0] & held_odd[c][18:0])
+                          | (held_even[c][18:0] & held_odd[c][18:0]), 1'b0};
+
+    bzura_prefix_adder #(.WIDTH(20)) u_add (
+      .a        (partial_sum),
+      .b        (partial_carry),
+      .carry_in (1'b0),
+      .sum      (total)
+    );
+
     always_ff @(posedge clk) begin
       if (colsum_load[c/4])
         colsum[c] <= 20'($signed(cw_data[16*(c%4) +: 16]));
       else if (colsum_add)
-        colsum[c] <= colsum[c] + held_even[c] + held_odd[c];
+        colsum[c] <= total;
     end
   end
 

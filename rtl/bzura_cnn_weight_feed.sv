@@ -11,7 +11,8 @@ module bzura_cnn_weight_feed (
   input  logic         bias_high,             // rows 4 to 7
   input  logic         bias_clear,
   output logic [31:0]  row_weights,           // row g at bits 4g
-  output logic [127:0] bias
+  output logic [127:0] bias,
+  output logic         bias_loaded            // bias changed in the cycle before
 );
 
   // ODD STEP HALF
@@ -87,6 +88,13 @@ module bzura_cnn_weight_feed (
   assign row_weights = {stage3[31:24], stage2[23:16], stage1[15:8], stage0[7:0]};
 
   // ROW BIASES
+  always_ff @(posedge clk) begin
+    if (reset)
+      bias_loaded <= 1'b0;
+    else
+      bias_loaded <= bias_low | bias_high | bias_clear;
+  end
+
   for (genvar g = 0; g < 8; g++) begin : g_bias
     localparam bit HIGH = g >= 4;
 

@@ -24,9 +24,27 @@ module bzura_divide #(
   logic [20:0] difference_3;
 
   assign shifted = {remainder, quotient[QUOTIENT_WIDTH-1 -: 2]};
-  assign difference_1 = {1'b0, shifted} - {3'b0, divisor};
-  assign difference_2 = {1'b0, shifted} - {2'b0, divisor, 1'b0};
-  assign difference_3 = {1'b0, shifted} - {1'b0, divisor_3};
+
+  bzura_prefix_adder #(.WIDTH(21)) u_subtract_1 (
+    .a        ({1'b0, shifted}),
+    .b        (~{3'b0, divisor}),
+    .carry_in (1'b1),
+    .sum      (difference_1)
+  );
+
+  bzura_prefix_adder #(.WIDTH(21)) u_subtract_2 (
+    .a        ({1'b0, shifted}),
+    .b        (~{2'b0, divisor, 1'b0}),
+    .carry_in (1'b1),
+    .sum      (difference_2)
+  );
+
+  bzura_prefix_adder #(.WIDTH(21)) u_subtract_3 (
+    .a        ({1'b0, shifted}),
+    .b        (~{1'b0, divisor_3}),
+    .carry_in (1'b1),
+    .sum      (difference_3)
+  );
 
   // DIGIT SELECTION
   // Dividend bits leave the top of the quotient register as quotient digits enter at the bottom.

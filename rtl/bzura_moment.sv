@@ -68,17 +68,39 @@ module bzura_moment (
   end
 
   // STAGE 3: ET * ETA, ET * PHI
+  // The eta product and phi are held twice, one copy for the cross product, to halve the fan-out
+  // into the stage 4 multipliers.
   logic signed [24:0] et_eta_3;
+  logic signed [24:0] et_eta_cross_3;
   logic signed [24:0] et_phi_3;
   logic signed [11:0] eta_3;
   logic signed [11:0] phi_3;
+  logic signed [11:0] phi_cross_3;
+  logic [24:0]        et_eta_sum;
+  logic [24:0]        et_phi_sum;
+
+  bzura_prefix_adder #(.WIDTH(25)) u_add_et_eta (
+    .a        (25'(eta_low_2)),
+    .b        (25'(eta_high_2) <<< 6),
+    .carry_in (1'b0),
+    .sum      (et_eta_sum)
+  );
+
+  bzura_prefix_adder #(.WIDTH(25)) u_add_et_phi (
+    .a        (25'(phi_low_2)),
+    .b        (25'(phi_high_2) <<< 6),
+    .carry_in (1'b0),
+    .sum      (et_phi_sum)
+  );
 
   always_ff @(posedge clk) begin
     if (valid[2]) begin
-      et_eta_3 <= 25'(eta_low_2) + (25'(eta_high_2) <<< 6);
-      et_phi_3 <= 25'(phi_low_2) + (25'(phi_high_2) <<< 6);
+      et_eta_3 <= et_eta_sum;
+      et_eta_cross_3 <= et_eta_sum;
+      et_phi_3 <= et_phi_sum;
       eta_3 <= eta_2;
       phi_3 <= phi_2;
+      phi_cross_3 <= phi_2;
     end
   end
 
@@ -96,8 +118,8 @@ module bzura_moment (
       eta2_high_4 <= et_eta_3 * $signed(eta_3[11:6]);
       phi2_low_4 <= et_phi_3 * $signed({1'b0, phi_3[5:0]});
       phi2_high_4 <= et_phi_3 * $signed(phi_3[11:6]);
-      etaphi_low_4 <= et_eta_3 * $signed({1'b0, phi_3[5:0]});
-      etaphi_high_4 <= et_eta_3 * $signed(phi_3[11:6]);
+      etaphi_low_4 <= et_eta_cross_3 * $signed({1'b0, phi_cross_3[5:0]});
+      etaphi_high_4 <= et_eta_cross_3 * $signed(phi_cross_3[11:6]);
       if (first[3]) begin
         sum_eta <= 30'(et_eta_3);
         sum_phi <= 30'(et_phi_3);
@@ -112,12 +134,36 @@ module bzura_moment (
   logic signed [36:0] eta2_5;
   logic signed [36:0] phi2_5;
   logic signed [36:0] etaphi_5;
+  logic [36:0]        eta2_sum;
+  logic [36:0]        phi2_sum;
+  logic [36:0]        etaphi_sum;
+
+  bzura_prefix_adder #(.WIDTH(37)) u_add_eta2 (
+    .a        (37'(eta2_low_4)),
+    .b        (37'(eta2_high_4) <<< 6),
+    .carry_in (1'b0),
+    .sum      (eta2_sum)
+  );
+
+  bzura_prefix_adder #(.WIDTH(37)) u_add_phi2 (
+    .a        (37'(phi2_low_4)),
+    .b        (37'(phi2_high_4) <<< 6),
+    .carry_in (1'b0),
+    .sum      (phi2_sum)
+  );
+
+  bzura_prefix_adder #(.WIDTH(37)) u_add_etaphi (
+    .a        (37'(etaphi_low_4)),
+    .b        (37'(etaphi_high_4) <<< 6),
+    .carry_in (1'b0),
+    .sum      (etaphi_sum)
+  );
 
   always_ff @(posedge clk) begin
     if (valid[4]) begin
-      eta2_5 <= 37'(eta2_low_4) + (37'(eta2_high_4) <<< 6);
-      phi2_5 <= 37'(phi2_low_4) + (37'(phi2_high_4) <<< 6);
-      etaphi_5 <= 37'(etaphi_low_4) + (37'(etaphi_high_4) <<< 6);
+      eta2_5 <= eta2_sum;
+      phi2_5 <= phi2_sum;
+      etaphi_5 <= etaphi_sum;
     end
   end
 
