@@ -114,7 +114,7 @@ puts [format "front end width: %.2f um" $front_end_width]
 
 put_macro u_cr0 $core_left [expr {$core_top - $store_height}] MY
 for {set index 0} {$index < 4} {incr index} {
-  put_macro u_img$index $image_x [expr {$core_top - ($index + 1) * $image_height}] MY
+  put_macro u_img$index $image_x [expr {$core_top - ($index + 1) * $image_height - $index * $image_gap}] MY
 }
 put_macro u_cw $cw_x [expr {$core_top - $weight_height}] R0
 put_macro u_fm0 $fm0_x [expr {$core_top - $feature_height}] MY

@@ -23,6 +23,9 @@ set core_margin 2.16                           ;# die edge to core edge, eight r
 set site_name asap7sc7p5t
 set macro_halo 1.08                            ;# keep-out around every macro
 set image_channel 14.0                         ;# IMG stack pins to CW pins
+# The IMG pins start 48 nm from the macro's edge, so abutted IMG macros left M4 spacing and
+# short markers between a pin wire and the next macro. Two rows between them clear it.
+set image_gap 0.54
 set feature_channel 30.0                       ;# FM0 pins to FM1 pins
 set dense_channel 16.0                         ;# FM1 back to DW0 pins
 set pin_layer_horizontal M4
