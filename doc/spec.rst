@@ -320,7 +320,8 @@ The five parts follow the data from west to east.
 * The input stage registers the stream, runs the framing rules and writes
   each accepted word into the event's constituent bank. A central scheduler
   keeps the frame counter and one context a slot (valid, crossing number,
-  bank, word count), and starts every later step at its fixed cycle.
+  bank), with one word counter for the open window, and starts every later
+  step at its fixed cycle.
 * The moment unit accumulates the six sums with multipliers pipelined over
   two stages.
 * The axis unit runs five radix-4 restoring divides in parallel, forms the
@@ -341,35 +342,54 @@ The five parts follow the data from west to east.
 * The MAC array has 128 lanes (LANES), 8 output-channel rows by 16 pixel
   columns, each an INT8 by INT4 multiplier and a 20-bit accumulator. For the
   convolutions a cycle broadcasts one weight along each row and one
-  activation down each column. For dense1 each lane takes its own weight
-  from the 512-bit dense word (DW0 and DW1 at one address) and row *g* takes
-  input ``x[16 g + t]`` in step *t*, and the 8 rows are then summed down each
-  column. Dense2 runs on five lanes for 16 steps. Post-processing adds
-  nothing to the accumulators (they start at the bias) and applies shift,
-  rounding, saturation and the 2x2 pool. Pooled conv1 rows go to FM0 and
-  conv2 rows to FM1, 32 activations (256 bits) a word.
+  activation down each column. Rows 2 *j* and 2 *j* + 1 run *j* cycles behind
+  rows 0 and 1, so each row pair drains in a cycle of its own into 32
+  post-processing units in the north spine. For dense1 each lane takes its
+  own weight from the 512-bit dense word (DW0 and DW1 at one address) and row
+  *g* takes input ``x[16 g + t]`` in step *t*. The spine then sums the 8 rows
+  down each column, two rows a cycle, into column sums that start at b3.
+  Dense2 runs on column 0 for 16 steps. The convolution accumulators start at
+  their bias, which each row's feed copies once per four columns a cycle
+  after it is read, and post-processing applies shift, rounding, saturation
+  and the 2x2 pool. Pooled conv1 rows go to FM0 and conv2 rows to FM1, 32
+  activations (256 bits) a word. Conv2 reads its input planes back from FM0,
+  except row 3 of channels 0 and 1, which is written to FM0 in cycle 85 and
+  taken from the FM0 write register, because a read-back of that word does
+  not fit the 216 cycles.
 * The output stage holds the five scores and sends the word at slot start
   plus 390.
 
-.. list-table:: CNN schedule a jet
+The CNN of a jet, in cycles from its start:
+
+.. list-table::
    :header-rows: 1
 
-   * - Step
-     - Cycles
-   * - weight writes from the ring
-     - 2
-   * - conv1, 4 passes of 18 steps (2 channels x 9 taps)
-     - 72
-   * - conv2, 1 pass of 72 steps (8 channels x 9 taps)
-     - 72
-   * - dense1, 16 steps, and the column reduction
-     - 20
-   * - dense2, 16 steps
-     - 16
-   * - fills, drains and post-processing not hidden
-     - at most 34
-   * - total
-     - 216
+   * - Cycles
+     - Step
+   * - 0 to 1
+     - weight-write cycles (a queued entry is applied in each)
+   * - 2
+     - active set taken
+   * - 6 to 77
+     - conv1, 4 passes of 18 steps (2 channels x 9 taps); pass *p* drains at
+       25 + 18 *p* to 28 + 18 *p*
+   * - 83 to 154
+     - conv2, 72 steps (8 channels x 9 taps)
+   * - 166 to 181
+     - dense1, 16 steps
+   * - 183 to 186
+     - dense1 column reduction
+   * - 191 to 206
+     - dense2, 16 steps
+   * - 213
+     - scores valid
+   * - 214 to 215
+     - idle, then the next jet's write cycles
+
+CW is read at most once a cycle: conv weight words on odd cycles 3 to 73 and
+even cycles 80 to 150 (one word serves two steps), and biases, shifts and
+dense2 weights in the free cycles between. DW0 and DW1 are read together in
+cycles 164 to 179.
 
 Memories
 --------
