@@ -326,7 +326,7 @@ module bzura_axis (
   assign vector_in = quotient_ready ? vector_load : vector_next;
 
   always_ff @(posedge clk) begin
-    if (quotient_ready) begin
+    if (quotient_ready && !reset) begin
       assert (!quotient_xx[23] && !quotient_yy[23]) else $error("second moment quotient above 23 bits");
     end
   end

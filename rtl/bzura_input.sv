@@ -41,11 +41,19 @@ module bzura_input (
   logic        port_valid;
   logic [63:0] port_data;
 
+  // The gate's enable comes from a register that is set at the first edge,
+  // because the timer passes no clock edge through a gate whose enable is
+  // tied high and would leave the port paths untimed.
+  logic port_enable;
+
+  always_ff @(posedge clk)
+    port_enable <= 1'b1;
+
   // Always open, so that the port registers see the same insertion delay as
   // the gated registers around them.
   bzura_clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (1'b1),
+    .enable      (port_enable),
     .test_enable (scan_enable),
     .gated_clk   (port_clk)
   );

@@ -15,13 +15,21 @@ module bzura_ring_port (
   logic idle_seen;
   logic forward;
 
+  // The gate's enable comes from a register that is set at the first edge,
+  // because the timer passes no clock edge through a gate whose enable is
+  // tied high and would leave the port paths untimed.
+  logic port_enable;
+
+  always_ff @(posedge ring_clk)
+    port_enable <= 1'b1;
+
   // PORT CLOCK
   // The gate is always open and kept, so that the port registers see the same
   // insertion delay as the gated registers next to them.
   (* dont_touch = "true" *)
   bzura_clock_gate u_port_gate (
     .clk         (ring_clk),
-    .enable      (1'b1),
+    .enable      (port_enable),
     .test_enable (scan_enable),
     .gated_clk   (port_clk)
   );

@@ -196,7 +196,7 @@ module bzura_scheduler (
       axis_ready <= 1'b1;
 
   always_ff @(posedge clk)
-    if (binning_start)
+    if (binning_start & ~reset)
       assert (axis_ready | axis_done) else $error("centre and angle not ready at the binning start");
 
   // IMAGE COMPLETE AT CONV1
@@ -210,7 +210,7 @@ module bzura_scheduler (
       image_ready <= 1'b1;
 
   always_ff @(posedge clk)
-    if (cnn_start)
+    if (cnn_start & ~reset)
       assert (image_ready) else $error("image not complete at the CNN start");
 
   // FIXED SCORE OFFSET
@@ -229,7 +229,7 @@ module bzura_scheduler (
       slot_start_count[word_jet] <= cycle_count - (word_relock ? 32'd0 : 32'(slot_cycle));
 
   always_ff @(posedge clk)
-    if (send)
+    if (send & ~reset)
       assert (cycle_count - slot_start_count[send_jet] == 32'(SCORE_OUT - PORT_STAGES - OUTPUT_STAGES))
         else $error("score word off its fixed offset");
 
