@@ -5,10 +5,10 @@ OPENROAD ?= openroad
 include tools/tools.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
-FLOW_COMMON := flow/common.tcl flow/settings.tcl constraints/bzura_func.sdc tools/tools.mk
-FLOW_BACK := $(FLOW_COMMON) flow/settings_back.tcl
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/settings_back.tcl constraints/bzura_func.sdc tools/tools.mk
+FLOW_BACK := $(FLOW_COMMON)
 
-.PHONY: synth floorplan place cts groute route final check-floorplan clean-flow FORCE
+.PHONY: synth floorplan place cts groute route final gds check-floorplan own-checks check-clock check-gating check-slvt check-power clean-flow FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/1_floorplan.odb
@@ -65,6 +65,21 @@ $(BUILD)/5_route.odb: $(BUILD)/stamps/route.md5
 $(BUILD)/6_final.odb: $(BUILD)/stamps/final.md5
 	$(call run_logged,6_final,$(call pnr_run,flow/final.tcl))
 
+# GDS
+# The SRAM cells stay empty in the GDS, because the kit ships abstracts only.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram7_128x64 fakeram7_64x28 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.gds: $(BUILD)/6_final.odb flow/gds.py
+	$(call run_logged,gds,$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final.def --out $@ \
+		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)))
+
 # CHECKS
 check-floorplan: $(BUILD)/2_place.odb
 	STAGE=floorplan DEF=$(BUILD)/1_floorplan.def $(OPENROAD) -exit flow/check_floorplan.tcl \
@@ -82,7 +97,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/bzura.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: bench cases xcheck ci ci-function ci-early picture
+.PHONY: bench cases xcheck ci ci-function ci-early picture signoff
 
 bench:
 	BUILD=build/bench tb/run_bench.sh $(BENCH_RUNS)
@@ -112,3 +127,26 @@ picture:
 	DEF=$(PICTURE_DEF) IMAGE=$(BUILD)/reports/picture.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -exit flow/layout_image.tcl > $(BUILD)/logs/picture.log 2>&1
 	convert $(BUILD)/reports/picture.png -resize 50% doc/layout.png
+
+# OWN CHECKS
+# Targets that sign-off does not measure, on the final layout
+check-clock: $(BUILD)/6_final.odb
+	DEF=$(BUILD)/final.def SPEF=$(BUILD)/final_slow.spef $(OPENROAD) -no_init -exit scripts/clock_insertion.tcl
+
+check-gating: $(BUILD)/6_final.odb
+	python3 scripts/gated_share.py $(BUILD)/final.v
+
+check-slvt: $(BUILD)/6_final.odb
+	python3 scripts/slvt_share.py $(BUILD)/final.v
+
+check-power: $(BUILD)/6_final.odb
+	NETLIST=$(BUILD)/final.v ACTIVITY_DIR=$(BUILD)/activity VERILATE="$(SIM_VERILATE)" scripts/activity.sh
+	DEF=$(BUILD)/final.def SPEF=$(BUILD)/final_slow.spef ACTIVITY_DIR=$(BUILD)/activity \
+		$(OPENROAD) -no_init -exit scripts/power_ratio.tcl
+
+own-checks: check-clock check-gating check-slvt check-power xcheck
+
+# SIGN-OFF
+signoff: $(BUILD)/final.gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/bzura
+	$(MAKE) own-checks

@@ -24,8 +24,9 @@ set site_name asap7sc7p5t
 set macro_halo 1.08                            ;# keep-out around every macro
 set image_channel 14.0                         ;# IMG stack pins to CW pins
 # The IMG pins start 48 nm from the macro's edge, so abutted IMG macros left M4 spacing and
-# short markers between a pin wire and the next macro. Two rows between them clear it.
-set image_gap 0.54
+# short markers between a pin wire and the next macro. A gap of twelve M4 tracks clears it and
+# keeps the pins of the lower macros on the M4 track grid.
+set image_gap 0.576
 set feature_channel 30.0                       ;# FM0 pins to FM1 pins
 set dense_channel 16.0                         ;# FM1 back to DW0 pins
 set pin_layer_horizontal M4

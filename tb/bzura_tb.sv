@@ -94,6 +94,7 @@ module bzura_tb;
   int          last_score_cycle;
   int          interval_count;
   int          max_interval;
+  longint      traffic_start_ns = -1;     // first constituent word, the start of the power window
 
   // REPORTING
   logic run_over;
@@ -108,6 +109,8 @@ module bzura_tb;
     $display("mismatches %0d", error_count);
     if (test_name == "workload" && interval_count > 0)
       $display("FIGURE jet_interval_cycles %0d", max_interval);
+    if (traffic_start_ns >= 0)
+      $display("FIGURE traffic_start_ns %0d", traffic_start_ns);
     if (reason != "")
       $display("%s", reason);
     if (error_count == 0 && reason == "")
@@ -272,6 +275,8 @@ module bzura_tb;
       core_next_cycle = line_cycle(core_next, core_count, core_lines[core_next][99:68]);
     end
 
+    if (in_valid === 1'b1 && traffic_start_ns < 0)
+      traffic_start_ns = $time;
     if (rst_n !== 1'b1 && core_reset_cycle < 0)
       core_reset_cycle = cycle;
     if (rst_n === 1'b1 && core_reset_cycle >= 0 && core_release_cycle < 0)

@@ -1,0 +1,243 @@
+source flow/common.tcl
+source flow/settings_back.tcl
+read_db $build_dir/2_place.odb
+read_constraints
+set_parasitic_model
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# HELPERS
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The clock port at the root of a clock net, found up through the buffers that drive it
+proc clock_root {net} {
+  for {set level 0} {$level < 32} {incr level} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+    if {$net eq "NULL"} break
+  }
+  return ""
+}
+
+proc output_net {name} {
+  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  error "cts: $name drives no net"
+}
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+  }
+  list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]
+}
+
+proc load_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc sta_pins {iterms} {
+  get_pins [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+
+# Hand-placed buffers keep a clearance from every macro; a point inside one moves to its nearest side
+proc clear_of_macros {x y} {
+  set clearance $::clock_macro_clearance
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      set left [expr {double([$box xMin]) / $::dbu - $clearance}]
+      set right [expr {double([$box xMax]) / $::dbu + $clearance}]
+      set bottom [expr {double([$box yMin]) / $::dbu - $clearance}]
+      set top [expr {double([$box yMax]) / $::dbu + $clearance}]
+      if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
+      set exits [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+        [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+      lassign [lindex [lsort -real -index 0 $exits] 0] distance x y
+      set moved 1
+    }
+    if {!$moved} {
+      return [list $x $y]
+    }
+  }
+  error "cts: no place clear of macros near $x $y"
+}
+
+# Buffers the given loads from a point and returns the new net
+proc branch {iterms cell x y name} {
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [sta_pins $iterms] \
+    -location [clear_of_macros $x $y] -buffer_name $name -net_name $name]
+  output_net [get_full_name $buffer]
+}
+
+# SRAM CLOCK GATES
+# The tree builder gives macros a tree of their own, clocked well before the registers. Each SRAM gate
+# comes off the tree here and joins the register tree once it stands.
+# An SRAM clock pin loads 25 fF, which an ICGx2 drives with a slew over the clock limit, so these
+# gates take a larger size of the same cell.
+set sram_gate_master [[ord::get_db] findMaster $sram_gate_cell]
+set sram_gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set net [[$inst findITerm clk] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set gate [$iterm getInst]
+    $gate swapMaster $sram_gate_master
+    set gate_clock [$gate findITerm CLK]
+    lappend sram_gates [list $gate_clock [clock_root [$gate_clock getNet]]]
+    $gate_clock disconnect
+  }
+}
+puts "cts: [llength $sram_gates] SRAM clock gates taken off the tree"
+
+# TRUNK
+# clk enters at the north centre, and its trunk ends in the buffer at the die centre
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set centre_x [expr {($core_left + $core_right) / 2}]
+set centre_y [expr {($core_bottom + $core_top) / 2}]
+set quarter_x [expr {($core_right - $core_left) / 4}]
+set quarter_y [expr {($core_top - $core_bottom) / 4}]
+
+set clock_net [[$block findBTerm clk] getNet]
+set trunk_nets [list $clock_net]
+set centre_net [branch [load_pins $clock_net] $trunk_buffer $centre_x $centre_y clk_centre]
+lappend trunk_nets $centre_net
+
+# H-TREE
+# The centre drives one tap in the middle of each quadrant. A level of west and east halves in
+# between cost 11 ps of insertion and 7 ps of skew, since the builder pads and copies them.
+foreach {quadrant dx dy} {north_west -1 1 north_east 1 1 south_west -1 -1 south_east 1 -1} {
+  set loads {}
+  foreach iterm [load_pins $centre_net] {
+    lassign [pin_location $iterm] x y
+    if {($x < $centre_x) == ($dx < 0) && ($y < $centre_y) == ($dy < 0)} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} continue
+  set tap_x [expr {$centre_x + $dx * $quarter_x}]
+  set tap_y [expr {$centre_y + $dy * $quarter_y}]
+  set tap_net [branch $loads $branch_buffer $tap_x $tap_y clk_$quadrant]
+  lappend trunk_nets $tap_net
+  puts "cts: tap [$tap_net getName] drives [llength $loads] clock pins"
+}
+
+# The trunk and the H-tree have double width and spacing
+create_ndr -name clock_trunk -width [list M4:M7 $clock_ndr_width] -spacing [list M4:M7 $clock_ndr_spacing]
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# TREE
+# The builder runs from each clock's source and keeps the hand-placed buffers, because only then does it
+# balance the branches behind the clock gates against each other. Given the tap nets alone (-clk_nets),
+# it builds each gated branch on its own, and their arrivals spread by over 100 ps.
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $clock_max_skew
+
+# SRAM GATES ON THE REGISTER TREE
+# A leaf buffer drives clock gates. Each SRAM gate joins the nearest net that feeds leaf buffers, one
+# level above them, so that the SRAM clock runs a little ahead of the registers and its inputs need
+# fewer hold cells.
+set leaf_inputs {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [driver_of $net]
+  if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      dict set leaf_inputs [[[$driver getInst] findITerm A] getNet] 1
+      break
+    }
+  }
+}
+set feeders {}
+foreach net [dict keys $leaf_inputs] {
+  set driver [driver_of $net]
+  if {$driver ne ""} {
+    lappend feeders [list $net [clock_root $net] {*}[pin_location $driver]]
+  }
+}
+foreach gate $sram_gates {
+  lassign $gate gate_clock root
+  lassign [pin_location $gate_clock] x y
+  set best ""
+  foreach feeder $feeders {
+    lassign $feeder net feeder_root feeder_x feeder_y
+    if {$feeder_root ne $root} continue
+    set distance [expr {abs($feeder_x - $x) + abs($feeder_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no $root leaf for [[$gate_clock getInst] getName]"
+  }
+  $gate_clock connect $best
+  puts [format "cts: %s on %s, %.1f um away" [[$gate_clock getInst] getName] [$best getName] $best_distance]
+}
+
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency -scenes slow > $report_dir/cts_latency_before_repair.rpt
+report_clock_skew -scenes slow > $report_dir/cts_skew_before_repair.rpt
+
+# TIMING REPAIR
+# Port budgets count from the mean clock arrival, so the constraints are read again on the built tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_slack_margin
+repair_timing -hold -hold_margin $hold_slack_margin
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_cts -out_file $report_dir/cts_tree.rpt
+report_clock_latency -scenes slow > $report_dir/cts_latency.rpt
+report_clock_latency -scenes fast >> $report_dir/cts_latency.rpt
+report_clock_skew > $report_dir/cts_skew.rpt
+report_clock_skew -hold >> $report_dir/cts_skew.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $report_dir/cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} > $report_dir/cts_hold.rpt
+report_wns > $report_dir/cts_slack.rpt
+report_tns >> $report_dir/cts_slack.rpt
+report_worst_slack -min >> $report_dir/cts_slack.rpt
+report_design_area >> $report_dir/cts_slack.rpt
+
+write_stage 3_cts

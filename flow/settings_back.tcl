@@ -1,0 +1,26 @@
+# CLOCK TREE
+set trunk_buffer BUFx16f_ASAP7_75t_L           ;# die centre, drives the H-tree
+set branch_buffer BUFx12f_ASAP7_75t_L          ;# quadrant taps of the H-tree
+set sram_gate_cell ICGx5_ASAP7_75t_L           ;# gates of the SRAM clocks
+set clock_ndr_width *2
+set clock_ndr_spacing *2
+set clock_max_skew 30                          ;# ps
+set clock_macro_clearance 3.0                  ;# um from a macro edge to a hand-placed buffer
+set setup_slack_margin 0                       ;# ps
+
+# GLOBAL ROUTE
+# Lower layers carry the pin access and the SRAM channels, so they keep more in hand
+set layer_adjustments {M2 0.5 M3 0.35 M4 0.3 M5 0.2 M6 0.15 M7 0.15}
+set groute_iterations 100
+
+# DETAILED ROUTE
+set droute_end_iteration 64
+
+# FINAL
+# Decaps would put M1 shapes beside routed wires, so the rows get plain fillers. Every flavour is
+# offered, since a filler takes the implant of its neighbours.
+set fill_cells {}
+foreach vt $vt_flavours {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set extraction_rules $platform_dir/rcx_patterns.rules

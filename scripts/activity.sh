@@ -1,0 +1,58 @@
+#!/bin/bash
+set -u
+
+cd "$(dirname "$0")/.."
+
+netlist=${NETLIST:-build/bzura/final.v}
+out=${ACTIVITY_DIR:-build/bzura/activity}
+platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
+bench=${BENCH:-tb/bzura_tb.sv}
+runs=${RUNS:-workload empty onejet}
+verilate=${VERILATE:-verilator}                 # the simulator's Verilator-compatible front end
+
+if [ ! -f "$netlist" ]; then
+  echo "FAIL no netlist $netlist"
+  exit 1
+fi
+
+# CELL MODELS
+# The kit ships models of its RVT cells only; the LVT and SLVT cells behave alike, so run-time copies
+# take their names. Registers and SRAMs get 10 ps from clock to output in these copies, because in a
+# simulation without delays a register behind a deeper clock branch takes its neighbour's new value.
+mkdir -p "$out/cells"
+for flavour in R L SL; do
+  for model in "$platform"/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v; do
+    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" -e 's/^\(\s*\)buf (\(QN\?\), /\1buf #(0.01) (\2, /' \
+      "$model" > "$out/cells/${flavour}_$(basename "$model")"
+  done
+done
+for model in rtl/models/*.sv; do
+  sed 's/rd_out <= /rd_out <= #(0.01) /' "$model" > "$out/cells/$(basename "$model")"
+done
+
+# BUILD
+if ! $verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --x-initial unique --x-assign unique --trace-saif --trace-underscore \
+    --top-module bzura_activity --Mdir "$out/obj" -o bench -j 4 \
+    "$out"/cells/*.v "$out"/cells/*.sv "$netlist" "$bench" scripts/activity_dump.sv \
+    > "$out/build.log" 2>&1; then
+  tail -n 20 "$out/build.log"
+  echo "FAIL build of the netlist bench, see $out/build.log"
+  exit 1
+fi
+
+# RUNS
+status=0
+for name in $runs; do
+  rm -f "$out/$name.saif"
+  "$out/obj/bench" +test="$name" +period_ns=0.693 +activity="$out/$name.saif" +verilator+rand+reset+2 \
+    > "$out/$name.log" 2>&1
+  code=$?
+  last=$(grep -v '^- ' "$out/$name.log" | tail -n 1)
+  echo "$name: $last"
+  if [ "$code" -ne 0 ] || [ "$last" != "BENCH PASS" ] || [ ! -s "$out/$name.saif" ]; then
+    echo "FAIL run $name, see $out/$name.log"
+    status=1
+  fi
+done
+exit $status
