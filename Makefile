@@ -8,7 +8,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/settings_back.tcl constraints/bzura_func.sdc tools/tools.mk
 FLOW_BACK := $(FLOW_COMMON)
 
-.PHONY: synth floorplan place cts groute route final gds check-floorplan own-checks check-clock check-gating check-slvt check-power clean-flow FORCE
+.PHONY: synth floorplan place cts groute route final eco gds check-floorplan own-checks check-clock check-gating check-slvt check-power clean-flow FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/1_floorplan.odb
@@ -17,6 +17,7 @@ cts: $(BUILD)/3_cts.odb
 groute: $(BUILD)/4_groute.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.odb
+eco: $(BUILD)/eco/7_eco.odb
 
 # CONTENT STAMPS
 # A stamp holds the checksums of a stage's inputs and changes only when one of them does,
@@ -36,6 +37,7 @@ $(eval $(call stamp,cts,$(BUILD)/2_place.odb flow/cts.tcl $(FLOW_BACK),$(call pn
 $(eval $(call stamp,groute,$(BUILD)/3_cts.odb flow/groute.tcl $(FLOW_BACK),$(call pnr_run,flow/groute.tcl)))
 $(eval $(call stamp,route,$(BUILD)/4_groute.odb flow/route.tcl $(FLOW_BACK),$(call pnr_run,flow/route.tcl)))
 $(eval $(call stamp,final,$(BUILD)/5_route.odb flow/final.tcl $(FLOW_BACK),$(call pnr_run,flow/final.tcl)))
+$(eval $(call stamp,eco,$(BUILD)/6_final.odb flow/eco.tcl $(FLOW_BACK),$(call pnr_run,flow/eco.tcl)))
 
 # STAGES
 # $(call run_logged,LOG,COMMAND)
@@ -65,6 +67,11 @@ $(BUILD)/5_route.odb: $(BUILD)/stamps/route.md5
 $(BUILD)/6_final.odb: $(BUILD)/stamps/final.md5
 	$(call run_logged,6_final,$(call pnr_run,flow/final.tcl))
 
+# The ECO stage repairs what the final extraction still misses, on the routed database, and
+# leaves a design that meets unchanged. Its views are the ones handed on.
+$(BUILD)/eco/7_eco.odb: $(BUILD)/stamps/eco.md5
+	$(call run_logged,7_eco,$(call pnr_run,flow/eco.tcl))
+
 # GDS
 # The SRAM cells stay empty in the GDS, because the kit ships abstracts only.
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -76,8 +83,8 @@ GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 
 gds: $(BUILD)/final.gds
 
-$(BUILD)/final.gds: $(BUILD)/6_final.odb flow/gds.py
-	$(call run_logged,gds,$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final.def --out $@ \
+$(BUILD)/final.gds: $(BUILD)/eco/7_eco.odb flow/gds.py
+	$(call run_logged,gds,$(PYTHON_EXE) flow/gds.py --def $(BUILD)/eco/eco.def --out $@ \
 		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)))
 
 # CHECKS
@@ -129,19 +136,19 @@ picture:
 	convert $(BUILD)/reports/picture.png -resize 50% doc/layout.png
 
 # OWN CHECKS
-# Targets that sign-off does not measure, on the final layout
-check-clock: $(BUILD)/6_final.odb
-	DEF=$(BUILD)/final.def SPEF=$(BUILD)/final_slow.spef $(OPENROAD) -no_init -exit scripts/clock_insertion.tcl
+# Targets that sign-off does not measure, on the layout after the ECO stage
+check-clock: $(BUILD)/eco/7_eco.odb
+	DEF=$(BUILD)/eco/eco.def SPEF=$(BUILD)/eco/eco_slow.spef $(OPENROAD) -no_init -exit scripts/clock_insertion.tcl
 
-check-gating: $(BUILD)/6_final.odb
-	python3 scripts/gated_share.py $(BUILD)/final.v
+check-gating: $(BUILD)/eco/7_eco.odb
+	python3 scripts/gated_share.py $(BUILD)/eco/eco.v
 
-check-slvt: $(BUILD)/6_final.odb
-	python3 scripts/slvt_share.py $(BUILD)/final.v
+check-slvt: $(BUILD)/eco/7_eco.odb
+	python3 scripts/slvt_share.py $(BUILD)/eco/eco.v
 
-check-power: $(BUILD)/6_final.odb
-	NETLIST=$(BUILD)/final.v ACTIVITY_DIR=$(BUILD)/activity VERILATE="$(SIM_VERILATE)" scripts/activity.sh
-	DEF=$(BUILD)/final.def SPEF=$(BUILD)/final_slow.spef ACTIVITY_DIR=$(BUILD)/activity \
+check-power: $(BUILD)/eco/7_eco.odb
+	NETLIST=$(BUILD)/eco/eco.v ACTIVITY_DIR=$(BUILD)/activity VERILATE="$(SIM_VERILATE)" scripts/activity.sh
+	DEF=$(BUILD)/eco/eco.def SPEF=$(BUILD)/eco/eco_slow.spef ACTIVITY_DIR=$(BUILD)/activity \
 		$(OPENROAD) -no_init -exit scripts/power_ratio.tcl
 
 own-checks: check-clock check-gating check-slvt check-power xcheck

@@ -24,9 +24,8 @@ module bzura_ring_port (
     port_enable <= 1'b1;
 
   // PORT CLOCK
-  // The gate is always open and kept, so that the port registers see the same
+  // The gate is always open, so that the port registers see the same
   // insertion delay as the gated registers next to them.
-  (* dont_touch = "true" *)
   bzura_clock_gate u_port_gate (
     .clk         (ring_clk),
     .enable      (port_enable),

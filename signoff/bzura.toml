@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/bzura/synth.v"
-def = "build/bzura/6_final.def"
+def = "build/bzura/eco/eco.def"
 gds = "build/bzura/final.gds"
 
 [[mode]]

@@ -1,0 +1,83 @@
+Flow runs
+=========
+
+Every run is of the full block, slow corner (SS, 0.63 V, 100 C) with 21 ps
+setup uncertainty and 5% derates. WNS and TNS are setup, hold is the worst
+hold slack (ideal clocks before the tree). Overflow is global-route gcell
+edges over the adjusted capacity (none was over the real tracks). Cells are
+standard cells after the stage, area is the standard-cell area. Runs 1 and 4
+were made on the RTL of the first integration, before the ring forwarding fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - 1, first placement (`01_first_placement.rst`)
+     - first integration
+     - placement
+     - -20.5
+     - -164
+     - -8.9
+     - 13 edges (estimate)
+     -
+     - 69,768 synthesized
+     - 19,659
+   * - 2, placement of the complete RTL (`01_first_placement.rst`)
+     - ``01ff2ab``
+     - placement
+     - -25.4
+     - -623
+     - -10.2
+     - 13 edges (estimate)
+     -
+     - 77,844
+     - 20,079
+   * - 3, RTL timing pass (`02_rtl_timing.rst`)
+     - ``3f3bba9``
+     - placement
+     - -12.1
+     - -139
+     - -6.1
+     -
+     -
+     - 80,731 synthesized
+     - 20,825
+   * - 4, first route (`03_first_route.rst`)
+     - first integration
+     - final, extracted
+     - +3.4
+     - 0
+     - +9.1
+     - 20 edges
+     - 9
+     - 78,404
+     -
+   * - 5, IMG gap of 0.54 um (`03_first_route.rst`)
+     - not committed
+     - detailed route, stopped
+     -
+     -
+     -
+     -
+     - no access to 195 IMG pins
+     -
+     -
+   * - 6, IMG gap of twelve tracks (`03_first_route.rst`)
+     - ``c0c58ac``
+     - GDS, extracted
+     - +8.2
+     - 0
+     - -4.0
+     - 77 edges
+     - 0
+     - 88,367
+     - 21,336
