@@ -31,6 +31,20 @@ def realistic_jet(rng, count):
     return constituents
 
 
+def edge_row_jet(rng):
+    # Heavy core spread along eta, with lighter words across it that bin into
+    # image rows 0 and 7, where conv1 meets its padding.
+    constituents = []
+    for n in range(14):
+        constituents.append((int(rng.integers(800, 2000)), int(rng.integers(400, 1500)),
+                             int(rng.integers(-420, 420)), int(rng.integers(-20, 20))))
+    for low, high in ((225, 260), (-330, -290)):
+        for n in range(9):
+            constituents.append((int(rng.integers(200, 700)), int(rng.integers(100, 700)),
+                                 int(rng.integers(-220, 220)), int(rng.integers(low, high))))
+    return constituents
+
+
 def constituent_dicts(constituents):
     return [{"em": em, "had": had, "eta": eta, "phi": phi} for em, had, eta, phi in constituents]
 
@@ -121,3 +135,42 @@ CALIBRATION_SEED = 0xCA1
 def weight_sets():
     images = calibration_images(CALIBRATION_SEED, 300)
     return [make_weight_set(seed, images) for seed in WEIGHT_SEEDS]
+
+
+# LARGE SHIFTS
+
+def dense_inputs(ws, images):
+    maps = [model.conv2(model.pool(model.conv1(image, ws)), ws) for image in images]
+    return np.array(maps, dtype=np.int64).reshape(len(maps), 128)
+
+
+def shift_variant(ws, inputs, dense1_shift, dense2_shift):
+    # Same weights with other dense shifts. A new dense1 shift comes with a
+    # b3 that lifts every dense1 sum of the calibration set to zero or above,
+    # so that no hidden value sits on its lower bound and a rounding error of
+    # one step reaches the scores.
+    variant = dict(ws)
+    variant["shift"] = list(ws["shift"][:2]) + [dense1_shift, dense2_shift]
+    acc = inputs @ ws["wd1"].T
+    if dense1_shift != ws["shift"][2]:
+        variant["b3"] = np.clip(-acc.min(axis=0), -32768, 32767).astype(np.int64)
+    hidden = model.post(acc + variant["b3"], dense1_shift, 0, 255)
+    acc = hidden @ ws["wd2"].T
+    variant["b4"] = np.clip(-np.round(np.median(acc, axis=0)), -32768, 32767).astype(np.int64)
+    return variant
+
+
+def shift_variants(sets):
+    # Dense1 shifts of 9 to 15 with a dense2 shift of 0, then dense2 shifts of
+    # 9 to 15. They alternate between the sets, so that each is written while
+    # the other one is active.
+    images = calibration_images(CALIBRATION_SEED, 300)
+    inputs = [dense_inputs(ws, images) for ws in sets]
+    pairs = [(shift, 0) for shift in range(9, 16)] + [(None, shift) for shift in range(9, 16)]
+    variants = []
+    for n, (dense1_shift, dense2_shift) in enumerate(pairs):
+        base = n % 2
+        if dense1_shift is None:
+            dense1_shift = sets[base]["shift"][2]
+        variants.append((base, shift_variant(sets[base], inputs[base], dense1_shift, dense2_shift)))
+    return variants

@@ -384,9 +384,11 @@ def commit_frame(set_index):
 def set_frames(ws, set_index):
     cw, dw0, dw1 = pack_weights(ws)
     frames = [cw_frame(64 * set_index + w, cw[w]) for w in range(CW_READ_WORDS)]
+    # Alternate the order of the two halves of a step, so that a write that
+    # wrongly reaches the other half's SRAM is not hidden by its own frame.
     for t in range(DW_READ_WORDS):
-        frames.append(dw_frame(0, 32 * set_index + t, dw0[t]))
-        frames.append(dw_frame(1, 32 * set_index + t, dw1[t]))
+        pair = [dw_frame(0, 32 * set_index + t, dw0[t]), dw_frame(1, 32 * set_index + t, dw1[t])]
+        frames += pair if t % 2 == 0 else pair[::-1]
     return frames
 
 

@@ -81,3 +81,13 @@ were made on the RTL of the first integration, before the ring forwarding fix.
      - 0
      - 88,367
      - 21,336
+   * - 7, ring port gate without keep attribute (`03_first_route.rst`)
+     - ``10c8277``
+     - GDS after the ECO stage, extracted
+     - +19.1
+     - 0
+     - +6.0
+     - 95 edges
+     - 0
+     - 88,172
+     - 21,354
