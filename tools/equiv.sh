@@ -1,0 +1,137 @@
+#!/bin/bash
+set -u
+
+cd "$(dirname "$0")/.."
+repo=$PWD
+
+netlist=$(realpath -e "${NETLIST:-build/bzura/final.v}" 2> /dev/null)
+flow_synth=${SYNTH_NETLIST:-build/bzura/synth.v}
+platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
+threads=${THREADS:-4}
+budget=${EQUIV_BUDGET_S:-1800}
+
+fail() {
+  echo "equiv: FAIL $*"
+  exit 1
+}
+
+for tool in gatesyn eqcheck python3; do
+  command -v $tool > /dev/null || fail "$tool not found"
+done
+[ -n "$netlist" ] || fail "no netlist ${NETLIST:-build/bzura/final.v}"
+
+# The checker refuses a path through a symbolic link, so the folder is resolved first
+mkdir -p "${EQUIV_DIR:-build/equiv}" || fail "cannot make ${EQUIV_DIR:-build/equiv}"
+work=$(realpath "${EQUIV_DIR:-build/equiv}")
+rm -rf "$work/in" "$work/synth" "$work/job.yaml" "$work/report.json" "$work/eqcheck.log" "$work/run.log"
+mkdir -p "$work/in"
+
+# LIBRARIES
+# The same SS views as synthesis, SRAMs last
+lib_dir=$platform/lib/NLDM
+libraries=()
+for vt in L R SL; do
+  libraries+=("$lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib"
+    "$lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz"
+    "$lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz"
+    "$lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz"
+    "$lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz")
+done
+for macro in fakeram7_128x64 fakeram7_64x28 fakeram7_64x256; do
+  libraries+=("$lib_dir/$macro.lib")
+done
+for library in "${libraries[@]}"; do
+  [ -f "$library" ] || fail "no library $library"
+done
+
+# REFERENCE
+# The RTL ties scan_out low and the netlist drives it from the chains, so the port is compared in neither.
+sources=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' design.json) \
+  || fail "cannot read the file list of design.json"
+mapfile -t sources <<< "$sources"
+if ! gatesyn ref --top bzura $(printf -- '--lib %s ' "${libraries[@]}") --remove-port scan_out \
+    --findings "$work/in/findings.txt" -o "$work/in/ref.v" "${sources[@]/#/$repo/}" > "$work/ref.log" 2>&1; then
+  tail -n 20 "$work/ref.log"
+  fail "reference not written, see $work/ref.log"
+fi
+
+# STAGES
+# The routed netlist was still open after 14 minutes without the stages of synthesis, and proved in
+# one minute with them. The checker takes them as a guide only, so stages that do not fit cost time.
+if ! BUILD_DIR="$work/synth" STAGES_DIR="$work/in/stages" THREADS=$threads \
+    gatesyn tools/equiv_stages.tcl > "$work/synth.log" 2>&1; then
+  tail -n 20 "$work/synth.log"
+  fail "synthesis with stages failed, see $work/synth.log"
+fi
+if ! cmp -s "$work/synth/synth.v" "$flow_synth"; then
+  echo "equiv: note: the synthesis here differs from $flow_synth, so the stages may not fit"
+fi
+needed=$(sed -n 's/^# the job needs //p' "$work/in/stages/hints.lec")
+
+# NETLIST COPY
+if ! python3 - "$netlist" "$work/in/net.v" << 'EOF'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+header = re.search(r'^module\s+bzura\s*\((.*?)\);', text, re.S | re.M)
+if not header:
+    sys.exit('no module bzura')
+ports = [port.strip() for port in header.group(1).split(',')]
+if 'scan_out' not in ports:
+    sys.exit('bzura has no port scan_out')
+ports.remove('scan_out')
+text = text[:header.start(1)] + ', '.join(ports) + text[header.end(1):]
+text, count = re.subn(r'^(\s*)output(\s+\[15:0\])?\s+scan_out\s*;', r'\1wire\2 scan_out;', text, count=1, flags=re.M)
+if count != 1:
+    sys.exit('no declaration of scan_out')
+open(sys.argv[2], 'w').write(text)
+EOF
+then
+  fail "netlist copy not written from $netlist"
+fi
+
+# JOB
+# Two clocks, so the rule on clock and reset pulses is off and crossings stay unchecked here.
+quoted=$(printf "'%s', " "${libraries[@]}")
+cat > "$work/job.yaml" << EOF
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: 'bzura'
+verilog_design2_top: 'bzura'
+liberty_files: [${quoted%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'ring_clk']
+control_rule: off
+constants: {scan_en: 0}
+hints: ['in/stages']
+clock_gates: as_enables
+threads: $threads
+budget_wall_s: $budget
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+EOF
+
+# The stages name the keys that their guide needs, and each must already stand in the job
+while IFS= read -r key; do
+  [ -z "$key" ] || grep -qxF "$key" "$work/job.yaml" || fail "the stages need '$key', which the job lacks"
+done <<< "$needed"
+
+# PROOF
+# Exit 0 alone is a proof. A real difference can also end as 2, no answer.
+start=$(date +%s)
+(cd "$work" && timeout $((budget + 300)) eqcheck --config job.yaml) > "$work/run.log" 2>&1
+code=$?
+seconds=$(( $(date +%s) - start ))
+verdict=$(grep -o 'Verdict: .*' "$work/run.log" | tail -n 1)
+[ -n "$verdict" ] || verdict="no verdict (exit $code)"
+
+if [ "$code" -ne 0 ]; then
+  grep -E 'diagnosis|Found difference' "$work/run.log" | sed 's/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] //' | head -n 8
+  echo "equiv: FAIL $(basename "$netlist") in ${seconds} s, $verdict"
+  exit 1
+fi
+echo "equiv: PASS $(basename "$netlist") in ${seconds} s, $verdict"
