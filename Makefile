@@ -151,9 +151,18 @@ check-power: $(BUILD)/eco/7_eco.odb
 	DEF=$(BUILD)/eco/eco.def SPEF=$(BUILD)/eco/eco_slow.spef ACTIVITY_DIR=$(BUILD)/activity \
 		$(OPENROAD) -no_init -exit scripts/power_ratio.tcl
 
-own-checks: check-clock check-gating check-slvt check-power xcheck
+own-checks: check-clock check-gating check-slvt check-power xcheck equiv scan-shift
 
 # SIGN-OFF
 signoff: $(BUILD)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/bzura
 	$(MAKE) own-checks
+
+# EQUIVALENCE AND SCAN
+.PHONY: equiv scan-shift
+
+equiv: $(BUILD)/eco/7_eco.odb
+	NETLIST=$(BUILD)/eco/eco.v SYNTH_NETLIST=$(BUILD)/synth.v EQUIV_DIR=$(BUILD)/equiv THREADS=$(THREADS) tools/equiv.sh
+
+scan-shift: $(BUILD)/eco/7_eco.odb
+	NETLIST=$(BUILD)/eco/eco.v CHAINS=$(BUILD)/reports/scan_chains.txt SCAN_DIR=$(BUILD)/scan_shift tools/scan_shift.sh
