@@ -125,7 +125,7 @@ ci-function:
 ci-early: $(BUILD)/2_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/2_place.def --out build/signoff/ci-early
 
-ci: cases ci-function check-floorplan ci-early
+ci: cases ci-function check-floorplan ci-early check-routed equiv
 
 # PICTURE
 # The README's picture, from the newest layout; committed with this rule as its generator.
@@ -166,3 +166,27 @@ equiv: $(BUILD)/eco/7_eco.odb
 
 scan-shift: $(BUILD)/eco/7_eco.odb
 	NETLIST=$(BUILD)/eco/eco.v CHAINS=$(BUILD)/reports/scan_chains.txt SCAN_DIR=$(BUILD)/scan_shift tools/scan_shift.sh
+
+# HAND-OFF VIEWS
+# Each timing model is written in a session of its own corner
+VIEWS := $(BUILD)/views
+.PHONY: views check-routed
+
+views: $(BUILD)/final.gds
+	$(call run_logged,views_lef,$(call pnr_run,flow/views.tcl))
+	$(call run_logged,views_ss,CORNER=slow $(call pnr_run,flow/views_timing.tcl))
+	$(call run_logged,views_ff,CORNER=fast $(call pnr_run,flow/views_timing.tcl))
+	cp $(BUILD)/eco/eco.v $(VIEWS)/bzura.v
+	cp $(BUILD)/eco/eco_slow.spef $(VIEWS)/bzura_ss.spef
+	cp $(BUILD)/eco/eco_fast.spef $(VIEWS)/bzura_ff.spef
+	cp constraints/bzura_func.sdc $(VIEWS)/bzura.sdc
+	cp $(BUILD)/final.gds $(VIEWS)/bzura.gds
+
+# ROUTED FLOW GATE
+# Items listed in signoff/pending as bzura:flow:ITEM are printed as known and do not fail
+check-routed: $(BUILD)/eco/7_eco.odb
+	mkdir -p $(BUILD)/reports
+	BUILD_DIR=$(BUILD) THREADS=$(THREADS) $(OPENROAD) -no_init -exit scripts/check_routed.tcl \
+		> $(BUILD)/reports/check_routed.log 2>&1; \
+		grep -E '^(ok|KNOWN|MISS|check_routed):' $(BUILD)/reports/check_routed.log > $(BUILD)/reports/check_routed.rpt; \
+		cat $(BUILD)/reports/check_routed.rpt; grep -q '^check_routed: PASS' $(BUILD)/reports/check_routed.rpt

@@ -33,6 +33,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after the first global placement"
 
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_fifo.read_gray", "u_ring.u_fifo.write_gray", "u_ring.u_handshake.core_request", "u_ring.u_handshake.ring_acknowledge", "u_ring.u_handshake.ring_hold"]
+reason = "Gray-coded FIFO pointers and the reset handshake's request, acknowledge and hold levels, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_fifo.storage"]
+reason = "FIFO entries are written in the ring domain at least two core cycles before the synchronized write pointer exposes them, and the core loads one only while the pointers differ"
+
 # Port budgets for the ports that the specification's entries leave to the
 # other mode. Each repeats the budget of the same interface in the mode that
 # the specification names, so none is easier than a locked one.
