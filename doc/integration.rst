@@ -9,8 +9,9 @@ behaviour are in ``doc/interface.rst``.
 Outline and pins
 ----------------
 
-The die is 272.16 x 136.08 um (core 267.84 x 131.76 um, 2:1, long west to
-east), sized for 62% utilization with the macros counted. Signal pins are on
+The die is 280.80 x 140.40 um (core 276.48 x 136.08 um, 2:1, long west to
+east), sized for 62% utilization with the macros counted, and fixed at RTL
+freeze. Signal pins are on
 M4 (west and east edges) and M5 (north and south edges).
 
 .. list-table::

@@ -14,6 +14,28 @@ and the testbench. Every arithmetic rule below is bit-exact. The port-level
 view, the configuration address map and the ordering rules are in
 ``doc/interface.rst``.
 
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it in the README. These
+values are fixed from there on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen value
+   * - LANES
+     - 128 (8 rows by 16 columns)
+   * - score offset L
+     - 390 cycles from the slot start
+   * - outline
+     - die 280.80 x 140.40 um, core 276.48 x 136.08 um (2:1), 62% utilization
+       at the floorplan with the macros counted
+
+A later RTL change needs a reason from a report, a review or a failing test,
+and is recorded in ``runs/``.
+
 Clocks, resets and modes
 ------------------------
 
