@@ -99,7 +99,7 @@ First review
      - medium
      - LVT clock cells, clock wires on M5 to M7, and port registers behind
        always-enabled gates of the same cell.
-     - ``scripts/check_clock.tcl`` (insertion delay) and sign-off's clocks
+     - ``scripts/clock_insertion.tcl`` (insertion delay, ``make check-clock``) and sign-off's clocks
        check at the first clock-tree run
    * - 10
      - A dense reduction east of the array pulled 2,560 accumulator bits

@@ -413,6 +413,118 @@ even cycles 80 to 150 (one word serves two steps), and biases, shifts and
 dense2 weights in the free cycles between. DW0 and DW1 are read together in
 cycles 164 to 179.
 
+Floorplan
+---------
+
+The die is 280.80 x 140.40 um with a 2.16 um margin to the core. The core
+area is the synthesized cell area after the scan swap (12,594 um2) times 1.25
+for placement repair, SRAM hold buffers and the clock tree, plus 7,659 um2 of
+SRAM, over 62% utilization, shaped 2:1. The floorplan check reads 62.9% at
+the floorplan and 57% after routing (cells only, no fill).
+
+Every fakeram has all its signal pins on one side on M4, so only R0 (pins
+west) and MY (pins east) are used, and each pin side faces a channel of
+standard cells. The north row, west to east, with the lower-left corners of
+the macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Lower left (um)
+     - Pin side faces
+   * - CR0
+     - MY
+     - 2.16, 116.64
+     - the front end
+   * - IMG0 to IMG3, stacked
+     - MY
+     - 87.54, from 132.24 down in steps of 6.576
+     - the 14 um image channel
+   * - CW
+     - R0
+     - 116.17, 116.64
+     - the image channel
+   * - FM0
+     - MY
+     - 132.89, 91.44
+     - the 30 um FM channel
+   * - FM1
+     - R0
+     - 196.14, 91.44
+     - the FM channel
+   * - DW0
+     - R0
+     - 245.39, 91.44
+     - the 16 um dense channel
+   * - CR1
+     - MY
+     - 2.16, 2.16
+     - the front end
+   * - DW1
+     - R0
+     - 245.39, 2.16
+     - the array's east side
+
+The IMG macros are 0.576 um (twelve M4 tracks) apart, because their pins
+start 48 nm from the macro edge and abutted macros left M4 spacing faults. The
+constituent pins are on the west edge between CR0 and CR1, the score pins on
+the east edge between DW0 and DW1, ``clk`` and ``rst_n`` at the north centre,
+and the ring and scan pins on the south edge. Every macro has a 1.08 um halo.
+
+Clock tree
+----------
+
+``clk`` runs from the north-centre pin to a BUFx16f at the die centre and on
+to four BUFx12f taps at the quadrant centres, on M6 and M7 with double width
+and spacing. LVT trees below the taps reach one level of clock gates, placed
+beside their registers. The SRAM gates are ICGx5, because an SRAM clock pin
+loads 25 fF, and hang one level above the leaves. ``ring_clk`` has a tree of
+its own. Port registers sit behind always-open gates of the same ICGx2 cell
+as the register gates, whose enable comes from a register set at the first
+edge, because the timer passes no clock edge through a gate whose enable is
+tied high.
+
+.. list-table:: Insertion delay at SS
+   :header-rows: 1
+
+   * - Section
+     - Budget (ps)
+     - Routed (ps)
+   * - pin to the die centre, trunk
+     - 90
+     -
+   * - centre to the gate's region
+     - 150
+     -
+   * - clock gate
+     - 50
+     -
+   * - gate to flop
+     - 40
+     -
+   * - margin
+     - 50
+     -
+   * - total to the registers
+     - 380
+     - 260 to 297
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps (the platform's), M7 straps of
+0.544 um every 11.52 um that join M6 to M8 (both horizontal), M8 straps of
+0.8 um every 5.76 um and M9 straps of 1.6 um every 11.52 um. M8 runs at half
+the pitch of M9 so that every 6 um IMG macro lies under an M8 strap of each
+net. Each SRAM has its own M5 to M7 straps over its M4 supply pins. We assume
+bumps on every third M9 strap of each net, 34.56 um apart in both directions.
+At the array's 3.5 W/mm2 (5.56 uA/um2) a resistor model of this mesh drops
+5.7 mV and the rails and straps below it about 2 mV, against 15.75 mV (2.5%)
+per rail. Sign-off's static drop with those feed points is 1.22% on VSS and
+0.91% on VDD.
+
 Memories
 --------
 
