@@ -91,3 +91,13 @@ were made on the RTL of the first integration, before the ring forwarding fix.
      - 0
      - 88,172
      - 21,354
+   * - 8, frozen design, sign-off pass (`05_signoff_pass.rst`)
+     - ``b010ab1``
+     - GDS after the ECO stage, extracted
+     - +23.3 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 95 edges
+     - 0
+     - 88,172
+     - 21,354

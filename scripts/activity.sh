@@ -41,11 +41,22 @@ if ! $verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   exit 1
 fi
 
+# WINDOW
+# The power window starts at the first constituent word of the workload run, a rising
+# edge at (2 c + 1) x 0.3465 ns for core cycle c; the runs share that cycle.
+first=$(grep -v '^//' tests/cases/workload/core.hex | awk '{ bit = substr($1, 9, 1); if (index("13579bdfBDF", bit)) { print substr($1, 1, 8); exit } }')
+if [ -z "$first" ]; then
+  echo "FAIL no constituent word in tests/cases/workload/core.hex"
+  exit 1
+fi
+from_ns=$(( ( (2 * 16#$first + 1) * 3465 ) / 10000 ))
+echo "activity from $from_ns ns (core cycle $((16#$first)))"
+
 # RUNS
 status=0
 for name in $runs; do
   rm -f "$out/$name.saif"
-  "$out/obj/bench" +test="$name" +period_ns=0.693 +activity="$out/$name.saif" +verilator+rand+reset+2 \
+  "$out/obj/bench" +test="$name" +period_ns=0.693 +activity="$out/$name.saif" +activity_from_ns=$from_ns +verilator+rand+reset+2 \
     > "$out/$name.log" 2>&1
   code=$?
   last=$(grep -v '^- ' "$out/$name.log" | tail -n 1)
@@ -53,6 +64,22 @@ for name in $runs; do
   if [ "$code" -ne 0 ] || [ "$last" != "BENCH PASS" ] || [ ! -s "$out/$name.saif" ]; then
     echo "FAIL run $name, see $out/$name.log"
     status=1
+    continue
   fi
+
+  # The simulator counts toggles from the start of the record but gives the whole run as its
+  # duration, so the duration is cut to the window to keep toggle rates and duty true.
+  if ! grep -q '^(TIMESCALE 1ps)' "$out/$name.saif"; then
+    echo "FAIL $out/$name.saif is not in ps"
+    status=1
+    continue
+  fi
+  duration=$(awk '/^\(DURATION / { gsub(/[()]/, ""); print $2; exit }' "$out/$name.saif")
+  if [ -z "$duration" ] || [ "$duration" -le $((from_ns * 1000)) ]; then
+    echo "FAIL no usable DURATION in $out/$name.saif"
+    status=1
+    continue
+  fi
+  sed -i "s/^(DURATION $duration)/(DURATION $((duration - from_ns * 1000)))/" "$out/$name.saif"
 done
 exit $status
