@@ -134,6 +134,19 @@ and while the core is in reset.
 
 ``out_data`` is zero whenever ``out_valid`` is low.
 
+A reset or a re-lock takes effect on the score stream a few cycles after the
+word or level that causes it:
+
+* If ``rst_n`` is sampled low at edge *e*, score words due at edges *e* + 1
+  and *e* + 2 still appear, and ``out_valid`` is low from *e* + 3 until a jet
+  that opened after the reset sends its word.
+* If a word sampled at edge *e* re-locks the frame, score words due at
+  *e* + 1 and *e* + 2 are still sent and every later one of the abandoned
+  jets is dropped.
+
+The testbench keeps resets and re-locks at least six cycles away from any
+score word, so no expectation rests on these edges.
+
 Configuration ring
 ------------------
 
