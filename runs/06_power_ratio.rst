@@ -53,9 +53,18 @@ one level of gates beside the registers, the trunk, the H-tree and about
 gates' own clock pins (most of the sequential power of the empty run). The
 idle datapath itself draws almost nothing (0.19 mW combinational).
 
-The misses stand in ``signoff/pending``. A fix needs fewer leaf gates on the
-tree or gates nearer the root (one per unit, opened by the unit's activity),
-and the second is a change of the clock plan, which chose one level to keep
-the insertion delay under 380 ps. The routed insertion delay is 297 ps, which
+A breakdown of the empty run by instance (OpenROAD, the same activity and
+parasitics) puts 4.42 mW in the 1,392 clock buffers, 4.12 mW of it in the
+462 leaf buffers that drive the gates and the ungated flops, 0.65 mW in the
+1,180 gates, and 1.59 mW of flop internal power. The last is the flops that
+are clocked in every cycle: the 778 flops behind no gate (5%, counted by
+``make check-gating``), among them the synchronizers, and the port registers
+behind their always-open gates.
+
+The misses stand in ``signoff/pending``. A fix needs the leaf buffers of idle units
+to stop: coarser enables, so that fewer gates each drive a buffered subtree
+of a unit, or gates nearer the root (one per unit, opened by the unit's
+activity). The second is a change of the clock plan, which chose one level
+to keep the insertion delay under 380 ps. The routed insertion delay is 297 ps, which
 leaves room for one more gate (about 50 ps), so the plan change goes to
 review first.
