@@ -97,3 +97,32 @@ Chains 0 to 14 run on ``clk`` and chain 15 on ``ring_clk``. ``scan_en`` is 0
 in functional mode and 1 in shift mode, where both clocks run at 10 ns. The
 ASAP7 scan flop has only an inverting output, so each chain inverts at every
 flop. The chain lengths are in ``runs/``.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/bzura/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``bzura.gds``
+     - the layout, SRAM cells empty (the kit ships abstracts only)
+   * - ``bzura.lef``
+     - the abstract, 280.8 x 140.4 um, pins on their edges, VDD and VSS on M9
+   * - ``bzura_ss.lib``, ``bzura_ff.lib``
+     - timing models, each written in a session with only its corner loaded
+   * - ``bzura.v``
+     - the netlist after the ECO stage
+   * - ``bzura_ss.spef``, ``bzura_ff.spef``
+     - the extraction (ASAP7 has one set of RC rules for both corners)
+   * - ``bzura.sdc``
+     - the functional constraints
+
+The timing models leave out the exceptions between the two clocks, and the
+SDC's port budgets call the mean-arrival helper of the sign-off installation
+(``/opt/signoff/sdc.tcl``), which the integrator needs beside it. With
+propagated clocks the SS model gives 368 to 431 ps from ``clk`` to
+``out_data`` and the FF model 210 to 256 ps.
