@@ -202,12 +202,12 @@ proc enable_loads {net inverted} {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|HB|INV)} $master]} {
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       set out [[$inst findITerm Y] getNet]
-      lappend found {*}[enable_loads $out [expr {$inverted ^ [string match INV* $master]}]]
+      lappend found {*}[enable_loads $out [expr {$inverted ^ [regexp {^(INV|CKINV)} $master]}]]
       lappend ::old_tree $inst $out
     } elseif {$inverted} {
-      error "scan stitch: [$inst getName] reads scan_en inverted"
+      error "scan stitch: [$inst getName] ($master) reads scan_en inverted"
     } else {
       lappend found $iterm
     }
