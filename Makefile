@@ -88,12 +88,15 @@ $(BUILD)/final.gds: $(BUILD)/eco/7_eco.odb flow/gds.py
 		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)))
 
 # CHECKS
-check-floorplan: $(BUILD)/2_place.odb
+check-floorplan: $(BUILD)/eco/7_eco.odb
 	STAGE=floorplan DEF=$(BUILD)/1_floorplan.def $(OPENROAD) -exit flow/check_floorplan.tcl \
 		> $(BUILD)/logs/check_floorplan.log 2>&1 || { grep -E 'MISS|Error' $(BUILD)/logs/check_floorplan.log; exit 1; }
 	STAGE=place DEF=$(BUILD)/2_place.def $(OPENROAD) -exit flow/check_floorplan.tcl \
 		> $(BUILD)/logs/check_place.log 2>&1 || { grep -E 'MISS|Error' $(BUILD)/logs/check_place.log; exit 1; }
-	@grep -h '^ok\|^chain\|check:' $(BUILD)/logs/check_floorplan.log $(BUILD)/logs/check_place.log
+	STAGE=routed DEF=$(BUILD)/eco/eco.def $(OPENROAD) -exit flow/check_floorplan.tcl \
+		> $(BUILD)/logs/check_routed_outline.log 2>&1 || { grep -E 'MISS|Error' $(BUILD)/logs/check_routed_outline.log; exit 1; }
+	@grep -h '^ok\|^chain\|check:' $(BUILD)/logs/check_floorplan.log $(BUILD)/logs/check_place.log \
+		$(BUILD)/logs/check_routed_outline.log
 
 clean-flow:
 	rm -rf $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/synth.v

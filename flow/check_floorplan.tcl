@@ -41,36 +41,30 @@ if {abs($aspect - 2.0) > 0.04} {
 }
 
 # UTILIZATION
-# At the floorplan the cells are counted as they will grow (cell_growth); once placed, as they stand
+# Standard cells with taps, without fillers, plus the SRAMs, over the core. The band holds on the
+# routed layout; before routing the figure is only reported.
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
-set tap_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]]} continue
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[string match TAPCELL* [$master getName]]} {
-    set tap_area [expr {$tap_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-if {$stage eq "floorplan"} {
-  set utilization [expr {($cell_area * $cell_growth + $tap_area + $macro_area) / $core_area}]
-  set low 0.60
-  set high 0.64
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+set figure [format "utilization %.1f%% at %s (cells %.0f um2, SRAMs %.0f um2, core %.0f um2)" \
+  [expr {100 * $utilization}] $stage $cell_area $macro_area $core_area]
+if {$stage ne "routed"} {
+  puts "check: $figure"
+} elseif {abs($utilization - $core_utilization) > 0.01} {
+  miss [format "%s, outside %.0f +/- 1%%" $figure [expr {100 * $core_utilization}]]
 } else {
-  set utilization [expr {($cell_area + $tap_area + $macro_area) / $core_area}]
-  set low 0.45
-  set high 0.64
-}
-if {$utilization < $low || $utilization > $high} {
-  miss [format "utilization %.1f%% at %s, outside %.0f to %.0f%%" [expr {100 * $utilization}] $stage \
-    [expr {100 * $low}] [expr {100 * $high}]]
-} else {
-  pass [format "utilization %.1f%% at %s" [expr {100 * $utilization}] $stage]
+  pass $figure
 }
 
 # MACROS

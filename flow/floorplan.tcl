@@ -27,8 +27,8 @@ puts $report [format "flops behind clock gates: %d of %d (%.1f%%)" $gated $flops
 close $report
 
 # CORE SIZE
-# The core holds the cells after placement repair, hold buffers and the clock tree (cell_growth
-# times the scan netlist), with the macros, at the planned utilization and 2:1.
+# The core holds the routed cells (cell_growth times the scan netlist) and the macros at the planned
+# utilization, shaped 2:1.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -44,18 +44,15 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area * $cell_growth + $macro_area) / $core_utilization}]
 # The die is die_aspect (2:1) wide over high, so a core of height h and margin m is a h + 2m (a - 1)
-# wide. Heights step by 2.16 um (eight rows, and M4's track pitch), widths by 0.432 um (sites and
-# M5 tracks).
+# wide. Heights step by 2.16 um (eight rows, and M4's track pitch), so the width, in steps of 0.432 um
+# (sites and M5 tracks), then gives the area, and the aspect moves by under 1%.
 set stretch [expr {2 * $core_margin * ($die_aspect - 1)}]
 set core_height [expr {(-$stretch + sqrt($stretch ** 2 + 4 * $die_aspect * $core_area)) / (2 * $die_aspect)}]
 set core_height [expr {2.16 * round($core_height / 2.16)}]
-set core_width [expr {0.432 * round(($die_aspect * $core_height + $stretch) / 0.432)}]
-if {[info exists core_size]} {
-  lassign $core_size core_width core_height
-}
+set core_width [expr {0.432 * round($core_area / $core_height / 0.432)}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "core size: cells %.0f um2 (x%.2f), macros %.0f um2, core %.2f x %.2f um" \
+puts [format "core size: cells %.0f um2 (x%.3f), macros %.0f um2, core %.2f x %.2f um" \
   $cell_area $cell_growth $macro_area $core_width $core_height]
 
 initialize_floorplan -site $site_name \

@@ -16,11 +16,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* SDFL*_
 # FLOORPLAN
 set core_utilization 0.62                      ;# cells and macros over the core
 set die_aspect 2.0                             ;# width over height
-# Placement repair, hold buffers on about 1,400 SRAM inputs and the clock tree add to the scan
-# netlist's cell area; ASAP7 blocks grew by 8 to 24% from there to routing
-set cell_growth 1.25
-# Frozen at RTL freeze: the core that the rule above gave for the frozen netlist (die 280.80 x 140.40 um)
-set core_size {276.48 136.08}
+# Growth of the scan netlist's cell area to the routed cells with taps, measured on the last routed
+# run (runs/08_outline.rst). The outline follows from it and stays fixed until the next routed run.
+set cell_growth 1.087
 set core_margin 2.16                           ;# die edge to core edge, eight rows
 set site_name asap7sc7p5t
 set macro_halo 1.08                            ;# keep-out around every macro

@@ -69,3 +69,7 @@ macro_mw.fakeram7_64x28 = 0.5
 [[goal]]
 figure = "bench_jet_interval_cycles"
 max = 216
+
+[[goal]]
+figure = "die_area_um2"
+max = 36300
