@@ -1,13 +1,16 @@
 Flow runs
 =========
 
-The power ratios of the frozen design are in ``06_power_ratio.rst``.
+The power ratios of the frozen design are in ``06_power_ratio.rst``, the
+outline change in ``08_outline.rst``.
 
 Every run is of the full block, slow corner (SS, 0.63 V, 100 C) with 21 ps
 setup uncertainty and 5% derates. WNS and TNS are setup, hold is the worst
 hold slack (ideal clocks before the tree). Overflow is global-route gcell
 edges over the adjusted capacity (none was over the real tracks). Cells are
-standard cells after the stage, area is the standard-cell area. Runs 1 and 4
+standard cells after the stage. Standard-cell area counts taps and no
+fillers. Utilization adds the 7,659 um2 of SRAM and divides by the core area.
+Runs 2, 3 and 6 did not record their core. Runs 1 and 4
 were made on the RTL of the first integration, before the ring forwarding fix.
 
 .. list-table::
@@ -22,7 +25,8 @@ were made on the RTL of the first integration, before the ring forwarding fix.
      - Overflow
      - DRC
      - Cells
-     - Area (um2)
+     - Standard-cell area (um2)
+     - Utilization
    * - 1, first placement (`01_first_placement.rst`)
      - first integration
      - placement
@@ -32,7 +36,8 @@ were made on the RTL of the first integration, before the ring forwarding fix.
      - 13 edges (estimate)
      -
      - 69,768 synthesized
-     - 19,659
+     - 12,000
+     - 55.7%
    * - 2, placement of the complete RTL (`01_first_placement.rst`)
      - ``01ff2ab``
      - placement
@@ -42,7 +47,8 @@ were made on the RTL of the first integration, before the ring forwarding fix.
      - 13 edges (estimate)
      -
      - 77,844
-     - 20,079
+     - 12,420
+     -
    * - 3, RTL timing pass (`02_rtl_timing.rst`)
      - ``3f3bba9``
      - placement
@@ -52,7 +58,8 @@ were made on the RTL of the first integration, before the ring forwarding fix.
      -
      -
      - 80,731 synthesized
-     - 20,825
+     - 13,166
+     -
    * - 4, first route (`03_first_route.rst`)
      - first integration
      - final, extracted
@@ -82,7 +89,8 @@ were made on the RTL of the first integration, before the ring forwarding fix.
      - 77 edges
      - 0
      - 88,367
-     - 21,336
+     - 13,677
+     -
    * - 7, ring port gate without keep attribute (`03_first_route.rst`)
      - ``10c8277``
      - GDS after the ECO stage, extracted
@@ -92,7 +100,8 @@ were made on the RTL of the first integration, before the ring forwarding fix.
      - 95 edges
      - 0
      - 88,172
-     - 21,354
+     - 13,695
+     - 56.8%
    * - 8, frozen design, sign-off pass (`05_signoff_pass.rst`)
      - ``b010ab1``
      - GDS after the ECO stage, extracted
@@ -102,4 +111,16 @@ were made on the RTL of the first integration, before the ring forwarding fix.
      - 95 edges
      - 0
      - 88,172
-     - 21,354
+     - 13,695
+     - 56.8%
+   * - 9, new outline, frozen netlist (`08_outline.rst`)
+     - ``fb000f1``
+     - GDS after the ECO stage, extracted
+     - +12.0
+     - 0
+     - +9.5
+     - 101 edges
+     - 0
+     - 88,006
+     - 13,644
+     - 61.9%
