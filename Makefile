@@ -168,18 +168,21 @@ scan-shift: $(BUILD)/eco/7_eco.odb
 	NETLIST=$(BUILD)/eco/eco.v CHAINS=$(BUILD)/reports/scan_chains.txt SCAN_DIR=$(BUILD)/scan_shift tools/scan_shift.sh
 
 # HAND-OFF VIEWS
-# Each timing model is written in a session of its own corner
+# Each timing model and each SDC with resolved port delays is written in a session of its own corner
 VIEWS := $(BUILD)/views
 .PHONY: views check-routed
 
 views: $(BUILD)/final.gds
+	rm -rf $(VIEWS)
 	$(call run_logged,views_lef,$(call pnr_run,flow/views.tcl))
 	$(call run_logged,views_ss,CORNER=slow $(call pnr_run,flow/views_timing.tcl))
 	$(call run_logged,views_ff,CORNER=fast $(call pnr_run,flow/views_timing.tcl))
-	cp $(BUILD)/eco/eco.v $(VIEWS)/bzura.v
+	$(call run_logged,views_sdc_func_ss,CORNER=slow MODE=func $(call pnr_run,flow/views_sdc.tcl))
+	$(call run_logged,views_sdc_shift_ss,CORNER=slow MODE=shift $(call pnr_run,flow/views_sdc.tcl))
+	$(call run_logged,views_sdc_func_ff,CORNER=fast MODE=func $(call pnr_run,flow/views_sdc.tcl))
+	$(call run_logged,views_sdc_shift_ff,CORNER=fast MODE=shift $(call pnr_run,flow/views_sdc.tcl))
 	cp $(BUILD)/eco/eco_slow.spef $(VIEWS)/bzura_ss.spef
 	cp $(BUILD)/eco/eco_fast.spef $(VIEWS)/bzura_ff.spef
-	cp constraints/bzura_func.sdc $(VIEWS)/bzura.sdc
 	cp $(BUILD)/final.gds $(VIEWS)/bzura.gds
 
 # ROUTED FLOW GATE
