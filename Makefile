@@ -170,7 +170,7 @@ scan-shift: $(BUILD)/eco/7_eco.odb
 # HAND-OFF VIEWS
 # Each timing model and each SDC with resolved port delays is written in a session of its own corner
 VIEWS := $(BUILD)/views
-.PHONY: views check-routed
+.PHONY: views read-views check-routed
 
 views: $(BUILD)/final.gds
 	rm -rf $(VIEWS)
@@ -184,6 +184,29 @@ views: $(BUILD)/final.gds
 	cp $(BUILD)/eco/eco_slow.spef $(VIEWS)/bzura_ss.spef
 	cp $(BUILD)/eco/eco_fast.spef $(VIEWS)/bzura_ff.spef
 	cp $(BUILD)/final.gds $(VIEWS)/bzura.gds
+
+# Each view read back once in a fresh session, the timing against the netlist at each corner.
+# $(call read_view,LOG,SETTINGS)
+READBACK := $(BUILD)/readback
+read_view = VIEWS=$(VIEWS) READBACK=$(READBACK) $(2) $(call pnr_run,scripts/read_views.tcl) \
+	> $(READBACK)/$(1).log 2>&1; status=$$?; grep -E '^(ok|FAIL|read_views|  )' $(READBACK)/$(1).log; exit $$status
+
+# The last line holds the resolved SDC to the constraints it came from, which it may never beat.
+# $(call read_corner,CORNER)
+define read_corner
+$(call read_view,shift_$(1),STEP=netlist CORNER=$(1) SDC=$(VIEWS)/bzura_shift_$(1).sdc)
+$(call read_view,netlist_$(1),STEP=netlist CORNER=$(1) TABLE=$(READBACK)/netlist_$(1).txt)
+$(call read_view,model_$(1),STEP=model CORNER=$(1) TABLE=$(READBACK)/model_$(1).txt REFERENCE=$(READBACK)/netlist_$(1).txt)
+$(call read_view,source_$(1),STEP=netlist CORNER=$(1) SDC=constraints/bzura_func.sdc COMPARE=not_below REFERENCE=$(READBACK)/netlist_$(1).txt)
+endef
+
+read-views:
+	mkdir -p $(READBACK)
+	$(PYTHON_EXE) scripts/read_gds.py --gds $(VIEWS)/bzura.gds --lef $(VIEWS)/bzura.lef
+	$(call read_view,lef,STEP=lef)
+	$(call read_view,pg,STEP=pg)
+	$(call read_corner,ss)
+	$(call read_corner,ff)
 
 # ROUTED FLOW GATE
 # Items listed in signoff/pending as bzura:flow:ITEM are printed as known and do not fail
