@@ -101,7 +101,9 @@ flop. The chain lengths are in ``runs/``.
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/bzura/views``:
+``make views`` writes the hand-off views into ``build/bzura/views`` from the
+database after the ECO stage, and ``make read-views`` reads each of them back
+once on the kit (``runs/07_views.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -111,18 +113,68 @@ Views
    * - ``bzura.gds``
      - the layout, SRAM cells empty (the kit ships abstracts only)
    * - ``bzura.lef``
-     - the abstract, 280.8 x 140.4 um, pins on their edges, VDD and VSS on M9
-   * - ``bzura_ss.lib``, ``bzura_ff.lib``
-     - timing models, each written in a session with only its corner loaded
+     - the abstract, 280.8 x 140.4 um, signal pins on their edges, M1 to M7
+       blocked, VDD and VSS as pins with their M8 and M9 straps
+   * - ``bzura_pg.v``
+     - the netlist after the ECO stage, with VDD and VSS on every cell and SRAM
    * - ``bzura.v``
-     - the netlist after the ECO stage
+     - the same netlist without supply pins
+   * - ``bzura_ss.lib``, ``bzura_ff.lib``
+     - timing models of the functional mode, each written in a session with
+       only its corner loaded
    * - ``bzura_ss.spef``, ``bzura_ff.spef``
      - the extraction (ASAP7 has one set of RC rules for both corners)
-   * - ``bzura.sdc``
-     - the functional constraints
+   * - ``bzura_func_ss.sdc``, ``bzura_shift_ss.sdc``, ``bzura_func_ff.sdc``,
+       ``bzura_shift_ff.sdc``
+     - the constraints of each mode, with the port delays resolved at SS and
+       at FF
 
-The timing models leave out the exceptions between the two clocks, and the
-SDC's port budgets call the mean-arrival helper of the sign-off installation
-(``/opt/signoff/sdc.tcl``), which the integrator needs beside it. With
-propagated clocks the SS model gives 368 to 431 ps from ``clk`` to
-``out_data`` and the FF model 210 to 256 ps.
+Neither netlist holds fillers or taps. The taps have no timing view or
+simulation model in the kit and reach the rails by abutment, which the layout
+holds.
+
+The supply pins are the straps themselves, horizontal on M8 (0.8 um wide,
+5.76 um pitch) and upright on M9 (1.6 um, 11.52 um). M8 and M9 carry no
+blockage, so the chip's grid can join the straps anywhere along them.
+
+The project's constraints count each port budget from the clock's arrival at
+the register nearest its mean arrival, and compute it from the layout. The
+hand-off SDCs hold that arrival in plain numbers and source nothing. An input
+delay is the budget plus the register's late arrival (for setup) or its early
+arrival (for hold), and an output delay is the budget less its early or late
+arrival. A comment above each group of ports names the register and gives its
+arrival at that corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean arrival, SS
+     - Reference, early and late, SS
+     - Mean arrival, FF
+     - Reference, early and late, FF
+   * - ``clk``
+     - 249.4 ps
+     - 230.9, 267.9 ps
+     - 145.0 ps
+     - 134.4, 155.7 ps
+   * - ``ring_clk``
+     - 195.9 ps
+     - 182.5, 209.3 ps
+     - 112.0 ps
+     - 103.8, 120.2 ps
+
+Time each corner with its own file, because the SS numbers would make input
+hold at FF 97 ps too easy. At the inputs the files time exactly as the
+project's constraints. At the outputs they are 7 to 27 ps more pessimistic at
+SS and 4 to 8 ps at FF, because a reference pin lets OpenSTA remove the clock
+path that the launching register shares with the reference register, and a
+plain number does not.
+
+The timing models leave out the exceptions between the two clocks. Their setup
+and hold checks already hold the block's 5% derates, but their clock-to-output
+arcs are nominal, so the chip's derates must apply to the model cell as to any
+other cell. Timed so in a wrapper with the hand-off SDC (``BUFx4`` drive on
+every input, 5 fF on every output), both models agree with the netlist and
+SPEF within 3 ps at every port. The SS model then gives 372 to 478 ps from
+``clk`` to ``out_data`` and the FF model 206 to 277 ps.
