@@ -1,7 +1,8 @@
 Flow runs
 =========
 
-The power ratios of the frozen design are in ``06_power_ratio.rst``.
+The power ratios of the frozen design are in ``06_power_ratio.rst``. The hand-off
+views and their read-back are in ``07_views.rst``.
 
 Every run is of the full block, slow corner (SS, 0.63 V, 100 C) with 21 ps
 setup uncertainty and 5% derates. WNS and TNS are setup, hold is the worst
