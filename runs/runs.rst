@@ -2,7 +2,8 @@ Flow runs
 =========
 
 The power ratios of the frozen design are in ``06_power_ratio.rst``, the
-outline change in ``08_outline.rst``.
+hand-off views and their read-back in ``07_views.rst``, and the outline change
+in ``08_outline.rst``.
 
 Every run is of the full block, slow corner (SS, 0.63 V, 100 C) with 21 ps
 setup uncertainty and 5% derates. WNS and TNS are setup, hold is the worst
