@@ -50,6 +50,7 @@ module bzura (
   logic        slot_window;
   logic        event_close;
   logic [5:0]  slot_words;
+  logic        word_present;
   logic        word_accept;
   logic        word_first;
   logic        word_relock;
@@ -77,6 +78,7 @@ module bzura (
     .slot_window   (slot_window),
     .event_close   (event_close),
     .slot_words    (slot_words),
+    .word_present  (word_present),
     .word_accept   (word_accept),
     .word_first    (word_first),
     .word_relock   (word_relock),
@@ -165,20 +167,22 @@ module bzura (
   logic signed [40:0] sum_etaphi;
 
   bzura_moment u_moment (
-    .clk        (clk),
-    .reset      (reset),
-    .word_valid (word_accept),
-    .word_first (word_first),
-    .word_em    (word_em),
-    .word_had   (word_had),
-    .word_eta   (word_eta),
-    .word_phi   (word_phi),
-    .sum_et     (sum_et),
-    .sum_eta    (sum_eta),
-    .sum_phi    (sum_phi),
-    .sum_eta2   (sum_eta2),
-    .sum_phi2   (sum_phi2),
-    .sum_etaphi (sum_etaphi)
+    .clk          (clk),
+    .reset        (reset),
+    .scan_enable  (scan_en),
+    .word_present (word_present),
+    .word_valid   (word_accept),
+    .word_first   (word_first),
+    .word_em      (word_em),
+    .word_had     (word_had),
+    .word_eta     (word_eta),
+    .word_phi     (word_phi),
+    .sum_et       (sum_et),
+    .sum_eta      (sum_eta),
+    .sum_phi      (sum_phi),
+    .sum_eta2     (sum_eta2),
+    .sum_phi2     (sum_phi2),
+    .sum_etaphi   (sum_etaphi)
   );
 
   logic signed [11:0] centre_eta;

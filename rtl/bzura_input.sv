@@ -17,6 +17,7 @@ module bzura_input (
   input  logic [5:0]  slot_words,     // words taken in this slot so far
 
   // Framing outcome of the word in the port register
+  output logic        word_present,   // a word is in the port register, taken or not
   output logic        word_accept,
   output logic        word_first,
   output logic        word_relock,
@@ -65,6 +66,7 @@ module bzura_input (
 
   // WORD FIELDS
 
+  assign word_present = port_valid;
   assign word_em = port_data[11:0];
   assign word_had = port_data[23:12];
   assign word_eta = port_data[35:24];

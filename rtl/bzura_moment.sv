@@ -2,6 +2,8 @@
 module bzura_moment (
   input  logic               clk,
   input  logic               reset,
+  input  logic               scan_enable,
+  input  logic               word_present,       // a word in the input port register, taken or not
   input  logic               word_valid,
   input  logic               word_first,
   input  logic [11:0]        word_em,
@@ -16,15 +18,28 @@ module bzura_moment (
   output logic signed [40:0] sum_etaphi
 );
 
-  // STAGE VALIDS
+  // UNIT CLOCK
+  // The gate opens for every word in the input port register rather than for a taken word, whose
+  // framing decode is too long for the early clock of the gate. The stage valids need no enable of
+  // their own.
+  logic       unit_clk;
   logic [5:1] valid;
+
+  bzura_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (reset || word_present || valid != '0),
+    .test_enable (scan_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  // STAGE VALIDS
   logic [5:1] first;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       valid <= '0;
       first <= '0;
-    end else if (word_valid || valid != '0) begin
+    end else begin
       valid <= {valid[4:1], word_valid};
       first <= {first[4:1], word_first};
     end
@@ -35,7 +50,7 @@ module bzura_moment (
   logic signed [11:0] eta_1;
   logic signed [11:0] phi_1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (word_valid) begin
       et_1 <= {1'b0, word_em} + {1'b0, word_had};
       eta_1 <= word_eta;
@@ -52,7 +67,7 @@ module bzura_moment (
   logic signed [11:0] eta_2;
   logic signed [11:0] phi_2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (valid[1]) begin
       eta_low_2 <= $signed({1'b0, et_1}) * $signed({1'b0, eta_1[5:0]});
       eta_high_2 <= $signed({1'b0, et_1}) * $signed(eta_1[11:6]);
@@ -93,7 +108,7 @@ module bzura_moment (
     .sum      (et_phi_sum)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (valid[2]) begin
       et_eta_3 <= et_eta_sum;
       et_eta_cross_3 <= et_eta_sum;
@@ -112,7 +127,7 @@ module bzura_moment (
   logic signed [31:0] etaphi_low_4;
   logic signed [30:0] etaphi_high_4;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (valid[3]) begin
       eta2_low_4 <= et_eta_3 * $signed({1'b0, eta_3[5:0]});
       eta2_high_4 <= et_eta_3 * $signed(eta_3[11:6]);
@@ -159,7 +174,7 @@ module bzura_moment (
     .sum      (etaphi_sum)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (valid[4]) begin
       eta2_5 <= eta2_sum;
       phi2_5 <= phi2_sum;
@@ -168,7 +183,7 @@ module bzura_moment (
   end
 
   // STAGE 6: SECOND MOMENTS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (valid[5]) begin
       if (first[5]) begin
         sum_eta2 <= 40'(eta2_5);
