@@ -190,19 +190,20 @@ module bzura (
   logic signed [11:0] angle;
 
   bzura_axis u_axis (
-    .clk        (clk),
-    .reset      (reset),
-    .start      (axis_start),
-    .sum_et     (sum_et),
-    .sum_eta    (sum_eta),
-    .sum_phi    (sum_phi),
-    .sum_eta2   (sum_eta2),
-    .sum_phi2   (sum_phi2),
-    .sum_etaphi (sum_etaphi),
-    .centre_eta (centre_eta),
-    .centre_phi (centre_phi),
-    .angle      (angle),
-    .done       (axis_done)
+    .clk         (clk),
+    .reset       (reset),
+    .scan_enable (scan_en),
+    .start       (axis_start),
+    .sum_et      (sum_et),
+    .sum_eta     (sum_eta),
+    .sum_phi     (sum_phi),
+    .sum_eta2    (sum_eta2),
+    .sum_phi2    (sum_phi2),
+    .sum_etaphi  (sum_etaphi),
+    .centre_eta  (centre_eta),
+    .centre_phi  (centre_phi),
+    .angle       (angle),
+    .done        (axis_done)
   );
 
   logic [1023:0] image;

@@ -2,6 +2,7 @@
 module bzura_axis (
   input  logic               clk,
   input  logic               reset,
+  input  logic               scan_enable,
   input  logic               start,
   input  logic [17:0]        sum_et,
   input  logic signed [29:0] sum_eta,
@@ -32,7 +33,20 @@ module bzura_axis (
   logic       rotating;
   logic [3:0] rotate_count;
 
-  always_ff @(posedge clk) begin
+  // UNIT CLOCK
+  // The gate is open from the start until done has fallen again, so the sequence registers need no
+  // enable of their own.
+  logic unit_clk;
+
+  bzura_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (reset || start || dividing || centre_ready || product_ready || square_ready
+                  || difference_ready || quotient_ready || rotating || done),
+    .test_enable (scan_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       dividing <= 1'b0;
       divide_count <= '0;
@@ -44,8 +58,7 @@ module bzura_axis (
       rotating <= 1'b0;
       rotate_count <= '0;
       done <= 1'b0;
-    end else if (start || dividing || centre_ready || product_ready || square_ready || difference_ready
-                 || quotient_ready || rotating || done) begin
+    end else begin
       centre_ready <= dividing && divide_count == 4'd5;
       product_ready <= centre_ready;
       square_ready <= product_ready;
@@ -80,7 +93,7 @@ module bzura_axis (
   logic        negative_y;
   logic        negative_xy;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (start) begin
       divisor <= divisor_zero ? 18'd1 : sum_et;
       divisor_3 <= divisor_zero ? 20'd3 : {2'b0, sum_et} + {1'b0, sum_et, 1'b0};
@@ -117,7 +130,7 @@ module bzura_axis (
   assign magnitude_xy = divisor_zero ? '0 : (sum_etaphi[40] ? 41'(-sum_etaphi) : 41'(sum_etaphi));
 
   bzura_divide #(.DIVIDEND_WIDTH(30), .QUOTIENT_WIDTH(12)) u_divide_x (
-    .clk       (clk),
+    .clk       (unit_clk),
     .load      (start),
     .step      (dividing_centre),
     .dividend  (magnitude_x),
@@ -127,7 +140,7 @@ module bzura_axis (
   );
 
   bzura_divide #(.DIVIDEND_WIDTH(30), .QUOTIENT_WIDTH(12)) u_divide_y (
-    .clk       (clk),
+    .clk       (unit_clk),
     .load      (start),
     .step      (dividing_centre),
     .dividend  (magnitude_y),
@@ -137,7 +150,7 @@ module bzura_axis (
   );
 
   bzura_divide #(.DIVIDEND_WIDTH(40), .QUOTIENT_WIDTH(24)) u_divide_xx (
-    .clk       (clk),
+    .clk       (unit_clk),
     .load      (start),
     .step      (dividing),
     .dividend  (dividend_xx),
@@ -147,7 +160,7 @@ module bzura_axis (
   );
 
   bzura_divide #(.DIVIDEND_WIDTH(40), .QUOTIENT_WIDTH(24)) u_divide_yy (
-    .clk       (clk),
+    .clk       (unit_clk),
     .load      (start),
     .step      (dividing),
     .dividend  (dividend_yy),
@@ -157,7 +170,7 @@ module bzura_axis (
   );
 
   bzura_divide #(.DIVIDEND_WIDTH(41), .QUOTIENT_WIDTH(24)) u_divide_xy (
-    .clk       (clk),
+    .clk       (unit_clk),
     .load      (start),
     .step      (dividing),
     .dividend  (magnitude_xy),
@@ -173,7 +186,7 @@ module bzura_axis (
   logic [11:0] magnitude_phi;
   logic        cross_negative;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (centre_ready) begin
       centre_eta <= negative_x ? -quotient_x : quotient_x;
       centre_phi <= negative_y ? -quotient_y : quotient_y;
@@ -191,7 +204,7 @@ module bzura_axis (
   logic [17:0] cross_low;
   logic [17:0] cross_high;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (product_ready) begin
       square_x_low <= magnitude_eta * {12'd0, magnitude_eta[5:0]};
       square_x_high <= magnitude_eta * {12'd0, magnitude_eta[11:6]};
@@ -207,7 +220,7 @@ module bzura_axis (
   logic [23:0] square_y;
   logic [23:0] cross_product;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (square_ready) begin
       square_x <= {6'd0, square_x_low} + {square_x_high, 6'd0};
       square_y <= {6'd0, square_y_low} + {square_y_high, 6'd0};
@@ -217,7 +230,7 @@ module bzura_axis (
 
   logic signed [25:0] square_difference;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (difference_ready)
       square_difference <= {2'd0, square_x} - {2'd0, square_y};
   end
@@ -325,13 +338,13 @@ module bzura_axis (
   assign vector_next.z = negative_x_step ? vector.z - step_angle : vector.z + step_angle;
   assign vector_in = quotient_ready ? vector_load : vector_next;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (quotient_ready && !reset) begin
       assert (!quotient_xx[23] && !quotient_yy[23]) else $error("second moment quotient above 23 bits");
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (quotient_ready || (rotating && rotate_count != 4'd9)) begin
       vector <= vector_in;
       negative_x_step <= vector_in.y[27];
@@ -339,7 +352,7 @@ module bzura_axis (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (quotient_ready) begin
       shift_x <= 9'd1;
       shift_y <= 9'd1;
@@ -355,7 +368,7 @@ module bzura_axis (
   assign last_y = vector.y[27] ? vector.y + (vector.x >>> 9) : vector.y - (vector.x >>> 9);
   assign last_z = vector.y[27] ? vector.z - ANGLE[9] : vector.z + ANGLE[9];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rotating && rotate_count == 4'd9)
       angle <= last_y < 0 ? last_z - ANGLE[10] : last_z + ANGLE[10];
   end
