@@ -57,21 +57,37 @@ module bzura_binning (
     return result;
   endfunction
 
+  // UNIT CLOCK
+  // The gate is open for a start or a flush and while any stage, the image port or done is busy.
+  logic        unit_clk;
+  logic        reading;
+  logic [5:0]  direction_step;
+  logic [11:0] valid;
+  logic [3:0]  sram_enable;
+  logic        write_back;
+
+  bzura_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (reset || flush || start || reading || cr_read || direction_step != '0 || valid != '0
+                  || sram_enable != '0 || write_back || done),
+    .test_enable (scan_enable),
+    .gated_clk   (unit_clk)
+  );
+
   // JET REGISTERS
   logic [1:0] jet_index;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (start)
       jet_index <= jet;
   end
 
   // CONSTITUENT READS
   // One read every second cycle, so the image port can alternate between read and write.
-  logic       reading;
   logic [5:0] remaining;
   logic       read_last;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset || flush) begin
       reading <= 1'b0;
       cr_read <= 1'b0;
@@ -98,7 +114,6 @@ module bzura_binning (
   // Every constituent of a jet turns by the same angle, so the twelve directions are found once.
   logic signed [13:0] direction_angle;
   logic [11:0]        direction;
-  logic [5:0]         direction_step;
   logic signed [13:0] direction_first;
   logic signed [13:0] direction_second;
   logic [13:0]        step_first;
@@ -117,7 +132,7 @@ module bzura_binning (
     direction_second = 14'(prefix_add(15'(direction_first), 15'(step_second ^ {14{!direction_first[13]}}), !direction_first[13]));
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       direction_step <= '0;
     end else if (start || direction_step != '0) begin
@@ -125,7 +140,7 @@ module bzura_binning (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (start) begin
       direction_angle <= -14'(angle);
     end else if (direction_step != '0) begin
@@ -142,10 +157,9 @@ module bzura_binning (
   // PIPELINE VALIDS
   // Bit k marks the stage a constituent occupies k cycles after its store read: data on cr_data, capture,
   // centring, five rotation stages, binning, image read, read data, saturating add and buffer write.
-  logic [11:0] valid;
   logic [11:0] last;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset || flush || start) begin
       valid <= '0;
       last <= '0;
@@ -164,14 +178,14 @@ module bzura_binning (
 
   assign unused_fields = ^cr_data[63:48];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (valid[0]) begin
       capture_em <= cr_data[11:0];
       capture_had <= cr_data[23:12];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (valid[0]) begin
       capture_eta <= cr_data[35:24];
       capture_phi <= cr_data[47:36];
@@ -187,7 +201,7 @@ module bzura_binning (
   assign centred.x = prefix_add(15'(capture_eta), ~15'(centre_eta), 1'b1);
   assign centred.y = prefix_add(15'(capture_phi), ~15'(centre_phi), 1'b1);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (valid[1]) begin
       point[1] <= rotate(centred, 0, direction[0]);
       energy[1] <= {capture_had, capture_em};
@@ -195,7 +209,7 @@ module bzura_binning (
   end
 
   for (genvar stage = 2; stage <= 6; stage++) begin : g_rotate
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (valid[stage]) begin
         point[stage] <= rotate(rotate(point[stage - 1], 2 * stage - 3, direction[2 * stage - 3]), 2 * stage - 2, direction[2 * stage - 2]);
         energy[stage] <= energy[stage - 1];
@@ -221,7 +235,7 @@ module bzura_binning (
   logic [5:0]  request_address;
   logic [23:0] request_energy;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (valid[7]) begin
       request_hit <= bin_hit;
       request_address <= bin_address;
@@ -237,7 +251,7 @@ module bzura_binning (
   logic [5:0]  read_address;
   logic [23:0] read_energy;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (valid[8]) begin
       read_hit <= request_hit;
       read_written <= written[jet_index][request_address];
@@ -253,7 +267,7 @@ module bzura_binning (
   logic [5:0]  add_address;
   logic [23:0] add_energy;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (valid[9]) begin
       image_word <= read_written ? read_data[jet_index] : '0;
       add_hit <= read_hit;
@@ -280,7 +294,7 @@ module bzura_binning (
   assign total_em = {1'b0, base_em} + {3'd0, add_energy[11:0]};
   assign total_had = {1'b0, base_had} + {3'd0, add_energy[23:12]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset || start) begin
       sum_hit <= 1'b0;
     end else if (valid[10]) begin
@@ -288,7 +302,7 @@ module bzura_binning (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (valid[10]) begin
       sum_address <= add_address;
       sum_em <= total_em[14] ? 14'h3fff : total_em[13:0];
@@ -299,7 +313,6 @@ module bzura_binning (
   // IMAGE SRAM PORT
   // Reads are requested when a constituent leaves the last rotation stage, writes two cycles after
   // its read, so the two never fall in one cycle.
-  logic [3:0] sram_enable;
   logic       sram_write;
   logic [5:0] sram_address;
   logic       write_request;
@@ -308,7 +321,7 @@ module bzura_binning (
   assign write_request = valid[10] && add_hit;
   assign read_request = valid[7] && bin_hit;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       sram_enable <= '0;
     end else if (sram_enable != '0 || valid[7] || valid[10]) begin
@@ -318,7 +331,7 @@ module bzura_binning (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (write_request || read_request) begin
       sram_write <= write_request;
       sram_address <= write_request ? add_address : bin_address;
@@ -366,9 +379,7 @@ module bzura_binning (
   );
 
   // WRITTEN-PIXEL MASKS
-  logic write_back;
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset || flush || start) begin
       write_back <= 1'b0;
     end else if (write_back || valid[10]) begin
@@ -376,15 +387,21 @@ module bzura_binning (
     end
   end
 
+  // Each mask loads whole under one enable, clear or mark, so that synthesis gates it.
+  logic [63:0] written_pixel;
+
+  assign written_pixel = 64'd1 << sum_address;
+
   for (genvar index = 0; index < 4; index++) begin : g_written
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        written[index] <= '0;
-      end else if (start && jet == index) begin
-        written[index] <= '0;
-      end else if (write_back && !flush && jet_index == index) begin
-        written[index][sum_address] <= 1'b1;
-      end
+    logic clear;
+    logic mark;
+
+    assign clear = reset || (start && jet == 2'(index));
+    assign mark = write_back && !flush && jet_index == 2'(index);
+
+    always_ff @(posedge unit_clk) begin
+      if (clear || mark)
+        written[index] <= clear ? '0 : written[index] | written_pixel;
     end
   end
 
@@ -402,7 +419,7 @@ module bzura_binning (
   assign convert_had = rounded_had[8] ? 8'hff : rounded_had[7:0];
 
   for (genvar address = 0; address < 64; address++) begin : g_pixel
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (write_back && !flush && sum_address == address)
         pixel[address] <= {convert_had, convert_em};
     end
@@ -410,16 +427,13 @@ module bzura_binning (
     assign image[16 * address +: 16] = pixel_written[address] ? pixel[address] : 16'd0;
   end
 
-  always_ff @(posedge clk) begin
-    if (reset || start) begin
-      pixel_written <= '0;
-    end else if (write_back && !flush) begin
-      pixel_written[sum_address] <= 1'b1;
-    end
+  always_ff @(posedge unit_clk) begin
+    if (reset || start || (write_back && !flush))
+      pixel_written <= (reset || start) ? '0 : pixel_written | written_pixel;
   end
 
   // DONE
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset || flush || start) begin
       done <= 1'b0;
     end else if (done || valid[11]) begin
