@@ -59,6 +59,8 @@ module bzura_binning (
 
   // UNIT CLOCK
   // The gate is open for a start or a flush and while any stage, the image port or done is busy.
+  // The valids, the direction step, the image port enables, write_back and done return to zero
+  // before it closes, so they load on the unit clock alone.
   logic        unit_clk;
   logic        reading;
   logic [5:0]  direction_step;
@@ -135,7 +137,7 @@ module bzura_binning (
   always_ff @(posedge unit_clk) begin
     if (reset) begin
       direction_step <= '0;
-    end else if (start || direction_step != '0) begin
+    end else begin
       direction_step <= start ? 6'b000001 : {direction_step[4:0], 1'b0};
     end
   end
@@ -163,7 +165,7 @@ module bzura_binning (
     if (reset || flush || start) begin
       valid <= '0;
       last <= '0;
-    end else if (cr_read || valid != '0) begin
+    end else begin
       valid <= {valid[10:0], cr_read};
       last <= {last[10:0], cr_read && read_last};
     end
@@ -324,7 +326,7 @@ module bzura_binning (
   always_ff @(posedge unit_clk) begin
     if (reset) begin
       sram_enable <= '0;
-    end else if (sram_enable != '0 || valid[7] || valid[10]) begin
+    end else begin
       sram_enable <= '0;
       if (write_request || read_request)
         sram_enable[jet_index] <= 1'b1;
@@ -382,7 +384,7 @@ module bzura_binning (
   always_ff @(posedge unit_clk) begin
     if (reset || flush || start) begin
       write_back <= 1'b0;
-    end else if (write_back || valid[10]) begin
+    end else begin
       write_back <= write_request;
     end
   end
@@ -436,7 +438,7 @@ module bzura_binning (
   always_ff @(posedge unit_clk) begin
     if (reset || flush || start) begin
       done <= 1'b0;
-    end else if (done || valid[11]) begin
+    end else begin
       done <= valid[11] && last[11];
     end
   end
