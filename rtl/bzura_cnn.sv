@@ -84,11 +84,15 @@ module bzura_cnn #(
   logic [127:0] hidden;
 
   // SEQUENCER
+  logic busy;
+
   bzura_cnn_sequencer u_sequencer (
     .clk             (clk),
     .reset           (reset),
+    .scan_enable     (scan_enable),
     .start           (start),
     .flush           (flush),
+    .busy            (busy),
     .write_window    (write_window),
     .sample_set      (sample_set),
     .cw_read         (cw_read),
@@ -143,6 +147,27 @@ module bzura_cnn #(
     .scores_valid    (scores_valid)
   );
 
+  // UNIT CLOCK
+  // The datapath clock runs while a jet runs. After a flush it runs five
+  // cycles longer, because the pair pipeline of the array takes that long
+  // to empty. A jet that ends normally has emptied it by cycle 215.
+  logic       unit_clk;
+  logic [4:0] drain;
+
+  bzura_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (reset | start | busy | (drain != '0)),
+    .test_enable (scan_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
+    if (reset)
+      drain <= '0;
+    else
+      drain <= {drain[3:0], busy & flush};
+  end
+
   // WEIGHTS
   bzura_cnn_weight_store u_weights (
     .clk           (clk),
@@ -164,7 +189,7 @@ module bzura_cnn #(
   );
 
   bzura_cnn_weight_feed u_weight_feed (
-    .clk           (clk),
+    .clk           (unit_clk),
     .reset         (reset),
     .cw_data       (cw_data),
     .weight_even   (weight_even),
@@ -202,7 +227,7 @@ module bzura_cnn #(
 
   // ACTIVATIONS
   bzura_cnn_activation u_activation (
-    .clk               (clk),
+    .clk               (unit_clk),
     .image             (image),
     .image_select      (image_select),
     .image_spread      (image_spread),
@@ -232,7 +257,7 @@ module bzura_cnn #(
   bzura_cnn_array #(
     .LANES (LANES)
   ) u_array (
-    .clk               (clk),
+    .clk               (unit_clk),
     .reset             (reset),
     .step_load         (step_load),
     .step_first        (step_first),
@@ -251,7 +276,7 @@ module bzura_cnn #(
 
   // POST-PROCESSING
   bzura_cnn_spine u_spine (
-    .clk           (clk),
+    .clk           (unit_clk),
     .reset         (reset),
     .bus_even      (bus_even),
     .bus_odd       (bus_odd),

@@ -2,8 +2,10 @@
 module bzura_cnn_sequencer (
   input  logic       clk,
   input  logic       reset,
+  input  logic       scan_enable,
   input  logic       start,
   input  logic       flush,
+  output logic       busy,                    // a jet runs, CNN cycles 1 to 215
 
   // WEIGHT STORE
   output logic       write_window,
@@ -87,14 +89,34 @@ module bzura_cnn_sequencer (
   localparam int PLANE_READ = CONV2_X - 12;
   localparam int PLANE_SWAP = CONV2_X - 3;
 
+  // UNIT CLOCK
+  // The gate stays open for one cycle after busy falls, in which every
+  // control register takes its idle value, so the controls hold still
+  // while the gate is closed.
+  logic unit_clk;
+  logic busy_last;
+
+  bzura_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (reset | start | flush | busy | busy_last),
+    .test_enable (scan_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
+    if (reset)
+      busy_last <= 1'b0;
+    else
+      busy_last <= busy;
+  end
+
   // CYCLE COUNTER
   // During CNN cycle c the counter holds c + 1, the cycle whose controls
   // are registered at the end of cycle c.
-  logic       busy;
   logic       running;
   logic [7:0] ahead;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       busy <= 1'b0;
       ahead <= 8'd0;
@@ -129,7 +151,7 @@ module bzura_cnn_sequencer (
   assign conv2_read = between(ahead, CONV2_READ, CONV2_READ + 70) & (ahead[0] == CONV2_READ[0]);
 
   // Conv1 reads words 0 to 8 once a pass, conv2 goes on with 9 to 44.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset | start)
       conv_word <= 6'd0;
     else if (running & (conv1_read | conv2_read))
@@ -181,7 +203,7 @@ module bzura_cnn_sequencer (
   assign plane_read = running & ~read_channel[3]
                     & (int'(ahead) == PLANE_READ + 9 * int'(read_channel) + int'(read_row));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset | start) begin
       read_channel <= 4'd0;
       read_row <= 2'd0;
@@ -283,7 +305,7 @@ module bzura_cnn_sequencer (
   assign next_tap_run = running & (between(ahead, CONV1_X - 3, CONV1_X + 68)
                                  | between(ahead, CONV2_X - 2, CONV2_X + 69));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       tap_run <= 1'b0;
       tap_column <= 2'd0;
@@ -317,7 +339,7 @@ module bzura_cnn_sequencer (
 
   assign swap_due = running & ~swap_count[3] & (int'(ahead) == PLANE_SWAP + 9 * int'(swap_count));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset | start)
       swap_count <= 4'd0;
     else if (swap_due)
@@ -325,7 +347,7 @@ module bzura_cnn_sequencer (
   end
 
   // REGISTERED CONTROLS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       sample_set <= 1'b0;
       fm0_enable <= 1'b0;
