@@ -67,6 +67,10 @@ module bzura_cnn_weight_store (
   logic [5:0]   dw_address;
   logic [255:0] write_data;
 
+  // Synthesis puts no clock gate on an enable that passes the crossing, so
+  // the enables below use the pop alone and the entry target selects the
+  // data. A register loaded for another target holds a word that no SRAM
+  // takes.
   always_ff @(posedge clk) begin
     if (reset) begin
       cw_enable <= 1'b0;
@@ -74,7 +78,7 @@ module bzura_cnn_weight_store (
       dw0_enable <= 1'b0;
       dw1_enable <= 1'b0;
       dw_write <= 1'b0;
-    end else begin
+    end else if (pop | cw_read | dw_read | cw_enable | dw0_enable | dw1_enable) begin
       cw_enable <= pop_cw | cw_read;
       cw_write <= pop_cw;
       dw0_enable <= pop_dw0 | dw_read;
@@ -84,21 +88,17 @@ module bzura_cnn_weight_store (
   end
 
   always_ff @(posedge clk) begin
-    if (pop_cw)
-      cw_address <= entry_address;
-    else if (cw_read)
-      cw_address <= {set_now, cw_word};
+    if (pop | cw_read)
+      cw_address <= pop_cw ? entry_address : {set_now, cw_word};
   end
 
   always_ff @(posedge clk) begin
-    if (pop_dw0 | pop_dw1)
-      dw_address <= entry_address[5:0];
-    else if (dw_read)
-      dw_address <= {set_now, 1'b0, dw_step};
+    if (pop | dw_read)
+      dw_address <= (pop_dw0 | pop_dw1) ? entry_address[5:0] : {set_now, 1'b0, dw_step};
   end
 
   always_ff @(posedge clk) begin
-    if (pop_cw | pop_dw0 | pop_dw1)
+    if (pop)
       write_data <= entry_data;
   end
 
