@@ -39,6 +39,7 @@ module bzura_input (
   // PORT REGISTERS
 
   logic        port_clk;
+  logic        port_data_clk;
   logic        port_valid;
   logic [63:0] port_data;
 
@@ -50,8 +51,8 @@ module bzura_input (
   always_ff @(posedge clk)
     port_enable <= 1'b1;
 
-  // Always open, so that the port registers see the same insertion delay as
-  // the gated registers around them.
+  // Always open, so that the valid register sees the same insertion delay as
+  // the gated registers around it.
   bzura_clock_gate u_port_gate (
     .clk         (clk),
     .enable      (port_enable),
@@ -59,10 +60,20 @@ module bzura_input (
     .gated_clk   (port_clk)
   );
 
-  always_ff @(posedge port_clk) begin
+  always_ff @(posedge port_clk)
     port_valid <= in_valid;
+
+  // The data register loads only with a word and holds otherwise, because
+  // every use of it is qualified by port_valid.
+  bzura_clock_gate u_port_data_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_enable),
+    .gated_clk   (port_data_clk)
+  );
+
+  always_ff @(posedge port_data_clk)
     port_data <= in_data;
-  end
 
   // WORD FIELDS
 

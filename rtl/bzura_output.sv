@@ -31,19 +31,13 @@ module bzura_output (
 
   logic port_clk;
 
-  // The gate's enable comes from a register that is set at the first edge,
-  // because the timer passes no clock edge through a gate whose enable is
-  // tied high and would leave the port paths untimed.
-  logic port_enable;
-
-  always_ff @(posedge clk)
-    port_enable <= 1'b1;
-
-  // Always open, so that the port registers see the same insertion delay as
-  // the gated registers around them.
+  // Open for a send and in the cycle after, which returns the word to zero,
+  // so out_data is zero whenever out_valid is low. The gate is of the same
+  // cell as the register gates around it, so the port registers see the
+  // same insertion delay.
   bzura_clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (port_enable),
+    .enable      (reset | send | out_valid),
     .test_enable (scan_enable),
     .gated_clk   (port_clk)
   );
