@@ -32,16 +32,17 @@ module bzura_axis (
   logic       quotient_ready;
   logic       rotating;
   logic [3:0] rotate_count;
+  logic       busy;                       // any register above set
 
   // UNIT CLOCK
   // The gate is open from the start until done has fallen again, so the sequence registers need no
-  // enable of their own.
+  // enable of their own. Busy is set whenever a sequence register is, and is a flop of its own because
+  // quotient_ready drives the whole CORDIC input select and was too slow for the gate's early clock.
   logic unit_clk;
 
   bzura_clock_gate u_unit_gate (
     .clk         (clk),
-    .enable      (reset || start || dividing || centre_ready || product_ready || square_ready
-                  || difference_ready || quotient_ready || rotating || done),
+    .enable      (reset || start || busy),
     .test_enable (scan_enable),
     .gated_clk   (unit_clk)
   );
@@ -58,7 +59,10 @@ module bzura_axis (
       rotating <= 1'b0;
       rotate_count <= '0;
       done <= 1'b0;
+      busy <= 1'b0;
     end else begin
+      busy <= start || dividing || centre_ready || product_ready || square_ready || quotient_ready
+              || rotating;
       centre_ready <= dividing && divide_count == 4'd5;
       product_ready <= centre_ready;
       square_ready <= product_ready;
