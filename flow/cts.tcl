@@ -120,6 +120,29 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_gates] SRAM clock gates taken off the tree"
 
+# UNIT GATES
+# A gate whose clock output reaches other clock gates, or more registers than a register gate takes,
+# stops a unit's whole subtree. It drives a tree of buffers, so it takes the larger size.
+set unit_gate_master [[ord::get_db] findMaster $unit_gate_cell]
+set unit_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} continue
+  set loads [llength [load_pins $gated_net]]
+  set drives_gates 0
+  foreach iterm [$gated_net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set drives_gates 1
+    }
+  }
+  if {$drives_gates || $loads > 32} {
+    $inst swapMaster $unit_gate_master
+    incr unit_gates
+  }
+}
+puts "cts: $unit_gates unit gates at $unit_gate_cell"
+
 # TRUNK
 # clk enters at the north centre, and its trunk ends in the buffer at the die centre
 set core [$block getCoreArea]

@@ -2,6 +2,7 @@
 set trunk_buffer BUFx16f_ASAP7_75t_L           ;# die centre, drives the H-tree
 set branch_buffer BUFx12f_ASAP7_75t_L          ;# quadrant taps of the H-tree
 set sram_gate_cell ICGx5_ASAP7_75t_L           ;# gates of the SRAM clocks
+set unit_gate_cell ICGx8DC_ASAP7_75t_L         ;# unit gates, each driving a buffered subtree
 set clock_ndr_width *2
 set clock_ndr_spacing *2
 set clock_max_skew 30                          ;# ps
