@@ -155,3 +155,67 @@ Second set of cases
        seen an idle cycle on ``ring_in``.
      - run ``ringreset`` (cut DW frame whose tail forms a valid CW frame,
        ``ring_out`` checked)
+
+Clock plan review
+-----------------
+
+The two-level clock plan (``doc/spec.rst``, Clock tree) changed the
+architecture after RTL freeze, so it was reviewed the same way, from the
+requirements and the specification alone, with cell figures from the kit's
+Liberty at SS and FF. The review stopped at five faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - An ICGx2 unit gate gives 45 ps only into 10 fF. Driving the CNN's
+       subtree through it and one more buffer stage puts the CNN branch at
+       about 387 ps at SS, over the 380 ps cap.
+     - high
+     - Unit gates take the ICGx8DC size (50 ps into 46 fF), set by the
+       clock-tree stage, and the insertion budget is redone from Liberty.
+     - ``make check-clock`` on the routed layout (``runs/10_unit_gates.rst``)
+   * - 16
+     - The unit gate's clock leads the registers' by about 200 ps, not 150.
+       An enable formed as the OR of every register enable of the CNN would
+       leave 90 to 180 ps for the decode in front of it.
+     - medium
+     - Each unit enable is a few registered terms beside the gate (the
+       start strobe and the unit's state flags), never an OR of the
+       register enables.
+     - sign-off's setup check at SS, which times the gates' enables
+       (``runs/10_unit_gates.rst``)
+   * - 17
+     - Axis and binning closed on ``done`` with no cycle to clear it, so a
+       request or strobe set in the last cycle stayed high until the next
+       jet, and an IMG macro was clocked in every idle cycle. A re-lock
+       during a CNN left the CNN gate open through the empty events that
+       followed.
+     - medium
+     - Every window ends one cycle after its last load, so strobes return
+       to zero. A flush opens the binning, sequencer and CNN gates for that
+       clearing cycle.
+     - runs ``protocol`` and ``corereset`` (re-lock and reset during a
+       CNN), run ``empty`` in ``make check-power``
+   * - 18
+     - With the valid bits clocked ahead of the data bits and the unit
+       registers two gate levels down, copies from the port registers into
+       the units missed hold at FF by up to 44 ps.
+     - medium
+     - Every port register, valid bits included, sits behind a port gate
+       on the root tree, and the tree builder balances it with the
+       registers behind the unit gates.
+     - sign-off's port-skew and hold checks at FF
+   * - 19
+     - In shift mode ``ring_clk`` runs at 10 ns but the plan gave the ring
+       pins 11 ns, so every ring output would miss by about 1.2 ns.
+     - medium
+     - Already in the shift constraints: the ring pins take the scan budget
+       of 4.5 ns (``constraints/bzura_shift.sdc``). The plan now says so.
+     - sign-off's setup check in shift mode

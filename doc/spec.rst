@@ -30,11 +30,32 @@ values are fixed from there on:
    * - score offset L
      - 390 cycles from the slot start
    * - outline
-     - die 280.80 x 140.40 um, core 276.48 x 136.08 um (2:1), 62% utilization
-       at the floorplan with the macros counted
+     - 2:1 at 62% routed utilization with the macros counted (derived by
+       ``flow/floorplan.tcl``, die below)
 
 A later RTL change needs a reason from a report, a review or a failing test,
-and is recorded in ``runs/``.
+and is recorded in ``runs/``. Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - outline derived from the measured routed growth (1.087) at 62%
+       routed utilization, in place of an assumed 1.25
+     - the routed layout read 56.8% (``runs/08_outline.rst``)
+   * - unit clock gates above the register gates for moment, axis,
+       binning, the CNN datapath and the sequencer
+     - the clock tree above the register gates ran in every cycle, so
+       empty events drew 26.8% and one jet an event 46.4% of full load
+       (``runs/06_power_ratio.rst``)
+   * - binning masks, weight-store registers and the sequencer's control
+       registers load under enables, so that they are gated
+     - 778 flops loaded in every cycle (``runs/06_power_ratio.rst``)
+   * - input data register loads only with ``in_valid``, and the output
+       register only when a word is sent and in the cycle after
+     - the port registers' always-open gates clocked 180 flops in every
+       cycle (``runs/06_power_ratio.rst``)
 
 Clocks, resets and modes
 ------------------------
@@ -478,13 +499,74 @@ Clock tree
 
 ``clk`` runs from the north-centre pin to a BUFx16f at the die centre and on
 to four BUFx12f taps at the quadrant centres, on M6 and M7 with double width
-and spacing. LVT trees below the taps reach one level of clock gates, placed
-beside their registers. The SRAM gates are ICGx5, because an SRAM clock pin
-loads 25 fF, and hang one level above the leaves. ``ring_clk`` has a tree of
-its own. Port registers sit behind always-open gates of the same ICGx2 cell
-as the register gates, whose enable comes from a register set at the first
-edge, because the timer passes no clock edge through a gate whose enable is
-tied high.
+and spacing. Below the taps the clock passes two levels of ICGx2 clock gates.
+
+* Unit gates, one level below the taps, stop the whole subtree of a unit
+  that has no work. Each is instantiated in the RTL through the clock-gate
+  wrapper and drives a buffered subtree that the tree builder makes.
+* Register gates, inferred by synthesis from register enables, sit beside
+  their registers behind the unit gates.
+
+An empty event stops every unit gate, so that only the trunk, the taps, the
+always-clocked control and the port registers toggle. The unit gates and
+their enables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit gate
+     - Registers behind it
+     - Enable, besides the reset
+   * - ``u_moment``
+     - moment pipeline and sums (759 flops)
+     - the input port's valid bit, or a stage valid set
+   * - ``u_axis``
+     - divides, central moments, CORDIC (636)
+     - the start strobe, or the unit's busy flop
+   * - ``u_binning``
+     - re-read, rotation, image writes, masks, conv1 buffer (1,961)
+     - start, flush, or any of the unit's read, step, valid, SRAM-request
+       and done flags
+   * - ``u_cnn``
+     - array, spine, activation, weight feed and post-processing (10,157)
+     - start, the sequencer's busy flop, or a five-cycle drain after a
+       flush, so that the row pairs' pipelines empty
+   * - ``u_cnn.u_sequencer``
+     - the step counter and the control registers (117)
+     - start, flush, busy, or the cycle after busy falls, so that every
+       control strobe returns to zero
+
+The weight store, the scheduler, the input and output stages and the ring
+stay on the root tree with register gates, because they must take a word, a
+ring entry or a frame in any cycle. 50 flops load in every cycle: the
+synchronizers, the ring's pointer and handshake flops, the scheduler's frame
+state and strobes, and a few state flags.
+
+Every unit gate's enable is ORed with the domain's synchronized reset, and
+its test enable is ``scan_en``, so a reset reaches every register and scan
+shift passes every gate. The enable is an OR of a few registers (start
+strobes, busy and state flags), never of the register enables' decode,
+because the unit gate's clock arrives about 200 ps before the registers'
+clock and its enable has that much less time. Each window
+covers every cycle in which a register of the unit loads, plus one cycle
+after the last, so that every strobe and request register returns to zero
+before the gate closes. A flush opens the gates of the units that it stops
+(binning, sequencer and CNN datapath) until their pipelines are empty. The unit
+gates are the ICGx8DC size of the register gates' cell, because each drives a
+subtree of buffers (ICGx2 takes 71 ps into 20 fF at SS, ICGx8DC 50 ps into
+46 fF).
+
+The SRAM gates (ICGx5, an SRAM clock pin loads 25 fF) stay on the root tree,
+one level above the register leaves, because they open only on an access.
+``ring_clk`` has a tree of its own with one level of gates. Every port
+register sits behind a port gate of the register gates' cell on the root
+tree, so that the tree builder balances it with its neighbours. The input
+valid bit loads in every cycle behind a gate whose enable is a register set
+at the first edge (the timer passes no clock through a gate tied high). The
+input data register loads only when ``in_valid`` is high. The output
+register, ``out_valid`` included, loads only when a word is sent and in the
+cycle after, to return both to zero. In shift mode the ring pins take the scan budget of 4.5 ns, because
+``ring_clk`` then runs at 10 ns and the ring carries no frames.
 
 .. list-table:: Insertion delay at SS
    :header-rows: 1
@@ -493,23 +575,26 @@ tied high.
      - Budget (ps)
      - Routed (ps)
    * - pin to the die centre, trunk
-     - 90
+     - 80
      -
-   * - centre to the gate's region
-     - 150
+   * - centre to the unit gate
+     - 60
      -
-   * - clock gate
+   * - unit gate (ICGx8DC, 46 fF)
      - 50
      -
-   * - gate to flop
+   * - unit gate to the register gates, two buffer stages
+     - 100
+     -
+   * - register gate
+     - 50
+     -
+   * - register gate to flop
      - 40
-     -
-   * - margin
-     - 50
      -
    * - total to the registers
      - 380
-     - 260 to 297
+     -
 
 Power grid
 ----------
