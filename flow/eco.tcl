@@ -28,12 +28,13 @@ proc cell_state {inst} {
   list [[$inst getMaster] getName] {*}[$inst getLocation]
 }
 
+# One path comes back for each path group, in no order of slack, so the least is taken
 proc worst_slack {side} {
-  set paths [find_timing_paths -path_delay $side -group_path_count 1]
-  if {![llength $paths]} {
-    return 0
+  set worst 0
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
   }
-  get_property [lindex $paths 0] slack
+  return $worst
 }
 
 # SNAPSHOT
