@@ -227,17 +227,21 @@ if {$top_signal_layer ne "M7" || [lindex [split $signal_layers -] end] ne "M7" |
 } else {
   pass "signal layers $signal_layers, clock layers $clock_layers"
 }
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
-      miss "net [$net getName] is routed on [$layer getName]"
-      break
-    }
+# Signal wiring is read from the DEF's NETS section, since the database gives no list of a wire's shapes
+set channel [open $def_file]
+set text [read $channel]
+close $channel
+set first [string first "\nNETS " $text]
+set last [string first "\nEND NETS" $text]
+if {$first >= 0 && $last > $first} {
+  set high [regexp -all {\s(M8|M9|Pad)\s} [string range $text $first $last]]
+  if {$high} {
+    miss "$high signal wire segments or vias on M8 and above"
+  } else {
+    pass "no signal wiring above M7"
   }
+} elseif {$stage eq "routed"} {
+  miss "no NETS section in $def_file"
 }
 
 # SCAN CHAINS
