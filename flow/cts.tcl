@@ -120,31 +120,7 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_gates] SRAM clock gates taken off the tree"
 
-# UNIT GATES
-# A gate whose clock output reaches other clock gates, or more registers than a register gate takes,
-# stops a unit's whole subtree. It drives a tree of buffers, so it takes the larger size.
-set unit_gate_master [[ord::get_db] findMaster $unit_gate_cell]
-set unit_gates 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set gated_net [[$inst findITerm GCLK] getNet]
-  if {$gated_net eq "NULL"} continue
-  set loads [llength [load_pins $gated_net]]
-  set drives_gates 0
-  foreach iterm [$gated_net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      set drives_gates 1
-    }
-  }
-  if {$drives_gates || $loads > 32} {
-    $inst swapMaster $unit_gate_master
-    incr unit_gates
-  }
-}
-puts "cts: $unit_gates unit gates at $unit_gate_cell"
-
-# TRUNK
-# clk enters at the north centre, and its trunk ends in the buffer at the die centre
+# CORE GEOMETRY
 set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
@@ -155,6 +131,73 @@ set centre_y [expr {($core_bottom + $core_top) / 2}]
 set quarter_x [expr {($core_right - $core_left) / 4}]
 set quarter_y [expr {($core_top - $core_bottom) / 4}]
 
+# UNIT GATES
+# A gate whose clock output reaches other clock gates, or more registers than a register gate takes,
+# stops a unit's whole subtree. It drives a tree of buffers, so it takes the larger size. A unit that
+# spans several quadrants gets one copy of its gate in each, on the same enable, so that each copy
+# drives a subtree of its own quadrant and no branch needs an extra level.
+proc quadrant_of {x y} {
+  expr {($x < $::centre_x ? 0 : 1) + ($y < $::centre_y ? 0 : 2)}
+}
+
+set unit_gate_master [[ord::get_db] findMaster $unit_gate_cell]
+set unit_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} continue
+  set drives_gates 0
+  foreach iterm [$gated_net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set drives_gates 1
+    }
+  }
+  if {$drives_gates || [llength [load_pins $gated_net]] > 32} {
+    $inst swapMaster $unit_gate_master
+    lappend unit_gates $inst
+  }
+}
+puts "cts: [llength $unit_gates] unit gates at $unit_gate_cell"
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach gate $unit_gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set groups [dict create]
+  foreach iterm [load_pins $gated_net] {
+    dict lappend groups [quadrant_of {*}[pin_location $iterm]] $iterm
+  }
+  if {[dict size $groups] < 2} continue
+  set kept [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+    [concat {*}[dict map {quadrant pins} $groups {llength $pins}]]] 0]
+  dict for {quadrant pins} $groups {
+    if {$quadrant == $kept || [llength $pins] < 16} continue
+    set name [$gate getName]_q$quadrant
+    set copy [odb::dbInst_create $block $unit_gate_master $name]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $net
+      lassign [pin_location $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    lassign [clear_of_macros [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]] x y
+    $copy setLocation [expr {round($x * $dbu / $site_width) * $site_width}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+    puts [format "cts: %s drives %d clock pins of quadrant %d" $name [llength $pins] $quadrant]
+  }
+}
+detailed_placement
+
+# TRUNK
+# clk enters at the north centre, and its trunk ends in the buffer at the die centre
 set clock_net [[$block findBTerm clk] getNet]
 set trunk_nets [list $clock_net]
 set centre_net [branch [load_pins $clock_net] $trunk_buffer $centre_x $centre_y clk_centre]

@@ -5,7 +5,10 @@ set sram_gate_cell ICGx5_ASAP7_75t_L           ;# gates of the SRAM clocks
 set unit_gate_cell ICGx8DC_ASAP7_75t_L         ;# unit gates, each driving a buffered subtree
 set clock_ndr_width *2
 set clock_ndr_spacing *2
-set clock_max_skew 30                          ;# ps
+# The builder holds back about 50 ps of this for routing. At 30 ps it padded every branch toward the
+# deepest unit subtree and the routed insertion delay reached 389 ps; at 60 ps it builds its natural
+# tree (27 ps of skew) and the routed delay is 366 ps.
+set clock_max_skew 60                          ;# ps
 set clock_macro_clearance 3.0                  ;# um from a macro edge to a hand-placed buffer
 set setup_slack_margin 0                       ;# ps
 
