@@ -160,13 +160,27 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $unit_gates] unit gates at $unit_gate_cell"
 
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+proc place_at_loads {inst pins} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $pins {
+    lassign [pin_location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  lassign [clear_of_macros [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]] x y
+  $inst setLocation [expr {round($x * $::dbu / $::site_width) * $::site_width}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Placement puts a gate between its enable's driver and its loads, so each gate moves to the middle of
+# the loads that it keeps
 foreach gate $unit_gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   set groups [dict create]
   foreach iterm [load_pins $gated_net] {
     dict lappend groups [quadrant_of {*}[pin_location $iterm]] $iterm
   }
-  if {[dict size $groups] < 2} continue
   set kept [lindex [lsort -integer -decreasing -stride 2 -index 1 \
     [concat {*}[dict map {quadrant pins} $groups {llength $pins}]]] 0]
   dict for {quadrant pins} $groups {
@@ -176,23 +190,17 @@ foreach gate $unit_gates {
     foreach pin {CLK ENA SE} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
     [$copy findITerm GCLK] connect $net
-    set sum_x 0.0
-    set sum_y 0.0
     foreach iterm $pins {
       $iterm disconnect
       $iterm connect $net
-      lassign [pin_location $iterm] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
     }
-    lassign [clear_of_macros [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]] x y
-    $copy setLocation [expr {round($x * $dbu / $site_width) * $site_width}] [expr {round($y * $dbu)}]
-    $copy setPlacementStatus PLACED
+    place_at_loads $copy $pins
     puts [format "cts: %s drives %d clock pins of quadrant %d" $name [llength $pins] $quadrant]
   }
+  place_at_loads $gate [load_pins $gated_net]
 }
 detailed_placement
 

@@ -52,13 +52,14 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# Only a side that misses is repaired, so that a design which meets comes back unchanged
+# Only a side that misses (hold: by the ECO margin) is repaired, so that a design which meets comes
+# back unchanged
 global_route -start_incremental
 if {[worst_slack max] < 0} {
   repair_timing -setup -setup_margin $setup_slack_margin
 }
-if {[worst_slack min] < 0} {
-  repair_timing -hold -hold_margin $hold_slack_margin
+if {[worst_slack min] < $eco_hold_margin} {
+  repair_timing -hold -hold_margin $eco_hold_margin
 }
 
 # Only new and resized cells may move in legalization; the others are locked around it

@@ -11,6 +11,10 @@ set clock_ndr_spacing *2
 set clock_max_skew 60                          ;# ps
 set clock_macro_clearance 3.0                  ;# um from a macro edge to a hand-placed buffer
 set setup_slack_margin 0                       ;# ps
+# Sign-off read hold up to 10 ps below the final stage's own figure on scan paths between registers
+# of one lane that hang on two unit-gate copies, so the ECO stage repairs hold up to this margin. At
+# 15 ps its buffers took the routed utilization to 63.1%.
+set eco_hold_margin 5                          ;# ps
 
 # GLOBAL ROUTE
 # Lower layers carry the pin access and the SRAM channels, so they keep more in hand
