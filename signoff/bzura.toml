@@ -94,4 +94,30 @@ from_ns = "traffic_start_ns"
 # Bump sites on every third M9 strap of each net, about 35 um apart (doc/integration.rst),
 # written by scripts/bump_sources.py from the final DEF.
 sources.VDD = [["M9", 9.84, 19.431], ["M9", 9.84, 53.991], ["M9", 9.84, 88.551], ["M9", 9.84, 123.111], ["M9", 44.4, 19.431], ["M9", 44.4, 53.991], ["M9", 44.4, 88.551], ["M9", 44.4, 123.111], ["M9", 78.96, 19.431], ["M9", 78.96, 53.991], ["M9", 78.96, 88.551], ["M9", 78.96, 123.111], ["M9", 113.52, 19.431], ["M9", 113.52, 53.991], ["M9", 113.52, 88.551], ["M9", 113.52, 123.111], ["M9", 148.08, 19.431], ["M9", 148.08, 53.991], ["M9", 148.08, 88.551], ["M9", 148.08, 123.111], ["M9", 182.64, 19.431], ["M9", 182.64, 53.991], ["M9", 182.64, 88.551], ["M9", 182.64, 123.111], ["M9", 217.2, 19.431], ["M9", 217.2, 53.991], ["M9", 217.2, 88.551], ["M9", 217.2, 123.111], ["M9", 251.76, 19.431], ["M9", 251.76, 53.991], ["M9", 251.76, 88.551], ["M9", 251.76, 123.111]]
-sources.VSS = [["M9", 27.12, 36.711], ["M9", 27.12, 71.271], ["M9", 27.12, 105.831], ["M9", 61.68, 36.711], ["M9", 61.68, 71.271], ["M9", 61.68, 105.831], ["M9", 96.24, 36.711], ["M9", 96.24, 71.271], ["M9", 96.24, 105.831], ["M9", 130.8, 36.711], ["M9", 130.8, 71.271], ["M9", 130.8, 105.831], ["M9", 165.36, 36.711], ["M9", 165.36, 71.271], ["M9", 165.36, 105.831], ["M9", 199.92, 36.711], ["M9", 199.92, 71.271], ["M9", 199.92, 105.831], ["M9", 234.48, 36.711], ["M9", 234.48, 71.271], ["M9", 234.48, 105.831], ["M9", 269.04, 36.711], ["M9", 269.04, 71.271], ["M9", 269.04, 105.831]]
+sources.VSS = [["M9", 27.12, 36.711], ["M9", 27.12, 71.271], ["M9", 27.12, 105.831], ["M9", 61.68, 36.711], ["M9", 61.68, 71.271], ["M9", 61.68, 105.831], ["M9", 96.24, 36.711], ["M9", 96.24, 71.271], ["M9", 96.24, 105.831], ["M9", 130.8, 36.711], ["M9", 130.8, 71.271], ["M9", 130.8, 105.831], ["M9", 165.36, 36.711], ["M9", 165.36, 71.271], ["M9", 165.36, 105.831], ["M9", 199.92, 36.711], ["M9", 199.92, 71.271], ["M9", 199.92, 105.831], ["M9", 234.48, 36.711], ["M9", 234.48, 71.271], ["M9", 234.48, 105.831]]
+
+# FAULTS FOR THE PROJECT'S OWN CHECKS
+# Each damages a built file in sign-off's copy and runs the check, which must fail with the text given.
+[[fault]]
+name = "outline_rows_removed"
+build = "awk '!(/^ROW / && $5 > 100000)' build/bzura/eco/eco.def > build/bzura/eco/eco.tmp && mv build/bzura/eco/eco.tmp build/bzura/eco/eco.def"
+command = "STAGE=routed DEF=build/bzura/eco/eco.def openroad -exit flow/check_floorplan.tcl"
+says = "MISS: utilization"
+needs = ["build/bzura/eco/eco.def"]
+
+[[fault]]
+name = "clock_gates_cut"
+build = "sed -i 's/[.]GCLK(/.UNUSED(/' build/bzura/eco/eco.v"
+command = "python3 scripts/gated_share.py build/bzura/eco/eco.v"
+says = "FAIL gated flop share"
+needs = ["build/bzura/eco/eco.v"]
+
+# The activity comes from make check-power, which runs after the sign-off run, so this one waits for
+# the release run
+[[fault]]
+name = "empty_run_at_full_load"
+build = "cp build/bzura/activity/workload.saif build/bzura/activity/empty.saif"
+command = "DEF=build/bzura/eco/eco.def SPEF=build/bzura/eco/eco_slow.spef ACTIVITY_DIR=build/bzura/activity openroad -no_init -exit scripts/power_ratio.tcl"
+says = "FAIL empty over full load"
+needs = ["build/bzura/eco/eco.def", "build/bzura/eco/eco_slow.spef", "build/bzura/activity/workload.saif", "build/bzura/activity/empty.saif", "build/bzura/activity/onejet.saif"]
+release = true
