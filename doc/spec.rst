@@ -30,8 +30,8 @@ values are fixed from there on:
    * - score offset L
      - 390 cycles from the slot start
    * - outline
-     - 2:1 at 62% routed utilization with the macros counted (derived by
-       ``flow/floorplan.tcl``, die below)
+     - 2:1 at 62% routed utilization with the macros counted, derived by
+       ``flow/floorplan.tcl`` (die 269.57 x 133.92 um, see Floorplan)
 
 A later RTL change needs a reason from a report, a review or a failing test,
 and is recorded in ``runs/``. Changes after the freeze:
@@ -437,11 +437,15 @@ cycles 164 to 179.
 Floorplan
 ---------
 
-The die is 280.80 x 140.40 um with a 2.16 um margin to the core. The core
-area is the synthesized cell area after the scan swap (12,594 um2) times 1.25
-for placement repair, SRAM hold buffers and the clock tree, plus 7,659 um2 of
-SRAM, over 62% utilization, shaped 2:1. The floorplan check reads 62.9% at
-the floorplan and 57% after routing (cells only, no fill).
+The die is 269.57 x 133.92 um (36,101 um2) with a 2.16 um margin to the
+core. The core holds the routed standard cells and the SRAMs at 62%
+utilization, shaped 2:1. The routed cells are the scan netlist's cell area
+(12,556 um2) times 1.087, the growth measured on the last routed run for
+placement repair, SRAM hold buffers and the clock tree. With 7,659 um2 of
+SRAM this gives a core of 265.25 x 129.60 um (34,376 um2); the height steps
+by eight rows (2.16 um), and the width then gives the area. The routed
+layout reads 62.3% (standard cells with taps, without fillers, plus the
+SRAMs), and the outline check holds it to 62 +/- 1%.
 
 Every fakeram has all its signal pins on one side on M4, so only R0 (pins
 west) and MY (pins east) are used, and each pin side faces a channel of
@@ -457,27 +461,27 @@ the macros:
      - Pin side faces
    * - CR0
      - MY
-     - 2.16, 116.64
+     - 2.16, 110.16
      - the front end
    * - IMG0 to IMG3, stacked
      - MY
-     - 87.54, from 132.24 down in steps of 6.576
+     - 76.31, from 125.76 down in steps of 6.576
      - the 14 um image channel
    * - CW
      - R0
-     - 116.17, 116.64
+     - 104.94, 110.16
      - the image channel
    * - FM0
      - MY
-     - 132.89, 91.44
+     - 121.66, 84.96
      - the 30 um FM channel
    * - FM1
      - R0
-     - 196.14, 91.44
+     - 184.91, 84.96
      - the FM channel
    * - DW0
      - R0
-     - 245.39, 91.44
+     - 234.16, 84.96
      - the 16 um dense channel
    * - CR1
      - MY
@@ -485,7 +489,7 @@ the macros:
      - the front end
    * - DW1
      - R0
-     - 245.39, 2.16
+     - 234.16, 2.16
      - the array's east side
 
 The IMG macros are 0.576 um (twelve M4 tracks) apart, because their pins
