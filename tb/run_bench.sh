@@ -32,11 +32,16 @@ for name in "$@"; do
   code=$?
   milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
 
-  # Lines starting with a dash are the simulator's own closing report.
-  last=$(grep -v '^- ' "$log" | tail -n 1)
+  # Lines starting with a dash are the simulator's own closing report, and
+  # a $error adds its own lines after the bench's verdict.
+  last=$(grep -v -e '^- ' -e '%Error' -e '^Aborting' "$log" | tail -n 1)
   printf '%-12s %4d.%03d s  %s\n' "$name" $((milliseconds / 1000)) $((milliseconds % 1000)) "$last"
   if [ "$code" -ne 0 ] || [ "$last" != "BENCH PASS" ]; then
     status=1
+    first=$(grep -m 1 -e '^MISMATCH' -e '%Error' "$log")
+    if [ -n "$first" ]; then
+      printf '%-12s %s\n' "" "$first"
+    fi
   fi
 done
 exit $status
