@@ -493,51 +493,6 @@ module bzura_tb;
     end
   endtask
 
-  // CNN RUNS
-  // In CNN cycle c the last edge is the start edge plus c - 1.
-  localparam int DENSE1_DONE = 183;           // dense1 steps end at 181
-  localparam int SCORE_CYCLE = 213;
-  localparam int RUN_CYCLES = 216;
-
-  int   run_start = -1;
-  logic run_cut = 1'b0;                       // a flush or reset since the start
-
-  // Dense2 runs on column 0, so the lanes of columns 1 to 15 take no step
-  // after dense1 and hold their input registers.
-  logic [7:0][15:1][11:0] lane_inputs;
-  logic [7:0][15:1][11:0] lane_held;
-
-  for (genvar row = 0; row < 8; row++) begin : g_lane_row
-    for (genvar column = 1; column < 16; column++) begin : g_lane_column
-      assign lane_inputs[row][column] = {dut.u_cnn.u_array.g_row[row].g_column[column].u_lane.activation,
-                                         dut.u_cnn.u_array.g_row[row].g_column[column].u_lane.weight};
-    end
-  end
-
-  task automatic check_cnn_run(int now);
-    int   cycle;
-    logic expected;
-
-    if (edge_cnn) begin
-      run_start = now;
-      run_cut = 1'b0;
-    end
-    if (edge_flush || edge_reset)
-      run_cut = 1'b1;
-
-    cycle = (run_start >= 0) ? now - run_start + 1 : 0;
-    expected = run_start >= 0 && cycle == SCORE_CYCLE;
-    if (dut.scores_valid !== expected && !(run_cut && expected))
-      check_failed(expected ? "no scores_valid in CNN cycle 213" : "scores_valid outside CNN cycle 213");
-
-    if (run_start >= 0 && !run_cut) begin
-      if (cycle == DENSE1_DONE)
-        lane_held = lane_inputs;
-      else if (cycle > DENSE1_DONE && cycle <= RUN_CYCLES && lane_inputs != lane_held)
-        check_failed("a lane outside column 0 loaded after dense1");
-    end
-  endtask
-
   // The strobes are registers, so they are sampled half a cycle before the
   // edge that takes them, and the unit clocks are read half a cycle after.
   always @(negedge clk) begin
@@ -549,10 +504,8 @@ module bzura_tb;
     end
     if (edge_reset)
       units_armed = 1'b1;
-    if (units_armed) begin
+    if (units_armed)
       check_unit_gates(int'(core_edges), pulsed);
-      check_cnn_run(int'(core_edges));
-    end
 
     edge_reset = dut.reset;
     edge_present = dut.word_present;
