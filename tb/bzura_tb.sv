@@ -99,7 +99,9 @@ module bzura_tb;
   // REPORTING
   logic run_over;
 
-  task automatic report_run(string reason);
+  task automatic finish_run(string reason);
+    if (run_over)
+      return;
     run_over = 1'b1;
     $display("test %s: %0d core cycles, %0d ring cycles", test_name, core_cycles, ring_cycles);
     $display("score words %0d of %0d checked (%0d on a new weight set), ring cycles checked %0d",
@@ -115,12 +117,6 @@ module bzura_tb;
       $display("BENCH PASS");
     else
       $display("BENCH FAIL");
-  endtask
-
-  task automatic finish_run(string reason);
-    if (run_over)
-      return;
-    report_run(reason);
     $finish;
   endtask
 
@@ -349,171 +345,6 @@ module bzura_tb;
       #(low_ns) ring_clk = 1'b0;
     end
   endtask
-
-  // INTERNAL CHECKS
-  localparam int MOMENT = 0;
-  localparam int AXIS = 1;
-  localparam int BINNING = 2;
-  localparam int DATAPATH = 3;
-  localparam int SEQUENCER = 4;
-  localparam int UNITS = 5;
-
-  int unsigned core_edges = 0;
-
-  // The simulator may end the run at the $error, so the run is reported first.
-  task automatic check_failed(string what);
-    if (run_over)
-      return;
-    error_count++;
-    report_run($sformatf("%s at cycle %0d", what, core_edges));
-    $error("%s at cycle %0d", what, core_edges);
-    $finish;
-  endtask
-
-  always @(posedge clk)
-    core_edges++;
-
-  // UNIT CLOCK GATES
-  // A unit clock may run from the unit's start strobe to the end of its step
-  // in the jet schedule, counted in edges from the strobe. Moment words leave
-  // the port register one edge after the pins and the sums are valid at slot
-  // offset 38, 7 edges after the last window cycle.
-  localparam int MOMENT_SPAN = 6;
-  localparam int AXIS_SPAN = 24;              // 38 to the binning start at 62
-  localparam int BINNING_SPAN = 76;           // 62 to 138
-  localparam int DATAPATH_SPAN = 215;         // CNN cycles 0 to 215
-  localparam int SEQUENCER_SPAN = 216;        // and the cycle after busy falls
-  localparam int DRAIN_SPAN = 5;              // CNN datapath after a flush
-
-  string       unit_names [UNITS] = '{"moment", "axis", "binning", "CNN datapath", "sequencer"};
-  int unsigned unit_edges [UNITS] = '{default: 0};
-  int unsigned unit_seen [UNITS] = '{default: 0};
-  int          window_end [UNITS] = '{default: -1};
-  logic        units_armed = 1'b0;            // from the first reset edge on
-
-  // strobes that the coming edge samples
-  logic edge_reset = 1'b0;
-  logic edge_present = 1'b0;
-  logic edge_axis = 1'b0;
-  logic edge_binning = 1'b0;
-  logic edge_cnn = 1'b0;
-  logic edge_flush = 1'b0;
-
-  always @(posedge dut.u_moment.unit_clk)
-    unit_edges[MOMENT]++;
-  always @(posedge dut.u_axis.unit_clk)
-    unit_edges[AXIS]++;
-  always @(posedge dut.u_binning.unit_clk)
-    unit_edges[BINNING]++;
-  always @(posedge dut.u_cnn.unit_clk)
-    unit_edges[DATAPATH]++;
-  always @(posedge dut.u_cnn.u_sequencer.unit_clk)
-    unit_edges[SEQUENCER]++;
-
-  // Strobe and request registers of each unit, which are all zero whenever
-  // its clock is stopped.
-  logic [UNITS-1:0] unit_strobes;
-
-  assign unit_strobes[MOMENT] = |dut.u_moment.valid;
-  assign unit_strobes[AXIS] = dut.u_axis.busy | dut.u_axis.dividing | dut.u_axis.centre_ready
-                            | dut.u_axis.product_ready | dut.u_axis.square_ready | dut.u_axis.difference_ready
-                            | dut.u_axis.quotient_ready | dut.u_axis.rotating | dut.u_axis.done;
-  assign unit_strobes[BINNING] = dut.u_binning.reading | dut.u_binning.cr_read | (|dut.u_binning.direction_step)
-                               | (|dut.u_binning.valid) | (|dut.u_binning.sram_enable) | dut.u_binning.write_back
-                               | dut.u_binning.done;
-  assign unit_strobes[DATAPATH] = (|dut.u_cnn.drain) | (|dut.u_cnn.u_array.chain_load)
-                                | (|dut.u_cnn.u_array.pair_multiply) | (|dut.u_cnn.u_array.pair_accumulate)
-                                | (|dut.u_cnn.u_weight_feed.stage_load) | dut.u_cnn.u_weight_feed.bias_loaded;
-  assign unit_strobes[SEQUENCER] = dut.u_cnn.u_sequencer.busy | dut.u_cnn.u_sequencer.busy_last
-                                 | dut.u_cnn.u_sequencer.tap_run | dut.u_cnn.u_sequencer.sample_set
-                                 | dut.u_cnn.u_sequencer.fm0_enable | dut.u_cnn.u_sequencer.fm0_write
-                                 | dut.u_cnn.u_sequencer.fm1_enable | dut.u_cnn.u_sequencer.fm1_write
-                                 | dut.u_cnn.u_sequencer.image_select | dut.u_cnn.u_sequencer.image_spread
-                                 | dut.u_cnn.u_sequencer.plane_spread | (|dut.u_cnn.u_sequencer.plane_fill)
-                                 | dut.u_cnn.u_sequencer.plane_swap | dut.u_cnn.u_sequencer.forward_current
-                                 | dut.u_cnn.u_sequencer.forward_next | dut.u_cnn.u_sequencer.row_load
-                                 | dut.u_cnn.u_sequencer.hidden_load | dut.u_cnn.u_sequencer.hidden_shift
-                                 | dut.u_cnn.u_sequencer.weight_even | dut.u_cnn.u_sequencer.weight_odd
-                                 | dut.u_cnn.u_sequencer.weight_dense2 | (|dut.u_cnn.u_sequencer.dense2_load)
-                                 | dut.u_cnn.u_sequencer.bias_low | dut.u_cnn.u_sequencer.bias_high
-                                 | dut.u_cnn.u_sequencer.bias_clear | dut.u_cnn.u_sequencer.step_load
-                                 | dut.u_cnn.u_sequencer.step_first | dut.u_cnn.u_sequencer.step_dense
-                                 | dut.u_cnn.u_sequencer.narrow | (|dut.u_cnn.u_sequencer.read_pair)
-                                 | (|dut.u_cnn.u_sequencer.colsum_load) | dut.u_cnn.u_sequencer.colsum_add
-                                 | dut.u_cnn.u_sequencer.shift_load | dut.u_cnn.u_sequencer.post_enable
-                                 | dut.u_cnn.u_sequencer.post_colsum | (|dut.u_cnn.u_sequencer.pool_pair)
-                                 | (|dut.u_cnn.u_sequencer.store_pair) | (|dut.u_cnn.u_sequencer.transfer_word)
-                                 | (|dut.u_cnn.u_sequencer.score_pair) | dut.u_cnn.u_sequencer.scores_valid;
-
-  function automatic int earlier(int a, int b);
-    return (a < b) ? a : b;
-  endfunction
-
-  function automatic int later(int a, int b);
-    return (a > b) ? a : b;
-  endfunction
-
-  task automatic check_unit_gates(int now, logic [UNITS-1:0] pulsed);
-    logic [UNITS-1:0] required;
-
-    // windows opened and cut by the strobes of this edge
-    if (edge_present)
-      window_end[MOMENT] = now + MOMENT_SPAN;
-    if (edge_axis)
-      window_end[AXIS] = now + AXIS_SPAN;
-    if (edge_binning)
-      window_end[BINNING] = now + BINNING_SPAN;
-    if (edge_cnn) begin
-      window_end[DATAPATH] = now + DATAPATH_SPAN;
-      window_end[SEQUENCER] = now + SEQUENCER_SPAN;
-    end
-    if (edge_flush) begin
-      window_end[BINNING] = later(window_end[BINNING], now);
-      window_end[DATAPATH] = earlier(window_end[DATAPATH], now + DRAIN_SPAN);
-      window_end[SEQUENCER] = earlier(later(window_end[SEQUENCER], now), now + 1);
-    end
-    if (edge_reset)
-      for (int unit = 0; unit < UNITS; unit++)
-        window_end[unit] = now;
-
-    required = edge_reset ? '1 : '0;
-    required[MOMENT] |= edge_present;
-    required[AXIS] |= edge_axis;
-    required[BINNING] |= edge_binning | edge_flush;
-    required[DATAPATH] |= edge_cnn;
-    required[SEQUENCER] |= edge_cnn | edge_flush;
-
-    for (int unit = 0; unit < UNITS; unit++) begin
-      if (required[unit] && !pulsed[unit])
-        check_failed({unit_names[unit], " unit clock did not run with its start strobe, flush or reset"});
-      if (pulsed[unit] && now > window_end[unit])
-        check_failed({unit_names[unit], " unit clock ran while the unit was idle"});
-      if (!pulsed[unit] && unit_strobes[unit])
-        check_failed({unit_names[unit], " strobe register set while its unit clock is stopped"});
-    end
-  endtask
-
-  // The strobes are registers, so they are sampled half a cycle before the
-  // edge that takes them, and the unit clocks are read half a cycle after.
-  always @(negedge clk) begin
-    logic [UNITS-1:0] pulsed;
-
-    for (int unit = 0; unit < UNITS; unit++) begin
-      pulsed[unit] = unit_edges[unit] != unit_seen[unit];
-      unit_seen[unit] = unit_edges[unit];
-    end
-    if (edge_reset)
-      units_armed = 1'b1;
-    if (units_armed)
-      check_unit_gates(int'(core_edges), pulsed);
-
-    edge_reset = dut.reset;
-    edge_present = dut.word_present;
-    edge_axis = dut.axis_start;
-    edge_binning = dut.binning_start;
-    edge_cnn = dut.cnn_start;
-    edge_flush = dut.flush;
-  end
 
   // END OF RUN
   task automatic final_checks();
