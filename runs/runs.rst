@@ -2,8 +2,9 @@ Flow runs
 =========
 
 The power ratios of the frozen design are in ``06_power_ratio.rst``, the
-hand-off views and their read-back in ``07_views.rst``, and the outline change
-in ``08_outline.rst``.
+hand-off views and their read-back in ``07_views.rst``, the outline change
+in ``08_outline.rst``, and the two-level clock plan with its power ratios in
+``10_unit_gates.rst``.
 
 Every run is of the full block, slow corner (SS, 0.63 V, 100 C) with 21 ps
 setup uncertainty and 5% derates. WNS and TNS are setup, hold is the worst
@@ -125,3 +126,59 @@ were made on the RTL of the first integration, before the ring forwarding fix.
      - 88,006
      - 13,644
      - 61.9%
+   * - 10, unit gates, first trial (`10_unit_gates.rst`)
+     - branch before ``855b86c``
+     - GDS after the ECO stage, extracted
+     - +17.8
+     - 0
+     - +8.5
+     - 106 edges
+     - 0
+     - 88,139
+     - 13,673
+     - 62.1%
+   * - 11, unit gates merged, skew bound 30 ps (`10_unit_gates.rst`)
+     - ``004ab41``
+     - GDS after the ECO stage, extracted
+     - +12.1
+     - 0
+     - +9.9
+     -
+     - 0
+     -
+     - 13,749
+     - 62.3%
+   * - 12, skew bound 60 ps, gate copies per quadrant (`10_unit_gates.rst`)
+     - ``1deb711``
+     - whole sign-off run, failed
+     - +3.9 (sign-off)
+     - 0
+     - -0.8 (sign-off)
+     - 146 edges
+     - 0
+     - 90,942
+     - 13,823
+     - 62.5%
+   * - 13, gates at the middle of their loads, ECO hold margin 15 ps (`10_unit_gates.rst`)
+     - not committed
+     - GDS after the ECO stage, extracted
+     - 0
+     - 0
+     - +15.2
+     -
+     - 0
+     -
+     - 14,028
+     - 63.1%
+   * - 14, ECO hold margin 5 ps (`10_unit_gates.rst`)
+     - ``b5b1e92``
+     - GDS after the ECO stage, sign-off slack and parasitics
+     - +0.1
+     - 0
+     - +9.8
+     - 210 edges
+     - 0
+     - 91,036
+     - 13,898
+     - 62.7%
+
