@@ -9,29 +9,39 @@ behaviour are in ``doc/interface.rst``.
 Outline and pins
 ----------------
 
-The die is 280.80 x 140.40 um (core 276.48 x 136.08 um, 2:1, long west to
-east), sized for 62% utilization with the macros counted, and fixed at RTL
-freeze. Signal pins are on
-M4 (west and east edges) and M5 (north and south edges).
+The die is 269.57 x 133.92 um (core 265.25 x 129.60 um, 2:1, long west to
+east), with the origin at the lower-left corner. The routed layout holds
+62.7% of the core (standard cells with taps plus SRAMs). Signal pins are on
+M4 (west and east edges) and M5 (north and south edges), at the die edge.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
-   * - north, centre
-     - ``clk``, ``rst_n``
-   * - west, between CR0 and CR1
-     - ``in_valid``, ``in_data``
-   * - east, between DW0 and DW1
-     - ``out_valid``, ``out_data``
-   * - south
-     - ``ring_clk``, ``ring_rst_n``, ring input and output, ``scan_en``,
-       ``scan_in``, ``scan_out``
+   * - Pins
+     - Edge and layer
+     - Span (um)
+   * - ``clk``, ``rst_n``
+     - north, M5
+     - x 130.86 to 130.96
+   * - ``in_valid``, ``in_data``
+     - west, M4, between CR0 and CR1
+     - y 56.94 to 90.92
+   * - ``out_valid``, ``out_data``
+     - east, M4, between DW0 and DW1
+     - y 74.51 to 82.76
+   * - ``ring_clk``, ``ring_rst_n``, ring input and output
+     - south, M5
+     - x 168.20 to 174.73
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south, M5
+     - x 24.54 to 228.49
 
-Signals use M1 to M7 only. M8 and M9 inside the outline carry the block's
-power mesh, so chip routing may cross the block on M8 and M9 only where the
-chip's grid is joined to it.
+Signals use M1 to M7 only. The abstract blocks M1 to M7 over the whole
+outline and leaves M8 and M9 free of blockage, where the block's supply straps
+are its power pins. Chip routing may cross the block on M8 and M9 only away
+from those straps, or where the chip's grid is joined to them. The SRAMs keep
+a 1.08 um halo inside the block, and the block needs no keep-out outside its
+outline.
 
 Clocks and port timing
 ----------------------
@@ -40,25 +50,54 @@ Clocks and port timing
 serializer's registers, because the trigger keeps a fixed latency without
 retiming. The block's insertion delay from the ``clk`` pin to its registers is
 at most 380 ps at SS. Port budgets count from the mean clock arrival at the
-block's registers (``doc/spec.rst``, Clocks, resets and modes):
+block's registers (``doc/spec.rst``, Clocks, resets and modes). Clock arrival
+at the port registers, late, with the 5% derate, from the routed layout of
+run 14 (``runs/runs.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - SS (ps)
+     - FF (ps)
+   * - input port registers (66)
+     - 318 to 347, mean 331
+     - 186 to 209, mean 196
+   * - output port registers (65)
+     - 327 to 337, mean 329
+     - 187 to 200, mean 190
+   * - ring port registers (68, ``ring_clk``)
+     - 201 to 218, mean 217
+     - 112 to 122, mean 121
+   * - all registers on ``clk``
+     - 310 to 358
+     - up to 212
+
+Port budgets by mode, outside the block:
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Budget outside the block
-   * - ``in_valid``, ``in_data``
+     - ``func``
+     - ``shift``
+   * - ``in_valid``, ``in_data``, ``rst_n``
      - 280 ps input delay
+     - 280 ps
    * - ``out_valid``, ``out_data``
      - 350 ps output delay
+     - 350 ps
    * - ring ports
-     - 11 ns each way on ``ring_clk``
-   * - scan ports (``shift`` mode, 10 ns clocks)
+     - 11 ns each way on ``ring_clk`` (25 ns)
+     - 4.5 ns each way (10 ns clocks)
+   * - scan ports
+     - 280 ps in, 350 ps out
      - 4.5 ns each way
 
-The port registers sit behind always-open clock gates of the same cell as the
-other gates, so their clock arrival stays within the port skew window of the
-mean.
+Every input is timed with a BUFx4 (RVT) drive and every output with a 5 fF
+load. Every port register sits behind a port clock gate on the root of the
+tree, and the tree builder balances it with the other registers, so the port
+registers lie within 17 ps of their mean at SS.
 
 Resets
 ------
@@ -92,11 +131,28 @@ chip's drop from the bumps to the M9 straps adds to it.
 Scan
 ----
 
-There are 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``.
-Chains 0 to 14 run on ``clk`` and chain 15 on ``ring_clk``. ``scan_en`` is 0
-in functional mode and 1 in shift mode, where both clocks run at 10 ns. The
-ASAP7 scan flop has only an inverting output, so each chain inverts at every
-flop. The chain lengths are in ``runs/``.
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length (flops)
+     - Ports
+   * - 0 to 14
+     - ``clk``
+     - 953 each (chain 14: 954)
+     - ``scan_in[0:14]``, ``scan_out[0:14]``
+   * - 15
+     - ``ring_clk``
+     - 1,417
+     - ``scan_in[15]``, ``scan_out[15]``
+
+``scan_en`` is 0 in functional mode and 1 in shift mode, where both clocks
+run at 10 ns. Every clock gate's test enable is ``scan_en``, so shift passes
+every gate. The ASAP7 scan flop has only an inverting output, so each chain
+inverts at every flop. The chains were stitched by location in the layout and
+flushed in a gate-level simulation (``make scan-shift``); capture and ATPG
+were not run.
 
 Views
 -----
@@ -113,7 +169,7 @@ once on the kit (``runs/07_views.rst``).
    * - ``bzura.gds``
      - the layout, SRAM cells empty (the kit ships abstracts only)
    * - ``bzura.lef``
-     - the abstract, 280.8 x 140.4 um, signal pins on their edges, M1 to M7
+     - the abstract, 269.57 x 133.92 um, signal pins on their edges, M1 to M7
        blocked, VDD and VSS as pins with their M8 and M9 straps
    * - ``bzura_pg.v``
      - the netlist after the ECO stage, with VDD and VSS on every cell and SRAM
