@@ -85,6 +85,62 @@ text = text[:header.start(1)] + ', '.join(ports) + text[header.end(1):]
 text, count = re.subn(r'^(\s*)output(\s+\[15:0\])?\s+scan_out\s*;', r'\1wire\2 scan_out;', text, count=1, flags=re.M)
 if count != 1:
     sys.exit('no declaration of scan_out')
+# CLOCK NETWORK
+# The tree builder's buffers and its copies of a unit gate are taken out of the copy that is proved:
+# eqcheck found no relation between the registers through a clock gate behind buffers behind another
+# gate, or through copies of one gate. Both are identities of the clock network, and sign-off's own
+# equivalence check proves the routed netlist as it stands.
+pattern = re.compile(r'^\s*(BUF\w+)\s+(\\\S+\s|\S+)\s*\((.*?)\);\n', re.S | re.M)
+buffers = {}
+for m in pattern.finditer(text):
+    pins = {pin: net.strip() for pin, net in re.findall(r'\.(\w+)\(([^()]*)\)', m.group(3))}
+    name = m.group(2).strip()
+    if name.startswith(('clkbuf', 'clk_')) or name.startswith('\\clk'):
+        buffers[pins['Y']] = (pins['A'], m.span())
+def source(net):
+    seen = 0
+    while net in buffers and seen < 64:
+        net = buffers[net][0]
+        seen += 1
+    return net
+spans = sorted(span for _, span in buffers.values())
+pieces = []
+last = 0
+for start, end in spans:
+    pieces.append(text[last:start])
+    last = end
+pieces.append(text[last:])
+text = ''.join(pieces)
+def rename(m):
+    net = m.group(2).strip()
+    if net in buffers:
+        return '.%s(%s )' % (m.group(1), source(net))
+    return m.group(0)
+text = re.sub(r'\.(\w+)\(([^()]*)\)', rename, text)
+print('removed', len(buffers), 'clock buffers', file=sys.stderr)
+
+# GATE COPIES
+# With the buffers gone, a copy of a clock gate has the same clock, enable and test enable as its
+# original, so its loads move to the original
+gates = {}
+copies = {}
+for m in re.finditer(r'^\s*(ICG\w+)\s+(\\\S+\s|\S+)\s*\((.*?)\);', text, re.S | re.M):
+    pins = {pin: net.strip() for pin, net in re.findall(r'\.(\w+)\(([^()]*)\)', m.group(3))}
+    key = (pins.get('CLK'), pins.get('ENA'), pins.get('SE'))
+    if re.search(r'_q\d$', m.group(2).strip()):
+        copies[pins['GCLK']] = key
+    else:
+        gates[key] = pins['GCLK']
+merged = {net: gates[key] for net, key in copies.items() if key in gates}
+if len(merged) != len(copies):
+    sys.exit('a clock gate copy has no original')
+def merge(m):
+    net = m.group(2).strip()
+    if net in merged and m.group(1) != 'GCLK':
+        return '.%s(%s )' % (m.group(1), merged[net])
+    return m.group(0)
+text = re.sub(r'\.(\w+)\(([^()]*)\)', merge, text)
+print('merged', len(merged), 'clock gate copies', file=sys.stderr)
 open(sys.argv[2], 'w').write(text)
 EOF
 then
