@@ -125,8 +125,64 @@ rails, M5 and M6 straps, M7 straps that join M6 to M8, and an M8 and M9 mesh.
 The M9 straps of each net are 1.6 um wide on an 11.52 um pitch. We assume
 that the chip feeds the block from bump sites on every third M9 strap of
 each net, about 35 um apart, and the static drop is checked with exactly
-these feed points. The limit of 2.5% per rail is the block's own share. The
-chip's drop from the bumps to the M9 straps adds to it.
+these feed points: 32 VDD points at x = 9.84 + 34.56 k um and 21 VSS points
+half a pitch away in both directions (``signoff/bzura.toml``, written by
+``scripts/bump_sources.py``). The limit of 2.5% per rail is the block's own
+share. The chip's drop from the bumps to the M9 straps adds to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Static drop (sign-off, workload at TT)
+     - Limit
+   * - VSS
+     - 1.29% (9.0 mV)
+     - 2.5%
+   * - VDD
+     - 0.91% (6.3 mV)
+     - 2.5%
+
+The drop uses sign-off's workload power, 44.2 mW at TT, of which 17.7 mW is
+SRAM power estimated from the limits and the typical-only SRAM views.
+
+.. list-table:: Power at TT
+   :header-rows: 1
+
+   * - Run
+     - Standard cells (mW)
+     - SRAM, estimate (mW)
+     - Block (mW)
+   * - ``workload``, four jets an event
+     - 26.63
+     - 17.68 (sign-off, with the limits' SRAM powers)
+     - 44.21 (sign-off)
+   * - ``empty``, no words
+     - 1.04
+     - 1.42 (Liberty views alone)
+     - 2.46
+   * - ``onejet``, one jet an event
+     - 7.85
+     - 2.75 (Liberty views alone)
+     - 10.60
+
+The standard-cell figures come from ``make check-power`` on the routed
+netlist of run 14 (commit ``b5b1e92``), with activity from the testbench runs
+over the traffic window (from the first constituent word to the end of the
+run) and the routed parasitics.
+
+Estimates and open items
+------------------------
+
+* The SRAMs are the kit's fakeram abstracts with typical-only timing views.
+  Paths through them carry a 10% derate, and their power and the drop are
+  estimates. The GDS holds them as empty cells.
+* The DRC deck ran on a sample of 76 of 378 windows, and 56,586 markers in
+  13 rules that stock blocks break too were not judged.
+* The scan check simulates shift only; capture and ATPG were not run.
+* Placed cells are 91,036, 11% over the estimate of about 82,000, because
+  of the clock tree's unit-gate subtrees and hold buffers.
+
 
 Scan
 ----
@@ -210,20 +266,20 @@ arrival at that corner:
      - Mean arrival, FF
      - Reference, early and late, FF
    * - ``clk``
-     - 249.4 ps
-     - 230.9, 267.9 ps
-     - 145.0 ps
-     - 134.4, 155.7 ps
+     - 301.6 ps
+     - 276.3, 327.0 ps
+     - 177.1 ps
+     - 165.1, 189.1 ps
    * - ``ring_clk``
-     - 195.9 ps
-     - 182.5, 209.3 ps
-     - 112.0 ps
-     - 103.8, 120.2 ps
+     - 199.4 ps
+     - 184.9, 213.9 ps
+     - 113.4 ps
+     - 105.4, 121.4 ps
 
 Time each corner with its own file, because the SS numbers would make input
-hold at FF 97 ps too easy. At the inputs the files time exactly as the
-project's constraints. At the outputs they are 7 to 27 ps more pessimistic at
-SS and 4 to 8 ps at FF, because a reference pin lets OpenSTA remove the clock
+hold at FF far too easy. At the inputs the files time exactly as the
+project's constraints. At the outputs they are 9 to 32 ps more pessimistic at
+SS and 4 to 13 ps at FF, because a reference pin lets OpenSTA remove the clock
 path that the launching register shares with the reference register, and a
 plain number does not.
 
@@ -232,5 +288,5 @@ and hold checks already hold the block's 5% derates, but their clock-to-output
 arcs are nominal, so the chip's derates must apply to the model cell as to any
 other cell. Timed so in a wrapper with the hand-off SDC (``BUFx4`` drive on
 every input, 5 fF on every output), both models agree with the netlist and
-SPEF within 3 ps at every port. The SS model then gives 372 to 478 ps from
-``clk`` to ``out_data`` and the FF model 206 to 277 ps.
+SPEF within 3.1 ps at every port (``make read-views`` on the release build,
+``runs/11_release.rst``).

@@ -598,7 +598,7 @@ cycle after, to return both to zero. In shift mode the ring pins take the scan b
      -
    * - total to the registers
      - 380
-     -
+     - 310 to 358, 361 at an SRAM pin
 
 Power grid
 ----------
@@ -611,8 +611,8 @@ net. Each SRAM has its own M5 to M7 straps over its M4 supply pins. We assume
 bumps on every third M9 strap of each net, 34.56 um apart in both directions.
 At the array's 3.5 W/mm2 (5.56 uA/um2) a resistor model of this mesh drops
 5.7 mV and the rails and straps below it about 2 mV, against 15.75 mV (2.5%)
-per rail. Sign-off's static drop with those feed points is 1.22% on VSS and
-0.91% on VDD.
+per rail. Sign-off's static drop with those feed points is 1.29% on VSS and
+0.91% on VDD (``runs/11_release.rst``).
 
 Memories
 --------
