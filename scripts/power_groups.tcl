@@ -1,4 +1,3 @@
-# Power of one activity run by instance group, for the power records in runs/
 if {![info exists ::env(CORNER)]} {
   set ::env(CORNER) TT
 }
