@@ -201,8 +201,9 @@ Liberty at SS and FF. The review stopped at five faults.
      - Every window ends one cycle after its last load, so strobes return
        to zero. A flush opens the binning, sequencer and CNN gates for that
        clearing cycle.
-     - runs ``protocol`` and ``corereset`` (re-lock and reset during a
-       CNN), run ``empty`` in ``make check-power``
+     - runs ``protocol`` and ``corereset`` (re-locks and a reset in mid-jet),
+       every score word checked; run ``empty`` of ``make check-power``
+       (1.04 mW, every unit clock stopped, ``runs/10_unit_gates.rst``)
    * - 18
      - With the valid bits clocked ahead of the data bits and the unit
        registers two gate levels down, copies from the port registers into

@@ -3,8 +3,8 @@ Flow runs
 
 The power ratios of the frozen design are in ``06_power_ratio.rst``, the
 hand-off views and their read-back in ``07_views.rst``, the outline change
-in ``08_outline.rst``, and the two-level clock plan with its power ratios in
-``10_unit_gates.rst``.
+in ``08_outline.rst``, the two-level clock plan with its power ratios in
+``10_unit_gates.rst``, and release 1.0 in ``11_release.rst``.
 
 Every run is of the full block, slow corner (SS, 0.63 V, 100 C) with 21 ps
 setup uncertainty and 5% derates. WNS and TNS are setup, hold is the worst
@@ -176,6 +176,17 @@ were made on the RTL of the first integration, before the ring forwarding fix.
      - +0.1
      - 0
      - +9.8
+     - 210 edges
+     - 0
+     - 91,036
+     - 13,898
+     - 62.7%
+   * - 15, release build from a fresh clone (`11_release.rst`)
+     - ``1596c3b``, judged at ``79c3149``
+     - whole sign-off run and release run
+     - +9.5 (sign-off)
+     - 0
+     - +9.7 (sign-off)
      - 210 edges
      - 0
      - 91,036
