@@ -157,9 +157,13 @@ check-power: $(BUILD)/eco/7_eco.odb
 own-checks: check-clock check-gating check-slvt check-power xcheck equiv scan-shift
 
 # SIGN-OFF
+# The own checks run after a failing sign-off run too, so that one command gives every figure
 signoff: $(BUILD)/final.gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/bzura
-	$(MAKE) own-checks
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/bzura || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: the sign-off run or an own check failed, see above"; fi; \
+	exit $$status
 
 # EQUIVALENCE AND SCAN
 .PHONY: equiv scan-shift
