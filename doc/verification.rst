@@ -3,23 +3,21 @@ Bzura-JIT verification
 
 The reference is the NumPy model (``model/bzura_model.py``), written from the
 specification. It also models the framing, the ring forwarding and the commit
-window, so ``model/gen_cases.py`` can write every expected score word with its
-cycle and every ``ring_out`` word. ``model/check_model.py`` tests the model
+window, which lets ``model/gen_cases.py`` write each expected score word with
+its cycle and each ``ring_out`` word. ``model/check_model.py`` tests the model
 against direct float and loop computations and fails on each of four planted
-errors. The weights and jets are made by ``model/bzura_data.py``: sparse
-signed 4-bit weights, as in "JEDI-linear: Fast and Efficient Graph Neural
-Networks for Jet Tagging on FPGAs" (Key idea 2), and jets clustered around a
-random axis.
+errors. ``model/bzura_data.py`` makes sparse signed 4-bit weights, as in
+"JEDI-linear: Fast and Efficient Graph Neural Networks for Jet Tagging on
+FPGAs" (Key idea 2), and jets clustered around a random axis.
 
 Testbench
 ---------
 
-``tb/bzura_tb.sv`` drives the ports only. It replays ``tests/cases/NAME`` and
-checks every score word and its cycle, ``out_data`` zero between words, and
-``ring_out`` in every ring cycle. It was seen to fail on a wrong, late or
-missing word, a wrong ring word, a new-then-old weight set and a stuck run.
-It also reads the unit clocks and a few registers inside the design (see
-Internal checks below).
+``tb/bzura_tb.sv`` drives and reads the ports only. It replays
+``tests/cases/NAME`` and checks each score word and its cycle, ``out_data``
+zero between words, and ``ring_out`` in every ring cycle. It was seen to fail
+on a wrong, late or missing word, a wrong ring word, a new-then-old weight set
+and a stuck run.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +25,8 @@ Internal checks below).
    * - Run
      - Cases
    * - ``workload``
-     - ten events of four full jets, back to back, ring at 25 ns; prints
-       ``FIGURE jet_interval_cycles`` (216)
+     - ten events of four full jets back to back with the ring at 25 ns,
+       printing ``FIGURE jet_interval_cycles`` (216)
    * - ``empty``, ``onejet``
      - the same length with no words, and with one full jet an event
    * - ``collide``
@@ -53,17 +51,18 @@ Internal checks below).
 
 RTL assertions check that the centroid and angle are ready at the binning
 start, that the image is complete at the CNN start, that a score word leaves
-exactly 390 cycles after its slot starts, and that constituent writes and
-reads never meet on one bank.
+390 cycles after its slot starts, and that a constituent write and a
+constituent read do not meet on one bank.
 
 Mutants
 -------
 
 Sign-off's coverage check passed in its last whole run, on the layout of
 run 12 (``runs/runs.rst``). That run's mutant check drew 51 mutants, 31 over
-all modules and 20 on control logic: 43 were caught, one was set aside and
-seven survived. None of the seven changes a port output, so no port-level
-test can catch it, and each stands here as a miss with its cause.
+all modules and 20 on control logic. Of these, 43 were caught, one was set
+aside and seven survived. None of the seven changes a port output, which puts
+them beyond any port-level test, and each is listed here as a miss with its
+cause.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +72,7 @@ test can catch it, and each stands here as a miss with its cause.
    * - 2, ``u_axis.u_unit_gate`` enable stuck at 1
      - the axis clock runs in every cycle, which costs power only
    * - 24, ``start`` stuck at 0 in the ``u_cnn`` unit gate enable
-     - the datapath loads nothing in CNN cycle 0, so the missing edge is
+     - the datapath loads nothing in CNN cycle 0, and the missing edge is
        harmless
    * - 97, ``lane_on`` of lane (5, 8) stuck at 1 in its load
      - the lane loads input registers that nothing reads in dense2, and conv1
@@ -84,31 +83,35 @@ test can catch it, and each stands here as a miss with its cause.
      - the output stage then takes the scores in every cycle but the right
        one, and the spine holds them from cycle 213 to the send
    * - 100, reset value of the axis ``difference_ready`` inverted
-     - the flag stays set until the next jet, whose own load overwrites the
+     - the flag stays set until the next jet, whose load overwrites the
        one extra load
    * - 107, ``narrow`` stuck at 0
      - every lane runs dense2, and only column 0 is read
 
 Checks by hierarchical reference in the bench caught six of them (all but 98)
-on hand-made copies of the tree with the mutated logic: a unit clock that runs
-outside its unit's step of the jet schedule, a unit clock that does not run at
-its start strobe, a strobe register left set while its unit clock is stopped,
-``scores_valid`` outside CNN cycle 213, and a lane outside column 0 that loads
-during dense2. They were withdrawn, because sign-off's design check refuses a
-bench that reaches inside the design (77 places) and the gate-level bench
-cannot find those names in a netlist. The power-only mutants (2, 24, 97 and
-107) are measured instead by the power ratios of ``make check-power``, in the
-aggregate only.
+on hand-made copies of the tree with the mutated logic. They flagged:
+
+* a unit clock that runs outside its unit's step of the jet schedule
+* a unit clock that does not run at its start strobe
+* a strobe register left set while its unit clock is stopped
+* ``scores_valid`` outside CNN cycle 213
+* a lane outside column 0 that loads during dense2
+
+They were withdrawn, because sign-off's design check refuses a bench that
+reaches inside the design (77 places) and the gate-level bench cannot find
+those names in a netlist. The power-only mutants (2, 24, 97 and 107) are
+measured instead by the power ratios of ``make check-power``, in the aggregate
+only.
 
 Mutant 98 is equivalent. In the netlist of RTL-level cells that the mutant
 check edits, each column sum has two write enables whose source is the load
-line: the load's own, and the add's, which is low while ``colsum_load`` is
-high. Removing the load itself is caught on ``out_data``, because the sum then
-starts from the previous jet's total. The surviving mutant is the add's
-enable, which then no longer waits for the load. ``colsum_load`` (CNN cycles
-71 to 77) and ``colsum_add`` (184 to 187) come from disjoint values of the
-same cycle counter and are never high together, so no test can tell the
-difference.
+line, one for the load and one for the add. The add's enable is low while
+``colsum_load`` is high. Removing the load itself is caught on ``out_data``,
+because the sum then starts from the previous jet's total. The surviving
+mutant is the add's enable, which then no longer waits for the load. No test
+can tell the difference, because ``colsum_load`` (CNN cycles 71 to 77) and
+``colsum_add`` (184 to 187) come from disjoint values of the same cycle
+counter and are not high in the same cycle.
 
 A survivor of an earlier run, ``u_cnn.u_spine.bus_capture`` stuck at 1, was
 not drawn in this run. A copy with it still passes all ten runs, because the
