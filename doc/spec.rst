@@ -10,7 +10,7 @@ The block is one flat ASAP7 macro, ``bzura``, clocked at 1.443 GHz (0.693 ns)
 and signed off at SS, 0.63 V, 100 C.
 
 This document is the reference for the RTL, the model (``model/bzura_model.py``)
-and the testbench. Every arithmetic rule below is bit-exact. The port-level
+and the testbench. All arithmetic rules below are bit-exact. The port-level
 view, the configuration address map and the ordering rules are in
 ``doc/interface.rst``.
 
@@ -46,9 +46,9 @@ and is recorded in ``runs/``. Changes after the freeze:
      - the routed layout read 56.8% (``runs/08_outline.rst``)
    * - unit clock gates above the register gates for moment, axis,
        binning, the CNN datapath and the sequencer
-     - the clock tree above the register gates ran in every cycle, so
-       empty events drew 26.8% and one jet an event 46.4% of full load
-       (``runs/06_power_ratio.rst``)
+     - with the clock tree above the register gates running in every
+       cycle, empty events drew 26.8% and one jet an event 46.4% of full
+       load (``runs/06_power_ratio.rst``)
    * - binning masks, weight-store registers and the sequencer's control
        registers load under enables, so that they are gated
      - 778 flops loaded in every cycle (``runs/06_power_ratio.rst``)
@@ -74,13 +74,13 @@ Clocks, resets and modes
      - configuration ring
 
 Both resets are active low and synchronous. Each passes a two-flop
-synchronizer in its own domain, so a level on ``rst_n`` sampled at rising
-edge *e* acts on the logic from edge *e* + 2 on. In the port-level terms of
-``doc/interface.rst``: a stream word sampled at edge *e* is taken only if
-``rst_n`` was sampled high at edge *e* - 1. The minimum reset pulse is two
-cycles of its own clock. The synchronized reset of a domain is ORed into the
-enable of every clock gate of that domain, so a reset reaches registers whose
-unit is idle.
+synchronizer in its domain, and a level on ``rst_n`` sampled at rising edge
+*e* acts on the logic from edge *e* + 2 on. At the ports
+(``doc/interface.rst``) this means that a stream word sampled at edge *e* is
+taken only if ``rst_n`` was sampled high at edge *e* - 1. The minimum reset
+pulse is two cycles of the reset's clock. The synchronized reset of a domain
+is ORed into the enable of each clock gate of that domain, so that a reset
+also reaches registers whose unit is idle.
 
 There are two modes. In ``func`` the scan enable is 0. In ``shift`` the scan
 enable is 1 and both clocks run at 10 ns. Scan ports stand in the RTL with
@@ -93,7 +93,7 @@ An event lasts 864 core cycles (24 bunch crossings of 36 cycles). It is cut
 into four jet slots of 216 cycles. Slot *j* starts at frame cycle 216 *j*,
 and its arrival window is the first 32 cycles of the slot. The sorter starts
 every non-empty jet in the first cycle of its slot and sends at most 32
-words, one a cycle, gaps allowed, inside the window.
+words inside the window, one a cycle with gaps allowed.
 
 The block keeps a free-running frame counter (0 to 863) once it is locked.
 The rules, applied to each word in the order of arrival:
@@ -105,34 +105,34 @@ The rules, applied to each word in the order of arrival:
   number differs from that of the open event. The new event's crossing
   number is the word's.
 * An event-opening word keeps the held frame only if it arrives in the first
-  cycle of its own slot (frame cycle 216 *j*). Otherwise, or with no frame
+  cycle of its slot (frame cycle 216 *j*). Otherwise, or with no frame
   locked, the frame is re-locked so that the word's cycle becomes the first
   cycle of its slot.
-* A re-lock abandons every jet that has not yet sent its score word. No
-  score word is ever sent for an abandoned jet.
+* A re-lock abandons all jets that have not yet sent their score words. An
+  abandoned jet sends no score word.
 * A word that does not open an event is accepted when it arrives inside the
-  window of its own jet index and its jet holds fewer than 32 words.
+  window of its jet index and its jet holds fewer than 32 words.
   Otherwise it is dropped.
 * An event-opening word is always accepted, as word 0 of its jet.
 
 Each new event toggles the constituent bank (CR0 or CR1). A jet's words are
 written to its bank at address 32 *j* + *n*, where *n* counts the jet's
 accepted words. A jet that holds no word at the end of its window is empty.
-It starts no computation and sends no score word, so empty events leave the
-datapath idle.
+Because an empty jet starts no computation and sends no score word, empty
+events leave the datapath idle.
 
-Note that a stray early word of a new crossing is re-locked to and abandons
-the rest, but the next real event opens on a slot boundary again and re-locks
-once more, so one misplaced word never shifts later events. The event closes
-between the last window and the next frame, so a frame locked up to 88 cycles
-early or late (a stray word, or a reset that ends in mid-jet) is corrected by
-the next event even when every event carries the same crossing number. The
-first event after a reset or a re-lock can be partial.
+Note that a stray early word of a new crossing re-locks the frame and abandons
+the jets in flight. The next real event opens on a slot boundary again and
+re-locks once more, which keeps one misplaced word from shifting later events.
+Because the event closes between the last window and the next frame, a frame
+locked up to 88 cycles early or late (a stray word, or a reset that ends in
+mid-jet) is corrected by the next event, even when all events carry the same
+crossing number. The first event after a reset or a re-lock can be partial.
 
 Jet schedule
 ------------
 
-Every step runs at a fixed cycle from the slot start *s*, whatever the number
+Each step runs at a fixed cycle from the slot start *s*, whatever the number
 of constituents.
 
 .. list-table::
@@ -153,10 +153,10 @@ of constituents.
    * - score word on ``out_data``
      - L = 390
 
-The schedule is exact at the pins: when the first word of a jet is on
+The schedule holds at the pins. When the first word of a jet is on
 ``in_data`` at rising edge *s*, its score word is on ``out_data`` with
-``out_valid`` high at edge *s* + 390. The CNN of jet *k* ends exactly when
-that of jet *k* + 1 starts, so the sustained rate is one jet per 216 cycles.
+``out_valid`` high at edge *s* + 390. The CNN of jet *k* ends as that of jet
+*k* + 1 starts, which gives a sustained rate of one jet per 216 cycles.
 
 Arithmetic
 ----------
@@ -168,8 +168,8 @@ when *b* is 0. ``sat(v, lo, hi)`` clamps *v* to [*lo*, *hi*].
 Constituent fields
 ~~~~~~~~~~~~~~~~~~
 
-For each accepted word *n* of a jet: ``em`` and ``had`` are unsigned 12-bit
-(0.25 GeV steps), ``eta`` and ``phi`` are signed 12-bit offsets. ET is
+In each accepted word *n* of a jet, ``em`` and ``had`` are unsigned 12-bit
+(0.25 GeV steps), and ``eta`` and ``phi`` are signed 12-bit offsets. ET is
 ``et = em + had`` (13 bits).
 
 Moments
@@ -208,7 +208,8 @@ Axis
    X0  = Cxx - Cyy        Y0  = 2 * Cxy                         (26 bits signed)
 
 The double angle is found by a CORDIC in vectoring mode. X and Y are 28-bit
-signed, z is a 12-bit angle in units of 2 pi / 4096 that wraps modulo 4096.
+signed, and z is a 12-bit angle in units of 2 pi / 4096 that wraps modulo
+4096.
 
 .. code-block:: text
 
@@ -251,7 +252,7 @@ into pixel address a = 8 iy + ix of the jet's image:
    em_pixel[a]  = min(em_pixel[a]  + em,  16383)
    had_pixel[a] = min(had_pixel[a] + had, 16383)
 
-Pixels start at zero for each jet. Because every addend is non-negative,
+Pixels start at zero for each jet. Because all addends are non-negative,
 the saturated sums do not depend on the order. The first CNN layer sees each
 pixel shifted to 8 bits with round-half-up and saturation:
 
@@ -272,7 +273,7 @@ a 4-bit shift *s*. The post-processing of an accumulator *v* is
 
 Each accumulator starts at its bias and adds products of an unsigned 8-bit
 activation and a weight. It is 20 bits wide. No sum of 128 such products and
-a bias can leave that range, so no wrap is possible.
+a bias can leave that range, and the accumulator cannot wrap.
 
 .. code-block:: text
 
@@ -294,10 +295,10 @@ Weight sets
 -----------
 
 The weight store holds two complete sets (0 and 1). The CNN reads one set, the
-active one, for a whole jet: it takes the active set number in the third
+active one, for a whole jet. It takes the active set number in the third
 cycle of its run, after the two weight-write cycles. The configuration ring
 writes any word of either set and moves the active set by a commit frame.
-A reload during traffic writes the inactive set and then commits it, so every
+A reload during traffic writes the inactive set and then commits it, and each
 jet is computed from one complete set. A core reset makes set 0 active. The
 address map is in ``doc/interface.rst``.
 
@@ -309,18 +310,22 @@ applied per write cycle.
 Configuration ring
 ------------------
 
-The ring forwards every word from ``ring_in`` to ``ring_out`` one ring cycle
-later, unchanged, so every node loads the same weights. A frame is a header
+The ring forwards each word from ``ring_in`` to ``ring_out`` one ring cycle
+later, unchanged, and all nodes load the same weights. A frame is a header
 word followed by its data words on consecutive ring cycles. At least one idle
 ring cycle (valid low) separates two frames, and none lies inside one.
 
-A node takes a frame only when its header follows an idle cycle seen since
-the last reset, the header is well formed (``doc/interface.rst``), exactly
-the header's number of data words follows, and the next cycle is idle. Any
-other frame is discarded whole, and the node waits for an idle cycle before
-it takes a header again. After a ring reset a node also keeps ``ring_out``
-idle until it has seen an idle cycle on ``ring_in``, so it never forwards the
-tail of a frame that it cut.
+A node takes a frame only when all of these hold:
+
+* the header follows an idle cycle seen since the last reset
+* the header is well formed (``doc/interface.rst``)
+* the header's number of data words follows, no more and no fewer
+* the next cycle is idle
+
+Any other frame is discarded whole, and the node waits for an idle cycle
+before it takes a header again. After a ring reset a node also keeps
+``ring_out`` idle until it has seen an idle cycle on ``ring_in``, to avoid
+forwarding the tail of a frame that it cut.
 
 Taken frames cross into the core through an asynchronous FIFO of four
 entries with Gray pointers. An entry holds one whole SRAM word or a commit.
@@ -337,11 +342,11 @@ Resets of one domain
    * - Event
      - Effect
    * - core reset alone
-     - drops every jet in flight and every FIFO entry, closes the event,
+     - drops all jets in flight and all FIFO entries, closes the event,
        unlocks the frame, makes set 0 active, and keeps the SRAM contents.
        The ring keeps forwarding.
    * - ring reset alone
-     - discards a partial frame and every FIFO entry not yet applied, idles
+     - discards a partial frame and any FIFO entry not yet applied, idles
        ``ring_out`` as above, and leaves tagging running on the weights
        already written
    * - both
@@ -349,9 +354,9 @@ Resets of one domain
 
 The FIFO has a reset handshake. Each domain's reset is synchronized into the
 other, and a core reset is held as a request until the ring domain has
-acknowledged it, so the ring domain always sees it. While either side is in
-reset, or has not yet seen the other's release, the core side reads empty
-and the ring side drops frames whole. Both pointers are cleared, and they are
+acknowledged it, which makes sure that the ring domain sees it. While either
+side is in reset, or has not yet seen the other's release, the core side
+reads empty and the ring side drops frames whole. Both pointers are cleared, and they are
 released only after the request and acknowledge round trip, which takes at
 most eight ring cycles after both resets end.
 
@@ -363,32 +368,32 @@ The five parts follow the data from west to east.
 * The input stage registers the stream, runs the framing rules and writes
   each accepted word into the event's constituent bank. A central scheduler
   keeps the frame counter and one context a slot (valid, crossing number,
-  bank), with one word counter for the open window, and starts every later
+  bank), with one word counter for the open window, and starts each later
   step at its fixed cycle.
 * The moment unit accumulates the six sums with multipliers pipelined over
   two stages.
 * The axis unit runs five radix-4 restoring divides in parallel, forms the
   central moments and runs the vectoring CORDIC at one iteration a cycle.
-  Two 28-bit iterations do not fit the cycle, so the centroid divides, which
-  need only six steps, feed the central moments early. Iteration 11 adds
-  A[11] = 0 and is left out.
+  Because two 28-bit iterations do not fit the cycle, the centroid divides,
+  which need only six steps, feed the central moments early. Iteration 11
+  adds A[11] = 0 and is left out.
 * The binning unit re-reads the constituents, centres and rotates them in a
   six-stage CORDIC pipeline (two iterations a stage) and read-modify-writes
-  image SRAM *j* (IMG0 to IMG3, one 28-bit pixel a word, {hadronic, EM}). A
-  constituent is read on even cycles and written three cycles later, so
-  reads and writes alternate on the single port. A constituent whose pixel
+  image SRAM *j* (IMG0 to IMG3, one 28-bit pixel a word, {hadronic, EM}).
+  Reads and writes alternate on the single port, with a constituent read on
+  even cycles and written three cycles later. A constituent whose pixel
   equals that of the one before it takes the forwarded sum instead of the
   stale word. A 64-bit written-pixel mask per image, cleared when binning
-  starts, makes an unwritten pixel read as zero, so no clearing pass is
-  needed. Every sum is also converted to 8 bits and written into the conv1
-  image buffer (flops), which has its own mask.
+  starts, makes an unwritten pixel read as zero and saves a clearing pass.
+  Each sum is also converted to 8 bits and written into the conv1 image
+  buffer (flops), which has a separate mask.
 * The MAC array has 128 lanes (LANES), 8 output-channel rows by 16 pixel
   columns, each an INT8 by INT4 multiplier and a 20-bit accumulator. For the
   convolutions a cycle broadcasts one weight along each row and one
   activation down each column. Rows 2 *j* and 2 *j* + 1 run *j* cycles behind
-  rows 0 and 1, so each row pair drains in a cycle of its own into 32
+  rows 0 and 1, and each row pair drains in a separate cycle into 32
   post-processing units in the north spine. For dense1 each lane takes its
-  own weight from the 512-bit dense word (DW0 and DW1 at one address) and row
+  weight from the 512-bit dense word (DW0 and DW1 at one address) and row
   *g* takes input ``x[16 g + t]`` in step *t*. The spine then sums the 8 rows
   down each column, two rows a cycle, into column sums that start at b3.
   Dense2 runs on column 0 for 16 steps. The convolution accumulators start at
@@ -414,8 +419,8 @@ The CNN of a jet, in cycles from its start:
    * - 2
      - active set taken
    * - 6 to 77
-     - conv1, 4 passes of 18 steps (2 channels x 9 taps); pass *p* drains at
-       25 + 18 *p* to 28 + 18 *p*
+     - conv1, 4 passes of 18 steps (2 channels x 9 taps). Pass *p* drains at
+       25 + 18 *p* to 28 + 18 *p*.
    * - 83 to 154
      - conv2, 72 steps (8 channels x 9 taps)
    * - 166 to 181
@@ -429,10 +434,10 @@ The CNN of a jet, in cycles from its start:
    * - 214 to 215
      - idle, then the next jet's write cycles
 
-CW is read at most once a cycle: conv weight words on odd cycles 3 to 73 and
-even cycles 80 to 150 (one word serves two steps), and biases, shifts and
-dense2 weights in the free cycles between. DW0 and DW1 are read together in
-cycles 164 to 179.
+CW is read at most once a cycle. Conv weight words are read on odd cycles 3
+to 73 and even cycles 80 to 150 (one word serves two steps), and biases,
+shifts and dense2 weights in the free cycles between. DW0 and DW1 are read
+together in cycles 164 to 179.
 
 Floorplan
 ---------
@@ -447,10 +452,10 @@ by eight rows (2.16 um), and the width then gives the area. The routed
 layout reads 62.3% (standard cells with taps, without fillers, plus the
 SRAMs), and the outline check holds it to 62 +/- 1%.
 
-Every fakeram has all its signal pins on one side on M4, so only R0 (pins
-west) and MY (pins east) are used, and each pin side faces a channel of
-standard cells. The north row, west to east, with the lower-left corners of
-the macros:
+Each fakeram has all its signal pins on one side on M4. Only R0 (pins west)
+and MY (pins east) are used, and each pin side faces a channel of standard
+cells. The macros of the north row are listed west to east, then the two in
+the south corners, with their lower-left corners:
 
 .. list-table::
    :header-rows: 1
@@ -496,7 +501,7 @@ The IMG macros are 0.576 um (twelve M4 tracks) apart, because their pins
 start 48 nm from the macro edge and abutted macros left M4 spacing faults. The
 constituent pins are on the west edge between CR0 and CR1, the score pins on
 the east edge between DW0 and DW1, ``clk`` and ``rst_n`` at the north centre,
-and the ring and scan pins on the south edge. Every macro has a 1.08 um halo.
+and the ring and scan pins on the south edge. Each macro has a 1.08 um halo.
 
 Clock tree
 ----------
@@ -546,31 +551,32 @@ ring entry or a frame in any cycle. 50 flops load in every cycle: the
 synchronizers, the ring's pointer and handshake flops, the scheduler's frame
 state and strobes, and a few state flags.
 
-Every unit gate's enable is ORed with the domain's synchronized reset, and
-its test enable is ``scan_en``, so a reset reaches every register and scan
-shift passes every gate. The enable is an OR of a few registers (start
-strobes, busy and state flags), never of the register enables' decode,
+The enable of each unit gate is ORed with the domain's synchronized reset,
+and its test enable is ``scan_en``. A reset therefore reaches all registers,
+and scan shift passes all gates. The enable is an OR of a few registers
+(start strobes, busy and state flags), not of the register enables' decode,
 because the unit gate's clock arrives about 200 ps before the registers'
-clock and its enable has that much less time. Each window
-covers every cycle in which a register of the unit loads, plus one cycle
-after the last, so that every strobe and request register returns to zero
-before the gate closes. A flush opens the gates of the units that it stops
-(binning, sequencer and CNN datapath) until their pipelines are empty. The unit
-gates are the ICGx8DC size of the register gates' cell, because each drives a
+clock and its enable has that much less time. Each enable window covers all
+cycles in which a register of the unit loads, plus one cycle after the last,
+so that the strobe and request registers return to zero before the gate
+closes. A flush opens the gates of the units that it stops (binning,
+sequencer and CNN datapath) until their pipelines are empty. The unit gates
+are the ICGx8DC size of the register gates' cell, because each drives a
 subtree of buffers (ICGx2 takes 71 ps into 20 fF at SS, ICGx8DC 50 ps into
 46 fF).
 
 The SRAM gates (ICGx5, an SRAM clock pin loads 25 fF) stay on the root tree,
 one level above the register leaves, because they open only on an access.
-``ring_clk`` has a tree of its own with one level of gates. Every port
-register sits behind a port gate of the register gates' cell on the root
-tree, so that the tree builder balances it with its neighbours. The input
-valid bit loads in every cycle behind a gate whose enable is a register set
-at the first edge (the timer passes no clock through a gate tied high). The
-input data register loads only when ``in_valid`` is high. The output
-register, ``out_valid`` included, loads only when a word is sent and in the
-cycle after, to return both to zero. In shift mode the ring pins take the scan budget of 4.5 ns, because
-``ring_clk`` then runs at 10 ns and the ring carries no frames.
+``ring_clk`` has a separate tree with one level of gates. Each port register
+sits behind a port gate of the register gates' cell on the root tree, so
+that the tree builder balances it with its neighbours. The input valid bit
+loads in every cycle behind a gate whose enable is a register set at the
+first edge (the timer passes no clock through a gate tied high). The input
+data register loads only when ``in_valid`` is high. The output register,
+``out_valid`` included, loads only when a word is sent and in the cycle
+after, to return both to zero. In shift mode the ring pins take the scan
+budget of 4.5 ns, because ``ring_clk`` then runs at 10 ns and the ring
+carries no frames.
 
 .. list-table:: Insertion delay at SS
    :header-rows: 1
@@ -606,7 +612,7 @@ Power grid
 The grid has M1 and M2 rails, M5 and M6 straps (the platform's), M7 straps of
 0.544 um every 11.52 um that join M6 to M8 (both horizontal), M8 straps of
 0.8 um every 5.76 um and M9 straps of 1.6 um every 11.52 um. M8 runs at half
-the pitch of M9 so that every 6 um IMG macro lies under an M8 strap of each
+the pitch of M9 so that each 6 um IMG macro lies under an M8 strap of each
 net. Each SRAM has its own M5 to M7 straps over its M4 supply pins. We assume
 bumps on every third M9 strap of each net, 34.56 um apart in both directions.
 At the array's 3.5 W/mm2 (5.56 uA/um2) a resistor model of this mesh drops
@@ -639,9 +645,9 @@ Memories
      - fakeram7_64x256
      - dense1 weights of both sets, lanes of rows 0 to 3 and 4 to 7
 
-Each macro sits in a wrapper with its own clock gate, enabled by the access,
+Each macro sits in a wrapper with a clock gate enabled by the access,
 because the macro's Liberty charges 1.35 pJ on every clock edge. The kit
-ships no simulation model for these macros, so the project's own models are
-in ``rtl/models``. A read returns the word on ``rd_out`` after the clock
-edge. A write leaves ``rd_out`` unchanged. The macro views are typical only,
-so every figure that rests on them is an estimate.
+ships no simulation model for these macros, and the project's models are in
+``rtl/models``. A read returns the word on ``rd_out`` after the clock edge. A
+write leaves ``rd_out`` unchanged. Because the macro views are typical only,
+each figure that rests on them is an estimate.
