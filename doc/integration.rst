@@ -2,9 +2,8 @@ Bzura-JIT integration notes
 ===========================
 
 ``bzura`` is one flat hard macro. It sits between the jet sorter, which abuts
-its west edge, and the score serializer on its east side. These notes give
-what the chip must provide and what it can rely on. The ports and their
-behaviour are in ``doc/interface.rst``.
+its west edge, and the score serializer on its east side. The ports and
+their behaviour are in ``doc/interface.rst``.
 
 Outline and pins
 ----------------
@@ -50,9 +49,9 @@ Clocks and port timing
 serializer's registers, because the trigger keeps a fixed latency without
 retiming. The block's insertion delay from the ``clk`` pin to its registers is
 at most 380 ps at SS. Port budgets count from the mean clock arrival at the
-block's registers (``doc/spec.rst``, Clocks, resets and modes). Clock arrival
-at the port registers, late, with the 5% derate, from the routed layout of
-run 14 (``runs/runs.rst``):
+block's registers (``doc/spec.rst``, Clocks, resets and modes). The late
+clock arrival at the port registers, with the 5% derate, was taken from the
+routed layout of run 14 (``runs/runs.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -94,24 +93,24 @@ Port budgets by mode, outside the block:
      - 280 ps in, 350 ps out
      - 4.5 ns each way
 
-Every input is timed with a BUFx4 (RVT) drive and every output with a 5 fF
-load. Every port register sits behind a port clock gate on the root of the
-tree, and the tree builder balances it with the other registers, so the port
+Each input is timed with a BUFx4 (RVT) drive and each output with a 5 fF
+load. Each port register sits behind a port clock gate on the root of the
+tree, where the tree builder balances it with the other registers. The port
 registers lie within 17 ps of their mean at SS.
 
 Resets
 ------
 
 Both resets are synchronized inside and may be driven asynchronously. Each
-must stay low for at least two cycles of its own clock. A core reset alone
-keeps the weights, so a node can be reset during a run without a reload. The
+must stay low for at least two cycles of its clock. A core reset alone keeps
+the weights, and a node can be reset during a run without a reload. The
 FIFO between the domains is cleared on either reset and released after a
 handshake of at most eight ring cycles.
 
 Weight loading
 --------------
 
-Every node on the ring receives the same frames. The host loads set 0 after
+All nodes on the ring receive the same frames. The host loads set 0 after
 power-up, because a core reset makes set 0 active. During a run it writes the
 whole inactive set and then sends a commit frame. Each jet is computed from
 one complete set. The ring needs at least one idle cycle between frames and
@@ -124,10 +123,10 @@ The block has one supply pair, VDD and VSS. The power grid has M1 and M2
 rails, M5 and M6 straps, M7 straps that join M6 to M8, and an M8 and M9 mesh.
 The M9 straps of each net are 1.6 um wide on an 11.52 um pitch. We assume
 that the chip feeds the block from bump sites on every third M9 strap of
-each net, about 35 um apart, and the static drop is checked with exactly
-these feed points: 32 VDD points at x = 9.84 + 34.56 k um and 21 VSS points
-half a pitch away in both directions (``signoff/bzura.toml``, written by
-``scripts/bump_sources.py``). The limit of 2.5% per rail is the block's own
+each net, about 35 um apart. The static drop is checked with these feed
+points, 32 VDD points at x = 9.84 + 34.56 k um and 21 VSS points half a pitch
+away in both directions (``signoff/bzura.toml``, written by
+``scripts/bump_sources.py``). The limit of 2.5% per rail is the block's
 share. The chip's drop from the bumps to the M9 straps adds to it.
 
 .. list-table::
@@ -171,19 +170,6 @@ netlist of run 14 (commit ``b5b1e92``), with activity from the testbench runs
 over the traffic window (from the first constituent word to the end of the
 run) and the routed parasitics.
 
-Estimates and open items
-------------------------
-
-* The SRAMs are the kit's fakeram abstracts with typical-only timing views.
-  Paths through them carry a 10% derate, and their power and the drop are
-  estimates. The GDS holds them as empty cells.
-* The DRC deck ran on a sample of 76 of 378 windows, and 56,586 markers in
-  13 rules that stock blocks break too were not judged.
-* The scan check simulates shift only; capture and ATPG were not run.
-* Placed cells are 91,036, 11% over the estimate of about 82,000, because
-  of the clock tree's unit-gate subtrees and hold buffers.
-
-
 Scan
 ----
 
@@ -204,11 +190,10 @@ Scan
      - ``scan_in[15]``, ``scan_out[15]``
 
 ``scan_en`` is 0 in functional mode and 1 in shift mode, where both clocks
-run at 10 ns. Every clock gate's test enable is ``scan_en``, so shift passes
-every gate. The ASAP7 scan flop has only an inverting output, so each chain
-inverts at every flop. The chains were stitched by location in the layout and
-flushed in a gate-level simulation (``make scan-shift``); capture and ATPG
-were not run.
+run at 10 ns. Shift passes every clock gate, whose test enable is
+``scan_en``. Because the ASAP7 scan flop has only an inverting output, each
+chain inverts at every flop. The chains were stitched by location in the
+layout and flushed in a gate-level simulation (``make scan-shift``).
 
 Views
 -----
@@ -276,17 +261,29 @@ arrival at that corner:
      - 113.4 ps
      - 105.4, 121.4 ps
 
-Time each corner with its own file, because the SS numbers would make input
-hold at FF far too easy. At the inputs the files time exactly as the
-project's constraints. At the outputs they are 9 to 32 ps more pessimistic at
-SS and 4 to 13 ps at FF, because a reference pin lets OpenSTA remove the clock
-path that the launching register shares with the reference register, and a
-plain number does not.
+Time each corner with the file of that corner, because the SS numbers would
+make input hold at FF far too easy. At the inputs the files time the same as
+the project's constraints. At the outputs they are 9 to 32 ps more
+pessimistic at SS and 4 to 13 ps at FF, because a reference pin lets OpenSTA
+remove the clock path that the launching register shares with the reference
+register, and a plain number does not.
 
 The timing models leave out the exceptions between the two clocks. Their setup
 and hold checks already hold the block's 5% derates, but their clock-to-output
 arcs are nominal, so the chip's derates must apply to the model cell as to any
-other cell. Timed so in a wrapper with the hand-off SDC (``BUFx4`` drive on
-every input, 5 fF on every output), both models agree with the netlist and
-SPEF within 3.1 ps at every port (``make read-views`` on the release build,
-``runs/11_release.rst``).
+other cell. Timed this way in a wrapper with the hand-off SDC (``BUFx4``
+drive on each input, 5 fF on each output), both models agree with the
+netlist and SPEF within 3.1 ps at every port (``make read-views`` on the
+release build, ``runs/11_release.rst``).
+
+Estimates and open items
+------------------------
+
+* The SRAMs are the kit's fakeram abstracts with typical-only timing views.
+  Paths through them carry a 10% derate, and their power and the drop are
+  estimates. The GDS holds them as empty cells.
+* The DRC deck ran on a sample of 76 of 378 windows, and 56,586 markers in
+  13 rules that stock blocks break too were not judged.
+* The scan check simulates shift only. Capture and ATPG were not run.
+* Placed cells are 91,036, 11% over the estimate of about 82,000, because
+  of the clock tree's unit-gate subtrees and hold buffers.
