@@ -1,10 +1,10 @@
 Bzura-JIT interface
 ===================
 
-This document gives everything that is seen at the ports of ``bzura``: the
-streams, the configuration ring and its address map, and the outcome wherever
-two requests meet on one resource. All stream ports are registered next to
-their pins. Times are rising edges of the port's own clock.
+``bzura`` takes jet constituents on one stream and sends scores on another,
+both on the core clock, and loads its weights over a configuration ring on
+the ring clock. All stream ports are registered next to their pins. Times are
+rising edges of the port's clock.
 
 Ports
 -----
@@ -71,7 +71,7 @@ Ports
      - 1, 16, 16
      - both
      - south
-     - scan; ``scan_en`` is 0 in ``func``
+     - scan (``scan_en`` is 0 in ``func``)
 
 Constituent stream
 ------------------
@@ -141,8 +141,8 @@ word or level that causes it:
   and *e* + 2 still appear, and ``out_valid`` is low from *e* + 3 until a jet
   that opened after the reset sends its word.
 * If a word sampled at edge *e* re-locks the frame, score words due at
-  *e* + 1 and *e* + 2 are still sent and every later one of the abandoned
-  jets is dropped.
+  *e* + 1 and *e* + 2 are still sent and all later ones of the abandoned
+  jets are dropped.
 
 The testbench keeps resets and re-locks at least six cycles away from any
 score word, so no expectation rests on these edges.
@@ -267,8 +267,8 @@ Where requests meet
    * - Requests
      - Outcome
    * - ring write against a CNN read of CW or DW
-     - cannot meet: writes are applied only in write cycles, in which the
-       CNN reads nothing
+     - cannot meet, because writes are applied only in write cycles, in
+       which the CNN reads nothing
    * - ring write to the active set during traffic
      - applied at the next write cycle like any other word, so later jets
        use it. The host writes the inactive set and commits it to avoid this.
@@ -278,7 +278,7 @@ Where requests meet
      - both are added, saturating, with the forwarded sum (no collision is
        lost)
    * - two jets on one image SRAM
-     - cannot meet: jet *j* always uses IMG *j*, one event apart
+     - cannot meet, because jet *j* always uses IMG *j*, one event apart
    * - core reset against traffic
      - words are dropped while in reset, jets in flight send no score, and
        the first word taken after the reset opens an event
@@ -286,7 +286,7 @@ Where requests meet
      - the frame is discarded, ``ring_out`` idles until an idle input
        cycle, and the first header must follow an idle cycle
    * - a word in the first cycle after a core reset
-     - accepted; it opens an event and locks the frame to its slot
+     - accepted, and it opens an event and locks the frame to its slot
    * - a ring header in the first cycle after a ring reset
      - discarded, because no idle cycle has been seen yet
    * - two valid frames completing while the FIFO is full
