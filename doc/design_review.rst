@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second set of cases came later from a
-reading of the plan alone. Every finding below was fixed in the plan and then
+reading of the plan alone. Each finding below was fixed in the plan and then
 in the specification (``doc/spec.rst``). None eases a requirement. The last
 column names the testbench run (``+test=NAME``, cases in
 ``tests/cases/NAME``), assertion, check or flow run that covers it.
@@ -99,8 +99,9 @@ First review
      - medium
      - LVT clock cells, clock wires on M5 to M7, and port registers behind
        always-enabled gates of the same cell.
-     - ``scripts/clock_insertion.tcl`` (insertion delay, ``make check-clock``) and sign-off's clocks
-       check at the first clock-tree run
+     - ``scripts/clock_insertion.tcl`` (insertion delay,
+       ``make check-clock``) and sign-off's clocks check at the first
+       clock-tree run
    * - 10
      - A dense reduction east of the array pulled 2,560 accumulator bits
        across its 60 um east boundary.
@@ -187,7 +188,7 @@ Liberty at SS and FF. The review stopped at five faults.
        leave 90 to 180 ps for the decode in front of it.
      - medium
      - Each unit enable is a few registered terms beside the gate (the
-       start strobe and the unit's state flags), never an OR of the
+       start strobe and the unit's state flags), not an OR of the
        register enables.
      - sign-off's setup check at SS, which times the gates' enables
        (``runs/10_unit_gates.rst``)
@@ -217,6 +218,7 @@ Liberty at SS and FF. The review stopped at five faults.
      - In shift mode ``ring_clk`` runs at 10 ns but the plan gave the ring
        pins 11 ns, so every ring output would miss by about 1.2 ns.
      - medium
-     - Already in the shift constraints: the ring pins take the scan budget
-       of 4.5 ns (``constraints/bzura_shift.sdc``). The plan now says so.
+     - Already in the shift constraints, where the ring pins take the scan
+       budget of 4.5 ns (``constraints/bzura_shift.sdc``). The plan now says
+       so.
      - sign-off's setup check in shift mode
