@@ -53,7 +53,7 @@ Routing
 -------
 
 Run 4 routed with 9 markers left (6 M4 spacing, 3 M4 shorts), all at
-x = 93.5 um, y = 115.97, 121.97 and 127.97 um: each IMG macro's clock pin lies
+x = 93.5 um, y = 115.97, 121.97 and 127.97 um. Each IMG macro's clock pin lies
 0.12 um below its top edge, where the next macro of the abutted stack
 begins. Run 5 opened a gap of 0.54 um between the macros, which put the lower
 macros' pins off the M4 track grid (pitch 48 nm), and detailed routing stopped:
@@ -92,10 +92,10 @@ adjusted capacity and none over the real tracks.
      - 88,172
 
 Setup and hold are after extraction at the slow and fast corners. The hold
-miss of run 6 came back positive in run 7 after the flow was rerun; the ECO
-stage found nothing to repair there. The tree builder and hold repair
+miss of run 6 came back positive in run 7 after the flow was rerun, and the
+ECO stage found nothing to repair there. The tree builder and hold repair
 inserted 2,394 hold buffers, most of them on SRAM inputs.
 
-Own checks on run 6's final layout: insertion delay 309.3 ps at SS (mean
-287.0 ps, limit 380), 95.0% of flops behind clock gates (limit 92%) and 12.1%
-SLVT cells (limit 32%).
+The project's checks on run 6's final layout gave an insertion delay of
+309.3 ps at SS (mean 287.0 ps, limit 380), 95.0% of flops behind clock gates
+(limit 92%) and 12.1% SLVT cells (limit 32%).

@@ -17,7 +17,7 @@ First whole sign-off run
    PASS  drc          3 of 3 items passed
    SIGNOFF FAIL bzura (not signed off): 27 passed; failed: crossings
 
-The crossings were all the intended ones: the Gray pointers and the reset
+The crossings were all intended. They are the Gray pointers and the reset
 handshake's three levels into two-flop synchronizers, and the FIFO entries
 into the weight store. The configuration now lists them, the pointers and
 handshake as synchronizers and the entries as qualified by the synchronized
@@ -44,8 +44,8 @@ write pointer.
      - 29 of 30 and 16 of 20 caught
 
 The drop rests on the SRAM powers of the limits and on 32 VDD and 24 VSS feed
-points on the M9 straps (``doc/integration.rst``). The SRAM timing views are
-typical only, so every path through an SRAM is an estimate. The rtl check's
-proof left 1,182 of 49,773 compare points to 20,000 random cycles (the axis
-unit's CORDIC), and the project's own proof (``make equiv``) proves the final
+points on the M9 straps (``doc/integration.rst``). Because the SRAM timing
+views are typical only, each path through an SRAM is an estimate. The rtl
+check's proof left 1,182 of 49,773 compare points to 20,000 random cycles (the
+axis unit's CORDIC), and the project's proof (``make equiv``) proves the final
 netlist equal to the RTL with the synthesis stages as hints.

@@ -43,8 +43,8 @@ minutes at ``-j 8`` and signed the block off:
 
 The two uncovered lines are case defaults of the conv2 plane select
 (``bzura_cnn_activation.sv``), which no legal step count reaches. The figures
-are recorded in ``runs/signoff.csv``. Not judged by sign-off and measured by
-the project's own scripts: insertion delay (297 ps), gated flops (95.0%),
-SLVT share (13.8%) and the power ratios (``make check-power``). Estimates:
-every SRAM path and the SRAM share of power and drop rest on typical-only
-SRAM views and the limits' SRAM powers.
+are recorded in ``runs/signoff.csv``. The project's scripts measured what
+sign-off does not judge, namely the insertion delay (297 ps), the gated flops
+(95.0%), the SLVT share (13.8%) and the power ratios (``make check-power``).
+The SRAM paths and the SRAM share of power and drop are estimates, because
+they rest on typical-only SRAM views and the limits' SRAM powers.

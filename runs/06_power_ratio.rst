@@ -47,10 +47,10 @@ window, and the workload figure then equals sign-off's (26.83 mW against
      - 46.4%
      - 40%
 
-Both ratios miss. The cause is the clock network above the leaf gates: with
+Both ratios miss. The cause is the clock network above the leaf gates. With
 one level of gates beside the registers, the trunk, the H-tree and about
 1,400 tree buffers down to 1,180 gates toggle in every cycle, and so do the
-gates' own clock pins (most of the sequential power of the empty run). The
+clock pins of the gates (most of the sequential power of the empty run). The
 idle datapath itself draws almost nothing (0.19 mW combinational).
 
 A breakdown of the empty run by instance (OpenROAD, the same activity and
@@ -61,10 +61,10 @@ are clocked in every cycle: the 778 flops behind no gate (5%, counted by
 ``make check-gating``), among them the synchronizers, and the port registers
 behind their always-open gates.
 
-The misses stand in ``signoff/pending``. A fix needs the leaf buffers of idle units
-to stop: coarser enables, so that fewer gates each drive a buffered subtree
-of a unit, or gates nearer the root (one per unit, opened by the unit's
-activity). The second is a change of the clock plan, which chose one level
-to keep the insertion delay under 380 ps. The routed insertion delay is 297 ps, which
-leaves room for one more gate (about 50 ps), so the plan change goes to
-review first.
+The misses stand in ``signoff/pending``. A fix must stop the leaf buffers of
+idle units, either with coarser enables, so that fewer gates each drive a
+buffered subtree of a unit, or with gates nearer the root (one per unit,
+opened by the unit's activity). The second is a change of the clock plan,
+which chose one level to keep the insertion delay under 380 ps. The routed
+insertion delay is 297 ps, which leaves room for one more gate (about 50 ps).
+The plan change goes to review first.

@@ -4,9 +4,9 @@ Hand-off views
 We wrote the hand-off views of the frozen design from the routed layout of
 commit ``74992c1`` after the ECO stage (its ``eco/7_eco.odb``, ``eco.v``,
 SPEF files and ``final.gds``), with the view scripts of commit ``06a968d``, and
-read each view back once. The earlier stages were not run again. The build
-folder held no database before the ECO stage, so make was told to take the GDS
-as it stood:
+read each view back once. The earlier stages were not run again. Because the
+build folder held no database before the ECO stage, make was told to take the
+GDS as it stood:
 
 .. code-block:: text
 
@@ -116,7 +116,7 @@ SDC and compares. The differences are the model's slack less the netlist's:
      - +0.9 to +2.0
      - +0.9 to +2.1
 
-The netlist and SPEF time exactly as the routed database. The same session
+The netlist and SPEF time the same as the routed database. The same session
 with ``DATABASE=$BUILD/eco/7_eco.odb`` in place of the netlist gave a
 difference of 0.0 ps at every port and both corners, and ``report_checks`` on
 the database agrees with the tables:
@@ -160,11 +160,12 @@ SDC
 ---
 
 ``make views`` used to copy ``constraints/bzura_func.sdc``, which sources a
-file of the sign-off installation (``/opt/signoff/sdc.tcl``) and counts every
-port budget from the clock's arrival at the register nearest its mean. ``flow/views_sdc.tcl`` reads each
-mode's constraints on the routed layout at one corner, takes that register's
-early and late arrival, and replays the constraints into a file whose port
-delays are plain numbers, with the arrival in a comment. For example, at SS:
+file of the sign-off installation (``/opt/signoff/sdc.tcl``) and counts each
+port budget from the clock's arrival at the register nearest its mean.
+``flow/views_sdc.tcl`` reads each mode's constraints on the routed layout at
+one corner, takes that register's early and late arrival, and replays the
+constraints into a file whose port delays are plain numbers, with the arrival
+in a comment. For example, at SS:
 
 .. code-block:: text
 
@@ -175,18 +176,19 @@ delays are plain numbers, with the arrival in a comment. For example, at SS:
    set_output_delay -clock clk -max 119.089 [get_ports {out_valid out_data[*]}]
    set_output_delay -clock clk -min -267.910 [get_ports {out_valid out_data[*]}]
 
-The FF arrival of ``clk`` is 134.4 ps early and 155.7 ps late, so the SS file
-would make input hold at FF 97 ps too easy, and each corner got its own file.
+The FF arrival of ``clk`` is 134.4 ps early and 155.7 ps late. The SS file
+would therefore make input hold at FF 97 ps too easy, and each corner got a
+separate file.
 The timing views had read the SPEF after the constraints, so the reference
 register was picked on wires without resistance (``u_binning.energy[6][0]``,
 1.5 ps later than ``u_axis.square_x[14]`` with the SPEF). Both sessions now
 read the SPEF first.
 
 Held against the project's constraints on the same netlist (their slack less
-that of the hand-off SDC, which must never be negative), the hand-off files
-time the inputs exactly and the outputs more pessimistically. A reference pin
-lets OpenSTA remove the clock path that the launching register shares with the
-reference register, and a plain number does not:
+that of the hand-off SDC, which must not be negative), the hand-off files time
+the inputs the same and the outputs more pessimistically. A reference pin lets
+OpenSTA remove the clock path that the launching register shares with the
+reference register, and a plain number does not.
 
 .. list-table::
    :header-rows: 1

@@ -10,10 +10,10 @@ RTL change. Its reason is this measurement.
 
 The floorplan now sizes the core from the measured growth, and the outline
 check (``flow/check_floorplan.tcl``, stage ``routed``) holds the routed
-utilization to 62 +/- 1%: standard cells with taps, without fillers, plus the
-SRAMs, over the core. The 45 to 64% band and the assumed factor are gone.
-The heights still step by 2.16 um, so the width now follows from the area and
-the die aspect moves by under 1%.
+utilization to 62 +/- 1%. The routed utilization is the area of the standard
+cells with taps, without fillers, plus the SRAMs, over the core. The 45 to 64%
+band and the assumed factor are gone. The heights still step by 2.16 um. The
+width now follows from the area, and the die aspect moves by under 1%.
 
 The check fails on the old outline (run 8's routed DEF):
 
@@ -23,8 +23,8 @@ The check fails on the old outline (run 8's routed DEF):
 
 Run 9 took the frozen netlist (``b010ab1``) through the whole flow on the new
 outline at four threads (5 min 48 s from synthesis to the ECO stage). The
-north-row plan stands as it was: the channels keep their widths and the front
-end narrows from 68.7 to 57.9 um.
+north-row plan stands as it was. The channels keep their widths, and the
+front end narrows from 68.7 to 57.9 um.
 
 .. list-table::
    :header-rows: 1

@@ -2,16 +2,16 @@ Unit clock gates and the power ratios
 =====================================
 
 Run 06 found why empty events drew 26.8% and one jet an event 46.4% of full
-load: the clock tree above the 1,180 register gates toggled in every cycle,
+load. The clock tree above the 1,180 register gates toggled in every cycle,
 and so did 778 flops behind no gate and the port registers behind their
 always-open gates. The clock plan now puts one gate per unit above the
-register gates (``doc/spec.rst``, Clock tree), reviewed first (rows 15 to 19
-of ``doc/design_review.rst``). The moment, axis, binning, CNN datapath and
-sequencer units each stop their whole subtree when idle. The binning masks,
-the weight store and the sequencer's control registers load under enables,
-the input data register loads only with ``in_valid``, and the output register
-only around a send. 50 flops still load in every cycle, and 99.7% of the
-flops are behind a gate (95.0% before).
+register gates (``doc/spec.rst``, Clock tree), and the change was reviewed
+first (rows 15 to 19 of ``doc/design_review.rst``). The moment, axis, binning,
+CNN datapath and sequencer units each stop their whole subtree when idle. The
+binning masks, the weight store and the sequencer's control registers load
+under enables, the input data register loads only with ``in_valid``, and the
+output register only around a send. 50 flops still load in every cycle, and
+99.7% of the flops are behind a gate (95.0% before).
 
 ``make check-power`` ran the ``workload``, ``empty`` and ``onejet`` runs on
 each routed netlist in the simulator and reported standard-cell power at TT
@@ -140,12 +140,13 @@ Before is the frozen layout (run 8), after the layout of run 14.
      - 26.601
 
 With empty events the root tree now drives only the unit gates, the port
-and SRAM gates and the always-on control, so it falls from 4.4 to 0.71
-mW, and the flops clocked in every cycle fall from 1.6 to 0.11 mW.
-With one jet an event the block draws 7.82 mW (29.5% of the 26.63 mW of
-``make check-power``'s workload figure; the group split reads 26.60 mW). Under full load the clock buffers behind
-gates carry the power that the root tree carried before, so full load moves
-little and the ratios fall almost entirely through the idle figures.
+and SRAM gates and the always-on control. Its power falls from 4.4 to
+0.71 mW, and that of the flops clocked in every cycle from 1.6 to 0.11 mW.
+With one jet an event the block draws 7.82 mW, which is 29.5% of the
+26.63 mW workload figure of ``make check-power`` (the group split reads
+26.60 mW). Under full load the clock buffers behind gates carry the power
+that the root tree carried before. Full load therefore moves little, and the
+ratios fall almost entirely through the idle figures.
 
 The insertion delay rose by about one gate level, from 297 to 361 ps, against
 the 380 ps limit. The routed utilization is 62.7%.

@@ -5,8 +5,8 @@ Release 1.0 was built from a fresh clone of main with an empty build folder
 (a link to a new folder under ``/var/cache``), at commit ``1596c3b``, and
 judged at commit ``79c3149``, which differs from it only in documents, the
 empty pending list, the record of figures and the equivalence script of
-``tools/``. No flow input
-changed between the two, so the layout was not rebuilt.
+``tools/``. No flow input changed between the two, so the layout was not
+rebuilt.
 
 Sign-off
 --------
@@ -26,9 +26,9 @@ were those of the old outline:
 The four moved as expected: the core and the die shrank by the outline
 change of run 9, the wires lengthened with the denser outline and the unit
 gates' subtrees, and the worst setup path, now in the axis unit's divide,
-has 9.5 ps where the frozen layout had 23.3 ps. ``make signoff`` stops at the
-sign-off command's failure, so the own checks were run after it by their own
-targets, in the same build folder.
+has 9.5 ps where the frozen layout had 23.3 ps. Because ``make signoff``
+stops at the sign-off command's failure, the project's checks were run after
+it by their make targets, in the same build folder.
 
 Release run
 -----------
@@ -45,17 +45,18 @@ every check, the release-only fault on the power-ratio script included:
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS bzura: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-It took 51 minutes at eight jobs. Its notes are those of the run before: the
-SRAM timing and power are estimates from typical-only views, the DRC deck
-ran on 76 of 378 windows and 56,586 markers in 13 rules that stock blocks
-break were not judged, and the rtl check left 942 of 49,830 compare points
-to 20,000 random cycles (``make equiv`` proves the netlist).
+It took 51 minutes at eight jobs. Its notes are those of the run before:
 
+* The SRAM timing and power are estimates from typical-only views.
+* The DRC deck ran on 76 of 378 windows, and 56,586 markers in 13 rules that
+  stock blocks break were not judged.
+* The rtl check left 942 of 49,830 compare points to 20,000 random cycles
+  (``make equiv`` proves the netlist).
 
-Own checks
-----------
+Project checks
+--------------
 
-Every own check passed in the release build:
+All of the project's checks passed in the release build:
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +88,6 @@ Every own check passed in the release build:
    * - ``make check-floorplan``
      - 62.7% routed, die 269.57 x 133.92 um
      - 62 +/- 1%
-
 
 Hand-off views
 --------------
@@ -128,9 +128,10 @@ Figures against the README
 The README's figures were taken from this build: sign-off's setup slack
 (+9.5 ps), hold slack (+9.7 ps), static drop (1.29% VSS, 0.91% VDD),
 workload power (44.21 mW), die (36,101 um2), utilization (62.7%), placed
-cells (91,036) and synthesized cells (79,281), and the own checks above.
-The own checks on the layout of run 14 in the working build gave the same
-figures to the last digit, because the flow repeats exactly at four threads.
+cells (91,036) and synthesized cells (79,281), and the project's checks
+above. The same checks on the layout of run 14 in the working build gave the
+same figures to the last digit, because the flow gives identical results at
+four threads.
 No figure differs from the README by more than the record check's 2%. Against
 the record of the frozen layout, four figures moved beyond it, each for the
 reason given under Sign-off.

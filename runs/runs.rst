@@ -1,19 +1,14 @@
 Flow runs
 =========
 
-The power ratios of the frozen design are in ``06_power_ratio.rst``, the
-hand-off views and their read-back in ``07_views.rst``, the outline change
-in ``08_outline.rst``, the two-level clock plan with its power ratios in
-``10_unit_gates.rst``, and release 1.0 in ``11_release.rst``.
-
-Every run is of the full block, slow corner (SS, 0.63 V, 100 C) with 21 ps
-setup uncertainty and 5% derates. WNS and TNS are setup, hold is the worst
-hold slack (ideal clocks before the tree). Overflow is global-route gcell
-edges over the adjusted capacity (none was over the real tracks). Cells are
-standard cells after the stage. Standard-cell area counts taps and no
-fillers. Utilization adds the 7,659 um2 of SRAM and divides by the core area.
-Runs 2, 3 and 6 did not record their core. Runs 1 and 4
-were made on the RTL of the first integration, before the ring forwarding fix.
+All runs are of the full block at the slow corner (SS, 0.63 V, 100 C), with
+21 ps setup uncertainty and 5% derates. WNS and TNS are setup slack, and hold
+is the worst hold slack (ideal clocks before the tree). Overflow is
+global-route gcell edges over the adjusted capacity (none was over the real
+tracks). Cells are standard cells after the stage. Standard-cell area counts
+taps and no fillers. Utilization adds the 7,659 um2 of SRAM and divides by the
+core area. Runs 2, 3 and 6 did not record their core. Runs 1 and 4 were made
+on the RTL of the first integration, before the ring forwarding fix.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +24,7 @@ were made on the RTL of the first integration, before the ring forwarding fix.
      - Cells
      - Standard-cell area (um2)
      - Utilization
-   * - 1, first placement (`01_first_placement.rst`)
+   * - 1, first placement (``01_first_placement.rst``)
      - first integration
      - placement
      - -20.5
@@ -40,7 +35,7 @@ were made on the RTL of the first integration, before the ring forwarding fix.
      - 69,768 synthesized
      - 12,000
      - 55.7%
-   * - 2, placement of the complete RTL (`01_first_placement.rst`)
+   * - 2, placement of the complete RTL (``01_first_placement.rst``)
      - ``01ff2ab``
      - placement
      - -25.4
@@ -51,7 +46,7 @@ were made on the RTL of the first integration, before the ring forwarding fix.
      - 77,844
      - 12,420
      -
-   * - 3, RTL timing pass (`02_rtl_timing.rst`)
+   * - 3, RTL timing pass (``02_rtl_timing.rst``)
      - ``3f3bba9``
      - placement
      - -12.1
@@ -62,7 +57,7 @@ were made on the RTL of the first integration, before the ring forwarding fix.
      - 80,731 synthesized
      - 13,166
      -
-   * - 4, first route (`03_first_route.rst`)
+   * - 4, first route (``03_first_route.rst``)
      - first integration
      - final, extracted
      - +3.4
@@ -72,7 +67,8 @@ were made on the RTL of the first integration, before the ring forwarding fix.
      - 9
      - 78,404
      -
-   * - 5, IMG gap of 0.54 um (`03_first_route.rst`)
+     -
+   * - 5, IMG gap of 0.54 um (``03_first_route.rst``)
      - not committed
      - detailed route, stopped
      -
@@ -82,7 +78,8 @@ were made on the RTL of the first integration, before the ring forwarding fix.
      - no access to 195 IMG pins
      -
      -
-   * - 6, IMG gap of twelve tracks (`03_first_route.rst`)
+     -
+   * - 6, IMG gap of twelve tracks (``03_first_route.rst``)
      - ``c0c58ac``
      - GDS, extracted
      - +8.2
@@ -93,7 +90,7 @@ were made on the RTL of the first integration, before the ring forwarding fix.
      - 88,367
      - 13,677
      -
-   * - 7, ring port gate without keep attribute (`03_first_route.rst`)
+   * - 7, ring port gate without keep attribute (``03_first_route.rst``)
      - ``10c8277``
      - GDS after the ECO stage, extracted
      - +19.1
@@ -104,7 +101,7 @@ were made on the RTL of the first integration, before the ring forwarding fix.
      - 88,172
      - 13,695
      - 56.8%
-   * - 8, frozen design, sign-off pass (`05_signoff_pass.rst`)
+   * - 8, frozen design, sign-off pass (``05_signoff_pass.rst``)
      - ``b010ab1``
      - GDS after the ECO stage, extracted
      - +23.3 (sign-off)
@@ -115,7 +112,7 @@ were made on the RTL of the first integration, before the ring forwarding fix.
      - 88,172
      - 13,695
      - 56.8%
-   * - 9, new outline, frozen netlist (`08_outline.rst`)
+   * - 9, new outline, frozen netlist (``08_outline.rst``)
      - ``fb000f1``
      - GDS after the ECO stage, extracted
      - +12.0
@@ -126,7 +123,7 @@ were made on the RTL of the first integration, before the ring forwarding fix.
      - 88,006
      - 13,644
      - 61.9%
-   * - 10, unit gates, first trial (`10_unit_gates.rst`)
+   * - 10, unit gates, first trial (``10_unit_gates.rst``)
      - branch before ``855b86c``
      - GDS after the ECO stage, extracted
      - +17.8
@@ -137,7 +134,7 @@ were made on the RTL of the first integration, before the ring forwarding fix.
      - 88,139
      - 13,673
      - 62.1%
-   * - 11, unit gates merged, skew bound 30 ps (`10_unit_gates.rst`)
+   * - 11, unit gates merged, skew bound 30 ps (``10_unit_gates.rst``)
      - ``004ab41``
      - GDS after the ECO stage, extracted
      - +12.1
@@ -148,7 +145,7 @@ were made on the RTL of the first integration, before the ring forwarding fix.
      -
      - 13,749
      - 62.3%
-   * - 12, skew bound 60 ps, gate copies per quadrant (`10_unit_gates.rst`)
+   * - 12, skew bound 60 ps, gate copies per quadrant (``10_unit_gates.rst``)
      - ``1deb711``
      - whole sign-off run, failed
      - +3.9 (sign-off)
@@ -159,7 +156,7 @@ were made on the RTL of the first integration, before the ring forwarding fix.
      - 90,942
      - 13,823
      - 62.5%
-   * - 13, gates at the middle of their loads, ECO hold margin 15 ps (`10_unit_gates.rst`)
+   * - 13, gates at the middle of their loads, ECO hold margin 15 ps (``10_unit_gates.rst``)
      - not committed
      - GDS after the ECO stage, extracted
      - 0
@@ -170,7 +167,7 @@ were made on the RTL of the first integration, before the ring forwarding fix.
      -
      - 14,028
      - 63.1%
-   * - 14, ECO hold margin 5 ps (`10_unit_gates.rst`)
+   * - 14, ECO hold margin 5 ps (``10_unit_gates.rst``)
      - ``b5b1e92``
      - GDS after the ECO stage, sign-off slack and parasitics
      - +0.1
@@ -181,7 +178,7 @@ were made on the RTL of the first integration, before the ring forwarding fix.
      - 91,036
      - 13,898
      - 62.7%
-   * - 15, release build from a fresh clone (`11_release.rst`)
+   * - 15, release build from a fresh clone (``11_release.rst``)
      - ``1596c3b``, judged at ``79c3149``
      - whole sign-off run and release run
      - +9.5 (sign-off)
@@ -193,3 +190,7 @@ were made on the RTL of the first integration, before the ring forwarding fix.
      - 13,898
      - 62.7%
 
+The power ratios of the frozen design are in ``06_power_ratio.rst``, the
+hand-off views and their read-back in ``07_views.rst``, the outline change
+in ``08_outline.rst``, the two-level clock plan with its power ratios in
+``10_unit_gates.rst``, and release 1.0 in ``11_release.rst``.
