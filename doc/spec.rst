@@ -355,10 +355,10 @@ Resets of one domain
 The FIFO has a reset handshake. Each domain's reset is synchronized into the
 other, and a core reset is held as a request until the ring domain has
 acknowledged it, which makes sure that the ring domain sees it. While either
-side is in reset, or has not yet seen the other's release, the core side
-reads empty and the ring side drops frames whole. Both pointers are cleared, and they are
-released only after the request and acknowledge round trip, which takes at
-most eight ring cycles after both resets end.
+side is in reset, or has not yet seen the other's release, the core side reads
+empty and the ring side drops frames whole. Both pointers are cleared, and
+they are released only after the request and acknowledge round trip, which
+takes at most eight ring cycles after both resets end.
 
 Microarchitecture
 -----------------
