@@ -16,9 +16,9 @@ if [ ! -f "$netlist" ]; then
 fi
 
 # CELL MODELS
-# The kit ships models of its RVT cells only; the LVT and SLVT cells behave alike, so run-time copies
-# take their names. Registers and SRAMs get 10 ps from clock to output in these copies, because in a
-# simulation without delays a register behind a deeper clock branch takes its neighbour's new value.
+# The kit ships models of its RVT cells only, and the LVT and SLVT cells get renamed copies of them.
+# Registers and SRAMs get 10 ps from clock to output, because in a simulation without delays a
+# register behind a deeper clock branch takes its neighbour's new value.
 mkdir -p "$out/cells"
 for flavour in R L SL; do
   for model in "$platform"/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v; do
@@ -42,8 +42,8 @@ if ! $verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 fi
 
 # WINDOW
-# The power window starts at the first constituent word of the workload run, a rising
-# edge at (2 c + 1) x 0.3465 ns for core cycle c; the runs share that cycle.
+# From the first constituent word of the workload run, which all runs share.
+# The rising edge of core cycle c is at (2 c + 1) x 0.3465 ns.
 first=$(grep -v '^//' tests/cases/workload/core.hex | awk '{ bit = substr($1, 9, 1); if (index("13579bdfBDF", bit)) { print substr($1, 1, 8); exit } }')
 if [ -z "$first" ]; then
   echo "FAIL no constituent word in tests/cases/workload/core.hex"
@@ -67,8 +67,8 @@ for name in $runs; do
     continue
   fi
 
-  # The simulator counts toggles from the start of the record but gives the whole run as its
-  # duration, so the duration is cut to the window to keep toggle rates and duty true.
+  # Cut the duration to the window, because the simulator counts toggles from the start of the
+  # record but gives the whole run as its duration.
   if ! grep -q '^(TIMESCALE 1ps)' "$out/$name.saif"; then
     echo "FAIL $out/$name.saif is not in ps"
     status=1

@@ -1,4 +1,3 @@
-// Testbench top that records the switching activity of the design under test.
 module bzura_activity;
 
   bzura_tb bench ();
@@ -6,8 +5,8 @@ module bzura_activity;
   string path;
   longint from_ns;
 
-  // The three runs load the same weights first, so the record starts with the
-  // traffic (+activity_from_ns) to compare the traffic phases alone.
+  // Start the record at +activity_from_ns, because the three runs load the
+  // same weights first and only their traffic phases are compared.
   initial begin
     if (!$value$plusargs("activity_from_ns=%d", from_ns))
       from_ns = 0;

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Prints the [power] feed points of signoff/bzura.toml from a DEF's M9 straps."""
 import re
 import sys
 

@@ -68,7 +68,7 @@ proc pass {item text} {
   puts "ok: $item $text"
 }
 
-# One line for each name up to example_count, then one for the rest
+# Up to example_count names, then a count of the rest
 proc fail_each {item names text} {
   foreach name [lrange $names 0 [expr {$::example_count - 1}]] {
     fail $item "$text: $name"
@@ -94,7 +94,7 @@ proc check_done {} {
   exit 0
 }
 
-# A check that cannot run is a miss, and the pending list never covers it
+# A check that cannot run is a miss, which the pending list does not cover.
 proc guarded {item body} {
   if {[catch {uplevel 1 $body} message]} {
     puts "MISS: $::design_name:flow:$item could not be checked: [lindex [split $message \n] 0]"
@@ -154,7 +154,7 @@ guarded macro {
 }
 
 # SUPPLIES
-# Every power and ground pin, fillers and taps included
+# Fillers and taps included
 guarded supply {
   set supply_net {POWER VDD GROUND VSS}
   set open {}
@@ -181,7 +181,7 @@ guarded supply {
 }
 
 # ROUTING
-# A signal net with two or more pins needs wires of its own
+# Signal nets of two or more pins
 guarded unrouted {
   set unrouted {}
   set routed 0
@@ -234,9 +234,9 @@ dict for {stage report} $drc_reports {
 }
 
 # CONSTRAINTS
-# Functional mode, with scan_en held at 0. Left free as in the stages, every SE pin is an
-# unconstrained endpoint, because only the shift constraints give scan_en a delay.
-# A warning while reading is a line that matched nothing.
+# Hold scan_en at 0 in the functional mode, because only the shift constraints give it a delay
+# and each SE pin would otherwise be an unconstrained endpoint. A warning while reading is a
+# line that matched nothing.
 set ::clock_tree_built 1
 set ::flow_scan_free 0
 guarded sdc {
@@ -287,7 +287,7 @@ guarded unconstrained {
 }
 
 # SLACK
-# Worst path of every group at one corner, in ps
+# Worst path of each group, in ps
 foreach corner {slow fast} {
   foreach {side delay} {setup max hold min} {
     guarded ${side}_$corner {

@@ -5,8 +5,8 @@ set limit 380.0                                 ;# ps, at SS
 set clock [get_clocks clk]
 set edge [sta::time_ui_sta 0]
 
-# LATENCY AT EVERY SINK
-# Late arrival of the rising edge at each register and SRAM clock pin, with the constraints' derates
+# LATENCY AT EACH SINK
+# Late rising arrival, with the derates
 sta::find_timing 1
 set latencies {}
 foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
@@ -21,6 +21,7 @@ if {[llength $latencies] < 1} {
   error "no register on clk"
 }
 
+# REPORT
 set sorted [lsort -real -index 0 $latencies]
 set total 0.0
 foreach entry $sorted {

@@ -20,7 +20,7 @@ def main(path):
                 drivers[net] = (name, cell)
 
     # CLOCK PATHS
-    # From each flop's clock pin back through buffers and inverters; a clock gate there makes it gated
+    # Back from each flop's clock pin through buffers and inverters to a clock gate
     flops = 0
     gated = 0
     for name, (master, pins) in instances.items():

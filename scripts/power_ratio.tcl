@@ -1,4 +1,4 @@
-# Power is judged at the typical corner, as the sign-off figure is
+# Typical corner, as in sign-off
 if {![info exists ::env(CORNER)]} {
   set ::env(CORNER) TT
 }
@@ -17,7 +17,7 @@ proc read_text {path} {
 }
 
 # STANDARD-CELL POWER OF EACH RUN
-# Every run reads its own activity; the SRAMs and pads are left out of the sum
+# SRAMs and pads left out
 proc cell_power {name} {
   global scope activity_dir
   set file $activity_dir/$name.saif

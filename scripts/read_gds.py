@@ -36,14 +36,14 @@ top = layout.cell(args.top)
 if top is None:
     sys.exit(f"read_gds: FAIL, no cell {args.top}")
 
-# The cells' shapes reach to the die edge at most, so the top's box is the outline
+# No shape reaches past the die edge, and the top cell's box is taken as the outline.
 box = top.dbbox()
 result(abs(box.left) < 1e-3 and abs(box.bottom) < 1e-3 and abs(box.width() - width) < 1e-3
        and abs(box.height() - height) < 1e-3,
        f"box {box.left:.3f} {box.bottom:.3f} {box.right:.3f} {box.top:.3f} um, abstract {width} x {height} um")
 
 # CELLS
-# The SRAMs have no layout in the kit and stay as empty cells; every other cell has shapes
+# Only the SRAMs, which have no layout in the kit, may be empty
 allowed = re.compile(args.allow_empty)
 empty = {}
 masters = 0

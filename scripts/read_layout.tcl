@@ -31,8 +31,8 @@ foreach macro $macro_masters {
 # LAYOUT
 read_def [required_file DEF]
 if {[info exists release_tied_gates] && $release_tied_gates} {
-  # Port registers sit behind gates whose enable is tied high, and OpenSTA passes no clock edge through
-  # such a gate. For a clock check those enables are left open in the session, so their registers are timed.
+  # Disconnect the enables tied high for a clock check, because OpenSTA passes no clock edge
+  # through such a gate and the port registers behind it would not be timed.
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set enable [$inst findITerm ENA]
@@ -51,7 +51,7 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 
 # PARASITICS
-# Without the extracted file the wires are estimated from the placement, which only suits a first look
+# Without the extracted file the wires are estimated from the placement, which suits a first look only.
 if {[info exists ::env(SPEF)]} {
   read_spef [required_file SPEF]
 } else {

@@ -32,7 +32,7 @@ proc view_file {variable default} {
   return $path
 }
 
-# Runs a read and counts the warnings and errors it prints, since every unmatched object is one
+# Count the warnings and errors of a read, because each unmatched object prints one
 proc counted {label script} {
   set ::read_failed 0
   with_output_to_variable text {set ::read_failed [catch {uplevel 1 $script} ::read_message]}
@@ -76,7 +76,7 @@ proc read_kit_liberty {tag} {
 }
 
 # PORT TIMING
-# Worst setup and hold slack at every data port, in ps, or - where no path is constrained
+# Worst setup and hold slack at each data port, in ps, or a dash where no path is constrained
 proc port_slacks {} {
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -107,7 +107,7 @@ proc write_table {slacks path} {
   puts "read_views: [dict size $slacks] ports in $path"
 }
 
-# By default the two tables agree to the margin. With COMPARE=not_below this session must never show
+# By default the two tables agree to the margin. With COMPARE=not_below this session may not show
 # less slack than the reference, as where the reference is the more pessimistic of two constraint sets.
 proc passes {difference} {
   if {$::compare eq "not_below"} {
@@ -230,7 +230,7 @@ switch $step {
     result [expr {[lsort $metals] eq {M1 M2 M3 M4 M5 M6 M7}}] "blockages on [lsort $metals]"
   }
   pg {
-    # Every cell of the netlist with supplies has both, on the kit's LEFs
+    # Supply pins of the netlist on the kit's LEFs
     read_kit_lefs
     read_kit_liberty SS
     set netlist [view_file NETLIST $view_dir/${design_name}_pg.v]
@@ -257,14 +257,14 @@ switch $step {
     result [expr {![llength $open]}] "$count instances with $supplies supply pins, [llength $open] of them not on VDD or VSS [lrange $open 0 4]"
   }
   netlist {
-    # Netlist, parasitics and constraints of one corner, as the block is timed on its own
+    # Netlist, parasitics and constraints of one corner
     set corner [string tolower $::env(CORNER)]
     set tag [string toupper $corner]
     set spef [view_file SPEF $view_dir/${design_name}_$corner.spef]
     set sdc [view_file SDC $view_dir/${design_name}_func_$corner.sdc]
     read_kit_liberty $tag
     if {[info exists ::env(DATABASE)]} {
-      # The routed database in place of the netlist, which holds the views to the layout they came from
+      # Routed database in place of the netlist, to compare the views with their layout
       set database [view_file DATABASE ""]
       counted "[file tail $database] read" {read_db $database}
     } else {
@@ -276,7 +276,7 @@ switch $step {
       }
     }
     counted "[file tail $spef] on the design" {read_spef $spef}
-    # The project's own constraints count from the built tree only when this is set. The hand-off files don't read it.
+    # The project's constraints count from the built tree only when this is set. The hand-off files ignore it.
     set ::clock_tree_built 1
     counted "[file tail $sdc] on the design" {read_sdc $sdc}
     set slacks [port_slacks]
