@@ -20,14 +20,14 @@ for tool in gatesyn eqcheck python3; do
 done
 [ -n "$netlist" ] || fail "no netlist ${NETLIST:-build/bzura/final.v}"
 
-# The checker refuses a path through a symbolic link, so the folder is resolved first
+# Resolve the folder first, because the checker refuses a path through a symbolic link
 mkdir -p "${EQUIV_DIR:-build/equiv}" || fail "cannot make ${EQUIV_DIR:-build/equiv}"
 work=$(realpath "${EQUIV_DIR:-build/equiv}")
 rm -rf "$work/in" "$work/synth" "$work/job.yaml" "$work/report.json" "$work/eqcheck.log" "$work/run.log"
 mkdir -p "$work/in"
 
 # LIBRARIES
-# The same SS views as synthesis, SRAMs last
+# SS views as in synthesis, SRAMs last
 lib_dir=$platform/lib/NLDM
 libraries=()
 for vt in L R SL; do
@@ -45,7 +45,7 @@ for library in "${libraries[@]}"; do
 done
 
 # REFERENCE
-# The RTL ties scan_out low and the netlist drives it from the chains, so the port is compared in neither.
+# Leave scan_out out of both sides, because the RTL ties it low and the netlist drives it from the chains.
 sources=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' design.json) \
   || fail "cannot read the file list of design.json"
 mapfile -t sources <<< "$sources"
@@ -56,8 +56,8 @@ if ! gatesyn ref --top bzura $(printf -- '--lib %s ' "${libraries[@]}") --remove
 fi
 
 # STAGES
-# The routed netlist was still open after 14 minutes without the stages of synthesis, and proved in
-# one minute with them. The checker takes them as a guide only, so stages that do not fit cost time.
+# Write the synthesis stages as hints, because without them the routed netlist was still open after
+# 14 minutes. The checker takes them as a guide only, and stages that do not fit cost time.
 if ! BUILD_DIR="$work/synth" STAGES_DIR="$work/in/stages" THREADS=$threads \
     gatesyn tools/equiv_stages.tcl > "$work/synth.log" 2>&1; then
   tail -n 20 "$work/synth.log"
@@ -86,10 +86,10 @@ text, count = re.subn(r'^(\s*)output(\s+\[15:0\])?\s+scan_out\s*;', r'\1wire\2 s
 if count != 1:
     sys.exit('no declaration of scan_out')
 # CLOCK NETWORK
-# The tree builder's buffers and its copies of a unit gate are taken out of the copy that is proved:
-# eqcheck found no relation between the registers through a clock gate behind buffers behind another
-# gate, or through copies of one gate. Both are identities of the clock network, and sign-off's own
-# equivalence check proves the routed netlist as it stands.
+# Take the tree builder's buffers and its copies of unit gates out of the copy that is proved, because
+# eqcheck found no relation between registers through a clock gate behind buffers behind another gate,
+# or through copies of one gate. Both are identities of the clock network. Sign-off's equivalence
+# check proves the routed netlist as it stands.
 pattern = re.compile(r'^\s*(BUF\w+)\s+(\\\S+\s|\S+)\s*\((.*?)\);\n', re.S | re.M)
 buffers = {}
 for m in pattern.finditer(text):
@@ -120,8 +120,8 @@ text = re.sub(r'\.(\w+)\(([^()]*)\)', rename, text)
 print('removed', len(buffers), 'clock buffers', file=sys.stderr)
 
 # GATE COPIES
-# With the buffers gone, a copy of a clock gate has the same clock, enable and test enable as its
-# original, so its loads move to the original
+# Move the loads of each gate copy to its original, which has the same clock, enable and test enable
+# once the buffers are gone
 gates = {}
 copies = {}
 for m in re.finditer(r'^\s*(ICG\w+)\s+(\\\S+\s|\S+)\s*\((.*?)\);', text, re.S | re.M):
@@ -148,7 +148,7 @@ then
 fi
 
 # JOB
-# Two clocks, so the rule on clock and reset pulses is off and crossings stay unchecked here.
+# The rule on clock and reset pulses is off because of the two clocks. Crossings are not checked here.
 quoted=$(printf "'%s', " "${libraries[@]}")
 cat > "$work/job.yaml" << EOF
 input_paths:
@@ -171,7 +171,7 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 EOF
 
-# The stages name the keys that their guide needs, and each must already stand in the job
+# Keys that the stages need
 while IFS= read -r key; do
   [ -z "$key" ] || grep -qxF "$key" "$work/job.yaml" || fail "the stages need '$key', which the job lacks"
 done <<< "$needed"

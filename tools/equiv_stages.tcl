@@ -1,6 +1,7 @@
-# The flow's own script runs unchanged, with each synthesize call also writing the inner stages.
-# The netlist comes out the same as without them, so the stages guide the proof of the flow's netlist.
 set stages_dir $env(STAGES_DIR)
+
+# Wrap synthesize so that each call also writes its inner stages. The flow's script runs unchanged,
+# and its netlist comes out the same as without the stages.
 rename synthesize synthesize_without_stages
 proc synthesize {args} {
   synthesize_without_stages {*}$args -stages $::stages_dir

@@ -20,8 +20,7 @@ command -v poppy > /dev/null || fail "poppy not found"
 mkdir -p "$out" || fail "cannot make $out"
 
 # CHAIN LENGTHS
-# The list holds one line per flop, chain number first, in shift order. It must count as many flops
-# as the netlist has scan flops.
+# One line per flop, chain number first, in shift order. The count must match the netlist's scan flops.
 lengths=$(awk 'NF != 2 || $1 !~ /^[0-9]+$/ || $1 > 15 { print "bad line " NR ": " $0; bad = 1; exit 1 }
   { count[$1]++ }
   END { if (!bad) for (chain = 0; chain < 16; chain++) printf "+length%d=%d ", chain, count[chain] }' "$chains") \
@@ -34,9 +33,9 @@ for chain in $lengths; do
 done
 
 # CELL MODELS
-# The kit ships models of its RVT cells only, so the LVT and SLVT cells get renamed copies. QN and SRAM
-# outputs take 10 ps, because without delays a flop behind a deeper clock branch would take its
-# neighbour's new value.
+# The kit ships models of its RVT cells only, and the LVT and SLVT cells get renamed copies of them.
+# QN and SRAM outputs take 10 ps, because without delays a flop behind a deeper clock branch would
+# take its neighbour's new value.
 rm -rf "$out/cells"
 mkdir -p "$out/cells"
 for flavour in R L SL; do
@@ -50,7 +49,7 @@ for model in rtl/models/*.sv; do
 done
 
 # SIMULATION
-# Four-state from X with the timing checks off, so a flop that is never reached stays X and fails
+# Four-state from X with the timing checks off. A flop that the chain does not reach stays X and fails.
 printf '%s\n' "$out"/cells/*.v "$out"/cells/*.sv "$netlist" tb/bzura_scan_tb.sv > "$out/files.f"
 start=$(date +%s)
 poppy sim -f "$out/files.f" --top bzura_scan_tb --timescale 1ns/1ps -nospecify --seed "$seed" $lengths \

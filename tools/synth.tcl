@@ -19,11 +19,11 @@ foreach macro {fakeram7_128x64 fakeram7_64x28 fakeram7_64x256} {
   read_liberty $lib_dir/$macro.lib
 }
 
-# DFFHQx4 has no scan twin, so flops map to DFFHQN, which the floorplan swaps for SDFH
+# Map flops to DFFHQN, which the floorplan swaps for SDFH, because DFFHQx4 has no scan twin
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* DFFASRHQN*_ASAP7* SDF*_ASAP7* DHL*_ASAP7* DLL*_ASAP7*}
 
 # REGISTERS
-# Registers stay one for one with the RTL, so the sign-off's register pairing holds
+# One for one with the RTL, for sign-off's register pairing
 set_design_rules -same_polarity
 set_reset_inputs {rst_n ring_rst_n}
 set_register_policy keep
@@ -35,8 +35,8 @@ read_rtl -top bzura [lsort [glob rtl/*.sv]]
 link_design bzura
 read_sdc -read_dir /opt/signoff constraints/bzura_func.sdc
 
-# Port registers sit behind clock gates that are always open, so that they see the same insertion
-# delay as their neighbours. Synthesis would turn such a gate into a wire.
+# Keep the always-open gates of the port registers, which synthesis would turn into wires. They give
+# the port registers the same insertion delay as their neighbours.
 set_dont_touch [get_cells *.u_cell]
 
 synthesize
