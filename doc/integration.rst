@@ -49,7 +49,7 @@ Clocks and port timing
 serializer's registers, because the trigger keeps a fixed latency without
 retiming. The block's insertion delay from the ``clk`` pin to its registers is
 at most 380 ps at SS. Port budgets count from the mean clock arrival at the
-block's registers (``doc/spec.rst``, Clocks, resets and modes). The late
+block's registers, which is how sign-off's timing check applies them. The late
 clock arrival at the port registers, with the 5% derate, was taken from the
 routed layout of run 14 (``runs/runs.rst``):
 

@@ -57,8 +57,8 @@ constituent read do not meet on one bank.
 Mutants
 -------
 
-Sign-off's coverage check passed in its last whole run, on the layout of
-run 12 (``runs/runs.rst``). That run's mutant check drew 51 mutants, 31 over
+Sign-off's coverage check passed in the release run of release 1.0
+(``runs/11_release.rst``). That run's mutant check drew 51 mutants, 31 over
 all modules and 20 on control logic. Of these, 43 were caught, one was set
 aside and seven survived. None of the seven changes a port output, which puts
 them beyond any port-level test, and each is listed here as a miss with its
