@@ -223,3 +223,132 @@ check-routed: $(BUILD)/eco/7_eco.odb
 		> $(BUILD)/reports/check_routed.log 2>&1; \
 		grep -E '^(ok|KNOWN|MISS|check_routed):' $(BUILD)/reports/check_routed.log > $(BUILD)/reports/check_routed.rpt; \
 		cat $(BUILD)/reports/check_routed.rpt; grep -q '^check_routed: PASS' $(BUILD)/reports/check_routed.rpt
+
+# ECO 1
+# A score word for every jet slot of an open event, made on release 1.0's routed database. The RTL,
+# model and testbench changes are patches applied to a copy, so release 1.0 builds as before.
+ECO1 := build/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_model.patch eco/eco1_tb.patch
+ECO1_CONFIG := signoff/bzura_eco1.toml
+ECO1_COPIED := rtl tb model constraints tools scripts design.json
+ECO1_INPUTS := $(RTL) $(wildcard tb/*.sv tb/*.sh tb/models/* model/*.py constraints/*.sdc tools/* scripts/*) design.json
+ECO1_LAYOUT := $(ECO1)/layout
+ECO1_ABS := $(abspath $(ECO1))
+ECO1_RUNS := $(BENCH_RUNS) relock2 relockempty resetevent samecrossing afterclose
+
+.PHONY: eco1 eco1-src eco1-cases eco1-bench eco1-synth eco1-layout eco1-gds eco1-signoff eco1-own-checks \
+	eco1-views eco1-read-views eco1-abstract-diff ci-eco1-function
+
+# $(call eco1_stamp,NAME,FILES,SETTINGS)
+define eco1_stamp
+$(ECO1)/stamps/$(1).md5: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ md5sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call eco1_stamp,src,$(ECO1_INPUTS) $(ECO1_PATCHES),$(ECO1_COPIED)))
+$(eval $(call eco1_stamp,synth,$(ECO1)/stamps/src.md5,$(call synth_in,synth)))
+$(eval $(call eco1_stamp,layout,$(BUILD)/eco/7_eco.odb $(BUILD)/reports/scan_chains.txt flow/eco1.tcl $(FLOW_BACK),$(call pnr_run,flow/eco1.tcl)))
+
+# COPY
+# The tests folder is shared, because the patched bench reads its cases from tests/cases/eco1
+eco1-src: $(ECO1_SRC)/.patched
+
+$(ECO1_SRC)/.patched: $(ECO1)/stamps/src.md5
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r $(ECO1_COPIED) $(ECO1_SRC)/
+	ln -s $(CURDIR)/tests $(ECO1_SRC)/tests
+	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done
+	touch $@
+
+eco1-cases: $(ECO1_SRC)/.patched
+	cd $(ECO1_SRC) && python3 model/check_model.py
+	cd $(ECO1_SRC) && python3 model/gen_cases.py > /dev/null
+	git diff --exit-code --stat tests/cases/eco1
+	test -z "$$(git status --porcelain tests/cases/eco1)"
+
+eco1-bench: $(ECO1_SRC)/.patched
+	cd $(ECO1_SRC) && BUILD=$(abspath $(ECO1)/bench) tb/run_bench.sh $(ECO1_RUNS)
+
+# SYNTHESIS
+# The patched RTL synthesized as release 1.0 was, for the equivalence proof of the edited netlist
+eco1-synth: $(ECO1)/synth/synth.v
+
+$(ECO1)/synth/synth.v: $(ECO1)/stamps/synth.md5 | $(ECO1_SRC)/.patched
+	$(call run_logged,eco1_synth,cd $(ECO1_SRC) && $(call synth_in,$(ECO1_ABS)/synth))
+
+# LAYOUT
+eco1-layout: $(ECO1_LAYOUT)/7_eco.odb
+
+$(ECO1_LAYOUT)/7_eco.odb: $(ECO1)/stamps/layout.md5
+	$(call run_logged,eco1_layout,ECO1_DIR=$(ECO1_LAYOUT) $(call pnr_run,flow/eco1.tcl))
+
+eco1-gds: $(ECO1)/final.gds
+
+$(ECO1)/final.gds: $(ECO1_LAYOUT)/7_eco.odb flow/gds.py
+	$(call run_logged,eco1_gds,$(PYTHON_EXE) flow/gds.py --def $(ECO1_LAYOUT)/eco.def --out $@ \
+		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)))
+
+# CHECKS
+# The same own checks as release 1.0, on the ECO's layout, with the patched bench and RTL
+eco1-own-checks: $(ECO1_LAYOUT)/7_eco.odb $(ECO1)/synth/synth.v
+	@status=0; \
+	DEF=$(ECO1_LAYOUT)/eco.def SPEF=$(ECO1_LAYOUT)/eco_slow.spef $(OPENROAD) -no_init -exit \
+		scripts/clock_insertion.tcl || status=1; \
+	python3 scripts/gated_share.py $(ECO1_LAYOUT)/eco.v || status=1; \
+	python3 scripts/slvt_share.py $(ECO1_LAYOUT)/eco.v || status=1; \
+	{ NETLIST=$(ECO1_ABS)/layout/eco.v ACTIVITY_DIR=$(ECO1_ABS)/activity VERILATE="$(SIM_VERILATE)" \
+		$(ECO1_SRC)/scripts/activity.sh && \
+	  DEF=$(ECO1_LAYOUT)/eco.def SPEF=$(ECO1_LAYOUT)/eco_slow.spef ACTIVITY_DIR=$(ECO1)/activity \
+		$(OPENROAD) -no_init -exit scripts/power_ratio.tcl; } || status=1; \
+	BUILD=$(ECO1_ABS)/xcheck $(ECO1_SRC)/tools/xcheck.sh || status=1; \
+	NETLIST=$(ECO1_ABS)/layout/eco.v SYNTH_NETLIST=$(ECO1_ABS)/synth/synth.v EQUIV_DIR=$(ECO1_ABS)/equiv \
+		THREADS=$(THREADS) $(ECO1_SRC)/tools/equiv.sh || status=1; \
+	NETLIST=$(ECO1_ABS)/layout/eco.v CHAINS=$(ECO1_ABS)/layout/scan_chains.txt SCAN_DIR=$(ECO1_ABS)/scan_shift \
+		$(ECO1_SRC)/tools/scan_shift.sh || status=1; \
+	STAGE=routed DEF=$(ECO1_LAYOUT)/eco.def $(OPENROAD) -exit flow/check_floorplan.tcl \
+		> $(ECO1)/check_routed_outline.log 2>&1 || status=1; \
+	grep -h '^ok\|check:\|MISS' $(ECO1)/check_routed_outline.log; \
+	if [ $$status -ne 0 ]; then echo "eco1-own-checks: a check failed, see above"; fi; \
+	exit $$status
+
+# SIGN-OFF
+# Release 1.0 is built and judged first, as its database is the ECO's start
+eco1-signoff: $(ECO1)/final.gds $(ECO1)/synth/synth.v
+	@status=0; \
+	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/bzura_eco1 || status=1; \
+	$(MAKE) -k eco1-own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "eco1-signoff: the sign-off run or an own check failed, see above"; fi; \
+	exit $$status
+
+ci-eco1-function: $(ECO1_SRC)/.patched
+	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out build/signoff/ci-eco1-function
+
+# HAND-OFF VIEWS
+ECO1_VIEWS := $(ECO1)/views
+eco1-views: $(ECO1)/final.gds
+	rm -rf $(ECO1_VIEWS)
+	$(call run_logged,eco1_views_lef,ECO_DIR=$(ECO1_LAYOUT) $(call pnr_run_in,$(ECO1),flow/views.tcl))
+	$(call run_logged,eco1_views_ss,ECO_DIR=$(ECO1_LAYOUT) CORNER=slow $(call pnr_run_in,$(ECO1),flow/views_timing.tcl))
+	$(call run_logged,eco1_views_ff,ECO_DIR=$(ECO1_LAYOUT) CORNER=fast $(call pnr_run_in,$(ECO1),flow/views_timing.tcl))
+	$(call run_logged,eco1_views_sdc_func_ss,ECO_DIR=$(ECO1_LAYOUT) CORNER=slow MODE=func $(call pnr_run_in,$(ECO1),flow/views_sdc.tcl))
+	$(call run_logged,eco1_views_sdc_shift_ss,ECO_DIR=$(ECO1_LAYOUT) CORNER=slow MODE=shift $(call pnr_run_in,$(ECO1),flow/views_sdc.tcl))
+	$(call run_logged,eco1_views_sdc_func_ff,ECO_DIR=$(ECO1_LAYOUT) CORNER=fast MODE=func $(call pnr_run_in,$(ECO1),flow/views_sdc.tcl))
+	$(call run_logged,eco1_views_sdc_shift_ff,ECO_DIR=$(ECO1_LAYOUT) CORNER=fast MODE=shift $(call pnr_run_in,$(ECO1),flow/views_sdc.tcl))
+	cp $(ECO1_LAYOUT)/eco_slow.spef $(ECO1_VIEWS)/bzura_ss.spef
+	cp $(ECO1_LAYOUT)/eco_fast.spef $(ECO1_VIEWS)/bzura_ff.spef
+	cp $(ECO1)/final.gds $(ECO1_VIEWS)/bzura.gds
+
+eco1-read-views:
+	$(MAKE) read-views VIEWS=$(ECO1_VIEWS) READBACK=$(ECO1)/readback
+
+# The abstract must keep release 1.0's outline and pins
+eco1-abstract-diff:
+	diff $(VIEWS)/bzura.lef $(ECO1_VIEWS)/bzura.lef > $(ECO1)/abstract.diff; status=$$?; \
+	cat $(ECO1)/abstract.diff; test $$status -le 1
+
+eco1: eco1-cases eco1-layout eco1-gds eco1-signoff
