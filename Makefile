@@ -235,7 +235,8 @@ ECO1_COPIED := rtl tb model constraints tools scripts design.json
 ECO1_INPUTS := $(RTL) $(wildcard tb/*.sv tb/*.sh tb/models/* model/*.py constraints/*.sdc tools/* scripts/*) design.json
 ECO1_LAYOUT := $(ECO1)/layout
 ECO1_ABS := $(abspath $(ECO1))
-ECO1_RUNS := $(BENCH_RUNS) relock2 relockempty resetevent samecrossing afterclose
+ECO1_RUNS := $(BENCH_RUNS) relock2 relockempty resetevent samecrossing afterclose supersede relockedge resetedge \
+	zeroscore
 
 .PHONY: eco1 eco1-src eco1-cases eco1-bench eco1-synth eco1-layout eco1-gds eco1-signoff eco1-own-checks \
 	eco1-views eco1-read-views eco1-abstract-diff ci-eco1-function

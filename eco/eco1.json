@@ -83,7 +83,11 @@
       "+test=relockempty",
       "+test=resetevent",
       "+test=samecrossing",
-      "+test=afterclose"
+      "+test=afterclose",
+      "+test=supersede",
+      "+test=relockedge",
+      "+test=resetedge",
+      "+test=zeroscore"
     ]
   },
   "spec": "doc/spec.rst",
