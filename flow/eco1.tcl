@@ -3,6 +3,10 @@ source flow/settings_back.tcl
 set start_dir [expr {[info exists ::env(START_DIR)] ? $::env(START_DIR) : "$build_dir/eco"}]
 set chains_in [expr {[info exists ::env(CHAINS)] ? $::env(CHAINS) : "$build_dir/reports/scan_chains.txt"}]
 set eco_dir [expr {[info exists ::env(ECO1_DIR)] ? $::env(ECO1_DIR) : "build/eco1/layout"}]
+# A larger margin, for a trial of the repair below
+if {[info exists ::env(ECO1_HOLD_MARGIN)]} {
+  set eco_hold_margin $::env(ECO1_HOLD_MARGIN)
+}
 file mkdir $eco_dir
 read_db $start_dir/7_eco.odb
 set ::clock_tree_built 1
@@ -166,7 +170,8 @@ proc connect {inst pin net} {
   $iterm connect $net
 }
 
-# $(add_cell MASTER NAME {PIN NET ...}): the output pin gets a new net of the cell's name
+# $(add_cell MASTER NAME {PIN NET ...}): the output pin gets a new net, named apart from the cell
+# because a netlist reader refuses a cell and a net of one name
 proc add_cell {master name connections {output Y}} {
   set lib_master [$::db findMaster $master]
   if {$lib_master eq "NULL"} {
@@ -180,7 +185,7 @@ proc add_cell {master name connections {output Y}} {
   if {$output eq ""} {
     return $inst
   }
-  set net [new_net $name]
+  set net [new_net ${name}_y]
   connect $inst $output $net
   return $net
 }
@@ -580,66 +585,50 @@ puts "eco1: placed [llength $placement_log] cells and $filler_count fillers"
 check_placement -verbose
 
 # ROUTE
-# Nets whose pins changed lose their wires and are routed again
-set touched {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-    dict set touched $name $net
+# Nets whose pins changed since the snapshot lose their wires and are routed again
+proc route_changes {} {
+  global block nets_before signal_layers droute_end_iteration eco_dir
+  set touched {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+      dict set touched $name $net
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
   }
+  puts "eco1: [dict size $touched] nets to route"
+  global_route -end_incremental
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_end_iter $droute_end_iteration -output_drc $eco_dir/eco1_drc.rpt -verbose 1
+  return [lsort [dict keys $touched]]
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco1: [dict size $touched] nets to route: [lsort [dict keys $touched]]"
-global_route -end_incremental
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -droute_end_iter $droute_end_iteration -output_drc $eco_dir/eco1_drc.rpt -verbose 1
-check_antennas -report_file $eco_dir/eco1_antennas.rpt
 
-# VIEWS
-write_db $eco_dir/7_eco.odb
-write_def $eco_dir/eco.def
-set physical_cells {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![llength [get_lib_cells -quiet */$master]]} {
-    dict set physical_cells $master 1
+# Extraction drops the router's patches, so the database and its views are written first
+proc write_views {} {
+  global block eco_dir
+  write_db $eco_dir/7_eco.odb
+  write_def $eco_dir/eco.def
+  set physical_cells {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![llength [get_lib_cells -quiet */$master]]} {
+      dict set physical_cells $master 1
+    }
+  }
+  write_verilog -remove_cells [dict keys $physical_cells] $eco_dir/eco.v
+  define_process_corner -ext_model_index 0 rules
+  extract_parasitics -ext_model_file $::extraction_rules
+  foreach corner {slow fast} {
+    write_spef $eco_dir/eco_$corner.spef
+    read_spef -corner $corner $eco_dir/eco_$corner.spef
   }
 }
-write_verilog -remove_cells [dict keys $physical_cells] $eco_dir/eco.v
 
-# REPORTS
-define_process_corner -ext_model_index 0 rules
-extract_parasitics -ext_model_file $extraction_rules
-foreach corner {slow fast} {
-  write_spef $eco_dir/eco_$corner.spef
-  read_spef -corner $corner $eco_dir/eco_$corner.spef
-}
-set report [open $eco_dir/eco1_changes.rpt w]
-puts $report "cells before [expr {$cells_before}] after [llength [$block getInsts]]"
-puts $report "removed [llength $removed]"
-foreach line $removed {
-  puts $report "  removed $line"
-}
-puts $report "placed [llength $placement_log], fillers added $filler_count"
-foreach line $placement_log {
-  puts $report "  placed $line"
-}
-puts $report "nets routed again [dict size $touched]"
-foreach name [lsort [dict keys $touched]] {
-  puts $report "  net $name"
-}
-close $report
-report_wns > $eco_dir/eco1_slack.rpt
-report_tns >> $eco_dir/eco1_slack.rpt
-report_worst_slack -max >> $eco_dir/eco1_slack.rpt
-report_worst_slack -min >> $eco_dir/eco1_slack.rpt
 # TOUCHED ENDPOINTS
 # Every register and gate input that the change drives or rewired, with the chain successors
 set endpoints {}
@@ -663,20 +652,82 @@ for {set bit 0} {$bit < 48} {incr bit} {
   lappend endpoints [[instance "u_scheduler.jet_crossing\[$bit\]\$_DFFE_PP_"] getName]/D
 }
 lappend endpoints {*}$successors
-set misses 0
-set report [open $eco_dir/eco1_endpoints.rpt w]
-foreach name $endpoints {
-  set pin [get_pins $name]
-  set setup [get_property $pin slack_max]
-  set hold [get_property $pin slack_min]
-  set verdict ok
-  if {$setup < $setup_slack_margin || $hold < $eco_hold_margin} {
-    set verdict MISS
-    incr misses
+
+proc time_endpoints {round} {
+  global endpoints eco_dir setup_slack_margin eco_hold_margin
+  set misses {}
+  set report [open $eco_dir/eco1_endpoints.rpt w]
+  puts $report "round $round"
+  foreach name $endpoints {
+    set pin [get_pins $name]
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    set verdict ok
+    if {$setup < $setup_slack_margin || $hold < $eco_hold_margin} {
+      set verdict MISS
+      lappend misses $name $setup $hold
+    }
+    puts $report [format "%-4s %-52s setup %8.1f hold %8.1f" $verdict [get_full_name $pin] $setup $hold]
   }
-  puts $report [format "%-4s %-52s setup %8.1f hold %8.1f" $verdict [get_full_name $pin] $setup $hold]
+  close $report
+  puts "eco1: round $round, [llength $endpoints] touched endpoints, [expr {[llength $misses] / 3}] missed"
+  return $misses
+}
+
+set routed [route_changes]
+write_views
+set misses [time_endpoints 0]
+
+# REPAIR
+# Only touched endpoints are repaired, and only for hold, by a buffer ahead of the pin that is placed
+# on fillers like the rest. Release 1.0's cells keep their sizes, so a setup miss stops the stage.
+set hold_buffers {}
+for {set round 1} {[llength $misses] && $round <= 3} {incr round} {
+  global_route -start_incremental
+  foreach {name setup hold} $misses {
+    require {$setup >= $setup_slack_margin} "setup misses at $name by [expr {$setup_slack_margin - $setup}] ps"
+    set buffer_name eco1_hold_[llength $hold_buffers]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] -buffer_name $buffer_name \
+      -net_name ${buffer_name}_net
+    set buffer {}
+    foreach inst [$block getInsts] {
+      if {[string match ${buffer_name}* [$inst getName]]} {
+        set buffer $inst
+      }
+    }
+    require {$buffer ne ""} "no buffer ahead of $name"
+    lappend hold_buffers $buffer
+    set load [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    lappend placement_log [place_on_fillers $buffer [centroid [list $load]]]
+  }
+  lappend routed {*}[route_changes]
+  write_views
+  set misses [time_endpoints $round]
+}
+require {![llength $misses]} "touched endpoints still miss after three rounds"
+check_placement -verbose
+check_antennas -report_file $eco_dir/eco1_antennas.rpt
+
+# REPORTS
+set routed [lsort -unique $routed]
+set report [open $eco_dir/eco1_changes.rpt w]
+puts $report "cells before $cells_before after [llength [$block getInsts]]"
+puts $report "removed [llength $removed]"
+foreach line $removed {
+  puts $report "  removed $line"
+}
+puts $report "placed [llength $placement_log], fillers added $filler_count, hold buffers [llength $hold_buffers]"
+foreach line $placement_log {
+  puts $report "  placed $line"
+}
+puts $report "nets routed again [llength $routed]"
+foreach name $routed {
+  puts $report "  net $name"
 }
 close $report
-puts "eco1: [llength $endpoints] touched endpoints, $misses missed"
+report_wns > $eco_dir/eco1_slack.rpt
+report_tns >> $eco_dir/eco1_slack.rpt
+report_worst_slack -max >> $eco_dir/eco1_slack.rpt
+report_worst_slack -min >> $eco_dir/eco1_slack.rpt
 report_checks -path_delay max -through [get_pins eco1_*/Y] -group_path_count 5 >> $eco_dir/eco1_slack.rpt
 report_checks -path_delay min -through [get_pins eco1_*/Y] -group_path_count 5 >> $eco_dir/eco1_slack.rpt
