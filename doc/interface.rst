@@ -107,10 +107,25 @@ taken after a reset opens an event and locks the frame.
 Score stream
 ------------
 
-For each non-empty jet that is not abandoned, ``out_valid`` is high for one
-cycle at edge *s* + 390, where *s* is the edge at which the first cycle of
-the jet's slot was on ``in_data``. ``out_valid`` is low in every other cycle
-and while the core is in reset.
+Every jet slot of an event sends one score word. Slot *j* of a frame belongs
+to the event that is open at the slot's first cycle, or to the event that a
+word opens in that cycle. An event's slots therefore run from the slot of its
+opening word to slot 3. They end early at a re-lock, at a reset, and at the
+first cycle of a slot in which a word opens another event on the held frame.
+For each slot of an event that is not abandoned, ``out_valid`` is high for one
+cycle at edge *s* + 390, where *s* is the edge at which the first cycle of the
+slot was on ``in_data``. ``out_valid`` is low in every other cycle and while
+the core is in reset.
+
+A slot that holds constituents sends its jet's five scores. A slot without
+any sends five zero scores, its jet index and the event's crossing number. An
+input with no words opens no event and sends nothing. Note that an all-zero
+word does not mark an empty slot, because a jet with constituents can score
+zero in all five classes and ``out_data`` has no spare bit. The serializer
+tells the slots apart by jet index and crossing number.
+
+Release 1.0 sent a word for non-empty jets only. The change is ECO 1 of the
+specification (``doc/spec.rst``, ECO 1), first in release 1.1.
 
 .. list-table:: ``out_data``
    :header-rows: 1
@@ -144,8 +159,11 @@ word or level that causes it:
   *e* + 1 and *e* + 2 are still sent and all later ones of the abandoned
   jets are dropped.
 
-The testbench keeps resets and re-locks at least six cycles away from any
-score word, so no expectation rests on these edges.
+Both rules hold for the words of empty slots exactly as for those of
+non-empty jets. The testbench keeps resets and re-locks at least six cycles
+away from any score word, except in runs ``relockedge`` and ``resetedge`` of
+release 1.1, which place them at every edge from seven before to one after a
+word, for an empty and a non-empty slot.
 
 Configuration ring
 ------------------

@@ -57,6 +57,109 @@ and is recorded in ``runs/``. Changes after the freeze:
      - the port registers' always-open gates clocked 180 flops in every
        cycle (``runs/06_power_ratio.rst``)
 
+ECO 1
+-----
+
+ECO 1 changes the score stream on the frozen layout of release 1.0, and is
+first in release 1.1. Release 1.0's RTL, testbench, model and flow stay as
+they are. The changes to them are patches in ``eco/`` that the build applies
+to a copy, and the edit is a scripted stage on release 1.0's routed database
+(``flow/eco1.tcl``, record in ``runs/12_eco1.rst``).
+
+The rule
+~~~~~~~~
+
+Every jet slot of an open event that is not abandoned, from the slot of the
+event-opening word to slot 3, gets a score word at *s* + 390. A non-empty jet
+sends its scores as before. An empty jet sends five zero scores, its jet index
+and the event's crossing number. The offset, the framing, the abandon and
+reset rules, ``out_data`` at zero while ``out_valid`` is low, and the ring do
+not change. An input with no words opens no event, so empty events still send
+nothing.
+
+A slot belongs to the event that is open at its first cycle, or to the event
+that a word opens in that cycle. The outcome at each edge that can meet the
+rule, with the runs of release 1.1 that check it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Case
+     - Outcome
+     - Run
+   * - event opened by a word of slot 2 after a re-lock
+     - Slots 2 and 3 send, slot 3 with zero scores if it holds no word.
+       Slots 0 and 1 of that event lie before its opening word and send
+       nothing. Every slot of the earlier event that had not sent is
+       abandoned, empty or not.
+     - ``relock2``
+   * - re-lock that abandons empty slots
+     - The empty slots of the abandoned event send nothing, by the same
+       edges as non-empty jets: words due at *e* + 1 and *e* + 2 after the
+       re-locking word at *e* still go out, later ones do not.
+     - ``relockempty``, ``relockedge``
+   * - reset inside the event
+     - No word is due from *e* + 3 after ``rst_n`` is sampled low at *e*.
+       After the reset no event is open, so no slot sends until a word opens
+       one.
+     - ``resetevent``, ``resetedge``
+   * - event with the same crossing number as the one before
+     - The earlier event closed at frame cycle 768, so the next frame's first
+       word opens a new event with the same number, whose slots from its
+       opening slot to 3 send. A word of that number that arrives while the
+       earlier event is open joins it or is dropped, as before.
+     - ``samecrossing``
+   * - slot that follows an event's close
+     - Slot 3 of the closed event sends at *s* + 390, in the next frame. Slot
+       0 of the next frame sends only if a word opens an event in its first
+       cycle. An event that opens later in the frame starts at its own slot.
+     - ``afterclose``
+   * - another event opens on the held frame
+     - A word that opens an event in the first cycle of its slot ends the
+       earlier event there. The earlier event keeps the words of its slots
+       before that cycle, and that slot and the later ones belong to the new
+       event.
+     - ``supersede``
+
+Implementation
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register or signal
+     - Unit
+     - Function
+   * - ``slot_open[3:0]``
+     - scheduler
+     - set at a slot's first cycle while an event is open, cleared by reset
+       and by ``flush``
+   * - ``send_empty``
+     - scheduler
+     - decoded in the send cycle of a slot that is open and holds no word
+   * - ``jet_crossing``, ``jet_bank``
+     - scheduler
+     - also loaded at the slot's first cycle, with the event's crossing
+       number when no word is in the port register
+   * - ``send_word``
+     - output
+     - ``send | send_empty & ~flush``, which drives ``out_valid``, the header
+       bits and the port gate; the score bits keep ``send``
+
+``send_empty`` is decoded without the re-lock term of ``send``. The re-lock
+reaches it one cycle later as ``flush``, which gives the empty words exactly
+the re-lock edges of the others. ``flush`` also clears ``slot_open``. Neither
+a slot start nor the send decode can fall in the cycle after a re-lock,
+because a re-lock restarts the slot counter at 1.
+
+On the layout, ECO 1 adds five scan flops behind two new clock gates, about
+sixty gates, and OR gates in front of five register-gate enables. It rewires
+the send term of ``out_valid``, the header bits and the port gate. Each new
+flop sits in the scan chain of its neighbour (chain 0 after
+``jet_valid[1]``, chain 5 after ``send``), and each new gate takes the clock
+net ahead of its neighbour's leaf buffer.
+
 Clocks, resets and modes
 ------------------------
 
@@ -118,8 +221,9 @@ The rules, applied to each word in the order of arrival:
 Each new event toggles the constituent bank (CR0 or CR1). A jet's words are
 written to its bank at address 32 *j* + *n*, where *n* counts the jet's
 accepted words. A jet that holds no word at the end of its window is empty.
-Because an empty jet starts no computation and sends no score word, empty
-events leave the datapath idle.
+An empty jet starts no computation, so empty slots leave the datapath idle.
+From release 1.1 an empty slot of an event sends a word of zero scores (ECO 1
+below). Release 1.0 sent none.
 
 Note that a stray early word of a new crossing re-locks the frame and abandons
 the jets in flight. The next real event opens on a slot boundary again and
