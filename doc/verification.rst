@@ -5,8 +5,11 @@ The reference is the NumPy model (``model/bzura_model.py``), written from the
 specification. It also models the framing, the ring forwarding and the commit
 window, which lets ``model/gen_cases.py`` write each expected score word with
 its cycle and each ``ring_out`` word. ``model/check_model.py`` tests the model
-against direct float and loop computations and fails on each of four planted
-errors. ``model/bzura_data.py`` makes sparse signed 4-bit weights, as in
+against direct float and loop computations. Of its four planted errors it
+fails on three (``--plant post``, ``rotation`` and ``layout``). Release 1.0's
+check passes with ``--plant framing``, because none of its framing cases
+reaches the planted change, and this stays a miss of release 1.0. The check of
+release 1.1 (ECO 1 below) fails on it, through a word at frame cycle 768. ``model/bzura_data.py`` makes sparse signed 4-bit weights, as in
 "JEDI-linear: Fast and Efficient Graph Neural Networks for Jet Tagging on
 FPGAs" (Key idea 2), and jets clustered around a random axis.
 
