@@ -222,3 +222,81 @@ Liberty at SS and FF. The review stopped at five faults.
        budget of 4.5 ns (``constraints/bzura_shift.sdc``). The plan now says
        so.
      - sign-off's setup check in shift mode
+
+ECO 1 review
+------------
+
+The plan of ECO 1 (a score word in every jet slot of an event) was reviewed
+before any edit, with the requirements, the specification, the interface and
+the plan's netlist edits, scan and clock hookup. The reviewer worked the edge
+cases of the plan cycle by cycle on a model of the input stage, scheduler and
+output stage, found the plan's RTL change to give the stated outcome in each,
+and stopped at five faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - An empty word is dropped at a re-lock through ``send_empty & ~flush``
+       one cycle later, a different mechanism from ``send``, and it acts at
+       one edge only (re-lock at *x* - 3 for a word due at *x*). The
+       testbench kept re-locks and resets six cycles from any word, so no
+       run reached it.
+     - high
+     - The patched model gives exact outcomes for directed edge runs, and the
+       interface states that the reset and re-lock edges hold for empty
+       words too.
+     - runs ``relockedge`` and ``resetedge`` (edges *x* - 7 to *x* + 1, empty
+       and non-empty slot). ``relockedge`` fails on a copy without
+       ``& ~flush`` (``runs/12_eco1.rst``)
+   * - 21
+     - A word that opens an event in the first cycle of its slot on the held
+       frame made that slot a member of two events, so the earlier event's
+       word count was undefined.
+     - medium
+     - A slot belongs to the event open at its first cycle or opened in it;
+       the opening word ends the earlier event there (``doc/spec.rst``,
+       ECO 1; ``doc/interface.rst``, Score stream).
+     - run ``supersede``, four cases, each event held to one word per listed
+       slot
+   * - 22
+     - The new clock gate hung below the jet_valid leaf buffer, one level
+       below the synthesized register gates, and one gate served flops 90 um
+       apart. The estimate put the new flops near 385 ps of insertion and the
+       first new scan hop at 0 to -20 ps of hold at FF.
+     - medium
+     - Two gates, each on the net ahead of its neighbour's leaf buffer, with
+       ``slot_open`` beside ``jet_valid[1]`` and ``send_empty`` beside
+       ``send``. The old scan hop keeps its hold buffer and starts from the
+       last new flop.
+     - ``make eco1-own-checks`` (insertion delay, scan shift with the ECO's
+       chain list), sign-off's hold check in shift mode at FF, the ECO
+       stage's endpoint report (``runs/12_eco1.rst``)
+   * - 23
+     - The layout stage as planned had no free sites (the database is
+       filled), repaired after routing with nothing to place or route the
+       repair, and allowed resizes that its own goal of no moved cell
+       forbids.
+     - high
+     - Each new cell replaces fillers of its own threshold flavour near its
+       loads, with leftover sites refilled. Release 1.0 cells keep size and
+       place. Hold misses on touched endpoints get buffers placed the same
+       way and routed in a further round; a setup miss stops the stage.
+     - sign-off's frozen, placement and routing checks and the goals
+       ``cells_moved`` and ``cells_added`` (``runs/12_eco1.rst``); the repair
+       round seen to act at a 21 ps trial margin
+   * - 24
+     - An empty slot's word equals the word of a jet that scores zero in all
+       five classes, and ``out_data`` has no spare bit, so the serializer
+       could read a zero word as an empty slot.
+     - low
+     - The interface states that a zero word does not mark an empty slot and
+       that slots are told apart by jet index and crossing number.
+     - run ``zeroscore`` (a one-constituent jet with zero biases beside an
+       empty slot; the two words differ in jet index only)

@@ -329,11 +329,13 @@ for {set slot 0} {$slot < 4} {incr slot} {
 
 # CONTEXT CROSSING
 # The word's crossing number with a word in the port register, else the open event's
-set present [add_cell INVx1_ASAP7_75t_R eco1_present [list A $present_n]]
+# port_valid's own QN is a small flop's and feeds the framing, so the twelve selects get a buffer
+set present_copy [add_cell BUFx4_ASAP7_75t_R eco1_present_n [list A $present_n]]
+set present [add_cell INVx2_ASAP7_75t_R eco1_present [list A $present_copy]]
 set replaced_data {}
 for {set bit 0} {$bit < 12} {incr bit} {
   set crossing [add_cell AOI22x1_ASAP7_75t_R eco1_context_crossing_$bit \
-    [list A1 $present_n A2 $event_n($bit) B1 $present B2 $word_n($bit)]]
+    [list A1 $present_copy A2 $event_n($bit) B1 $present B2 $word_n($bit)]]
   for {set slot 0} {$slot < 4} {incr slot} {
     set register [instance "u_scheduler.jet_crossing\[[expr {12 * $slot + $bit}]\]\$_DFFE_PP_"]
     dict set replaced_data [[pin_net $register D] getName] 1
@@ -705,6 +707,11 @@ for {set round 1} {[llength $misses] && $round <= 3} {incr round} {
   set misses [time_endpoints $round]
 }
 require {![llength $misses]} "touched endpoints still miss after three rounds"
+report_check_types -max_slew -max_capacitance -violators > $eco_dir/eco1_electrical.rpt
+set electrical [open $eco_dir/eco1_electrical.rpt]
+set violations [regexp -all -line {VIOLATED} [read $electrical]]
+close $electrical
+require {$violations == 0} "$violations slew or load violations, see $eco_dir/eco1_electrical.rpt"
 check_placement -verbose
 check_antennas -report_file $eco_dir/eco1_antennas.rpt
 
