@@ -79,15 +79,8 @@
       "+test=corereset",
       "+test=fiforeset",
       "+test=random",
-      "+test=relock2",
-      "+test=relockempty",
-      "+test=resetevent",
-      "+test=samecrossing",
-      "+test=afterclose",
-      "+test=supersede",
-      "+test=relockedge",
-      "+test=resetedge",
-      "+test=zeroscore"
+      "+test=framing",
+      "+test=edges"
     ]
   },
   "spec": "doc/spec.rst",
