@@ -128,7 +128,12 @@ ci-function:
 ci-early: $(BUILD)/2_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/2_place.def --out build/signoff/ci-early
 
-ci: cases ci-function check-floorplan ci-early check-routed equiv
+# Release 1.0 and ECO 1 are built through routing beside sign-off's function checks of both
+CI_SIGNOFF_JOBS ?= 6
+ci: cases eco1-cases
+	$(MAKE) -j 3 -O SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) ci-function ci-eco1-function ci-layouts
+
+ci-layouts: check-floorplan ci-early check-routed equiv eco1-check-routed
 
 # PICTURE
 # The README's picture, from the newest layout; committed with this rule as its generator.
@@ -236,10 +241,10 @@ ECO1_INPUTS := $(RTL) $(wildcard tb/*.sv tb/*.sh tb/models/* model/*.py constrai
 ECO1_LAYOUT := $(ECO1)/layout
 ECO1_ABS := $(abspath $(ECO1))
 ECO1_RUNS := $(BENCH_RUNS) relock2 relockempty resetevent samecrossing afterclose supersede relockedge resetedge \
-	zeroscore
+	zeroscore framing edges
 
 .PHONY: eco1 eco1-src eco1-cases eco1-bench eco1-synth eco1-layout eco1-gds eco1-signoff eco1-own-checks \
-	eco1-views eco1-read-views eco1-abstract-diff ci-eco1-function
+	eco1-views eco1-read-views eco1-abstract-diff eco1-check-routed ci-eco1-function ci-layouts
 
 # $(call eco1_stamp,NAME,FILES,SETTINGS)
 define eco1_stamp
@@ -351,5 +356,17 @@ eco1-read-views:
 eco1-abstract-diff:
 	diff $(VIEWS)/bzura.lef $(ECO1_VIEWS)/bzura.lef > $(ECO1)/abstract.diff; status=$$?; \
 	cat $(ECO1)/abstract.diff; test $$status -le 1
+
+# The routed flow gate and the outline check, on the ECO's layout
+eco1-check-routed: $(ECO1_LAYOUT)/7_eco.odb
+	mkdir -p $(ECO1)/reports
+	BUILD_DIR=$(BUILD) THREADS=$(THREADS) DEF=$(ECO1_LAYOUT)/eco.def SPEF_SLOW=$(ECO1_LAYOUT)/eco_slow.spef \
+		SPEF_FAST=$(ECO1_LAYOUT)/eco_fast.spef ECO_DRC=$(ECO1_LAYOUT)/eco1_drc.rpt \
+		$(OPENROAD) -no_init -exit scripts/check_routed.tcl > $(ECO1)/reports/check_routed.log 2>&1; \
+		grep -E '^(ok|KNOWN|MISS|check_routed):' $(ECO1)/reports/check_routed.log > $(ECO1)/reports/check_routed.rpt; \
+		cat $(ECO1)/reports/check_routed.rpt; grep -q '^check_routed: PASS' $(ECO1)/reports/check_routed.rpt
+	STAGE=routed DEF=$(ECO1_LAYOUT)/eco.def $(OPENROAD) -exit flow/check_floorplan.tcl \
+		> $(ECO1)/reports/check_routed_outline.log 2>&1 || { grep -E 'MISS|Error' $(ECO1)/reports/check_routed_outline.log; exit 1; }
+	@grep -h '^ok\|check:' $(ECO1)/reports/check_routed_outline.log
 
 eco1: eco1-cases eco1-layout eco1-gds eco1-signoff
