@@ -255,7 +255,7 @@ $(ECO1)/stamps/$(1).md5: $(2) FORCE
 endef
 
 $(eval $(call eco1_stamp,src,$(ECO1_INPUTS) $(ECO1_PATCHES),$(ECO1_COPIED)))
-$(eval $(call eco1_stamp,synth,$(ECO1)/stamps/src.md5,$(call synth_in,synth)))
+$(eval $(call eco1_stamp,synth,$(RTL) eco/eco1_rtl.patch tools/synth.tcl constraints/bzura_func.sdc tools/tools.mk,$(call synth_in,synth)))
 $(eval $(call eco1_stamp,layout,$(BUILD)/eco/7_eco.odb $(BUILD)/reports/scan_chains.txt flow/eco1.tcl $(FLOW_BACK),$(call pnr_run,flow/eco1.tcl)))
 
 # COPY

@@ -14,3 +14,18 @@ bzura,setup_slack_ns,0.009451
 bzura,synth_cells,79415
 bzura,timed_endpoints,68172
 bzura,wire_length_um,575425
+bzura_eco1,bench_jet_interval_cycles,216
+bzura_eco1,bench_traffic_start_ns,14937
+bzura_eco1,cell_area_um2,13800.6
+bzura_eco1,core_area_um2,34376.1
+bzura_eco1,die_area_um2,36100.5
+bzura_eco1,excepted_endpoints,1136
+bzura_eco1,exceptions,10
+bzura_eco1,hold_slack_ns,0.009727
+bzura_eco1,max_delays_ns,0.693
+bzura_eco1,period_ns,0.693
+bzura_eco1,power_mw,44.2194
+bzura_eco1,setup_slack_ns,0.009481
+bzura_eco1,synth_cells,79008
+bzura_eco1,timed_endpoints,68328
+bzura_eco1,wire_length_um,576193
