@@ -253,8 +253,9 @@ and stopped at five faults.
        interface states that the reset and re-lock edges hold for empty
        words too.
      - runs ``relockedge`` and ``resetedge`` (edges *x* - 7 to *x* + 1, empty
-       and non-empty slot). ``relockedge`` fails on a copy without
-       ``& ~flush`` (``runs/12_eco1.rst``)
+       and non-empty slot), gathered in ``edges`` for sign-off. ``relockedge``
+       and ``edges`` fail on a copy without ``& ~flush``
+       (``runs/12_eco1.rst``)
    * - 21
      - A word that opens an event in the first cycle of its slot on the held
        frame made that slot a member of two events, so the earlier event's
@@ -263,8 +264,8 @@ and stopped at five faults.
      - A slot belongs to the event open at its first cycle or opened in it;
        the opening word ends the earlier event there (``doc/spec.rst``,
        ECO 1; ``doc/interface.rst``, Score stream).
-     - run ``supersede``, four cases, each event held to one word per listed
-       slot
+     - run ``supersede`` (in ``framing`` for sign-off), five cases, each
+       event held to one word per listed slot
    * - 22
      - The new clock gate hung below the jet_valid leaf buffer, one level
        below the synthesized register gates, and one gate served flops 90 um

@@ -276,6 +276,38 @@ drive on each input, 5 fF on each output), both models agree with the
 netlist and SPEF within 3.1 ps at every port (``make read-views`` on the
 release build, ``runs/11_release.rst``).
 
+ECO 1 (release 1.1)
+-------------------
+
+ECO 1 changes what the score stream carries, and nothing at the pins. The
+die, the pin shapes and the pin order are release 1.0's (sign-off's frozen
+check on the routed layout), and the abstract of release 1.1 is the same
+file as release 1.0's. For the serializer:
+
+* Every jet slot of an event now sends one word at *s* + 390. A slot without
+  constituents sends zero scores with its jet index and the event's crossing
+  number (``doc/interface.rst``, Score stream).
+* An event starts late after a re-lock or a reset, and ends early at a
+  re-lock, a reset, or the first cycle of a slot in which another event
+  opens. An empty input still sends nothing.
+* An all-zero word does not mark an empty slot, because a jet can score zero
+  in all five classes.
+* The port timing is unchanged. The port registers and their clocks are
+  release 1.0's, and the timing models of release 1.1 read back within
+  3.1 ps of its netlist at every port (``runs/12_eco1.rst``).
+
+Take release 1.1's views from ``make eco1-views`` (``build/eco1/views``, the
+same file names as release 1.0). The GDS, both netlists, the SPEF, the
+Liberty models and the SDCs must be release 1.1's, because cells and wires
+changed inside the block. ``bzura.lef`` may stay release 1.0's.
+
+Scan chain 0 grows from 953 to 957 flops and chain 5 from 953 to 954, so the
+test program's chain lengths change. The standard cells draw 26.63 mW on the
+workload, 1.04 mW with empty events and 7.52 mW with one jet an event, in a
+run that is 432 cycles longer than release 1.0's because of its last empty
+slots. The workload total is 44.22 mW at TT and the drop stays at 1.29%
+(VSS) and 0.91% (VDD).
+
 Estimates and open items
 ------------------------
 

@@ -161,9 +161,9 @@ word or level that causes it:
 
 Both rules hold for the words of empty slots exactly as for those of
 non-empty jets. The testbench keeps resets and re-locks at least six cycles
-away from any score word, except in runs ``relockedge`` and ``resetedge`` of
-release 1.1, which place them at every edge from seven before to one after a
-word, for an empty and a non-empty slot.
+away from any score word, except in runs ``relockedge``, ``resetedge`` and
+``edges`` of release 1.1, which place them at every edge from seven before to
+one after a word, for an empty and a non-empty slot.
 
 Configuration ring
 ------------------

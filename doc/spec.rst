@@ -79,7 +79,8 @@ nothing.
 
 A slot belongs to the event that is open at its first cycle, or to the event
 that a word opens in that cycle. The outcome at each edge that can meet the
-rule, with the runs of release 1.1 that check it:
+rule, with the runs of release 1.1 that check it (sign-off's bench, which
+takes twelve runs at most, has them gathered in ``framing`` and ``edges``):
 
 .. list-table::
    :header-rows: 1
@@ -153,8 +154,8 @@ the re-lock edges of the others. ``flush`` also clears ``slot_open``. Neither
 a slot start nor the send decode can fall in the cycle after a re-lock,
 because a re-lock restarts the slot counter at 1.
 
-On the layout, ECO 1 adds five scan flops behind two new clock gates, about
-sixty gates, and OR gates in front of five register-gate enables. It rewires
+On the layout, ECO 1 adds five scan flops behind two new clock gates and 66
+gates, OR gates in front of five register-gate enables among them. It rewires
 the send term of ``out_valid``, the header bits and the port gate. Each new
 flop sits in the scan chain of its neighbour (chain 0 after
 ``jet_valid[1]``, chain 5 after ``send``), and each new gate takes the clock

@@ -57,6 +57,57 @@ start, that the image is complete at the CNN start, that a score word leaves
 390 cycles after its slot starts, and that a constituent write and a
 constituent read do not meet on one bank.
 
+ECO 1 (release 1.1)
+-------------------
+
+The model, generator and testbench of release 1.1 are patches in ``eco/``
+that ``make eco1-src`` applies to a copy, and their cases are in
+``tests/cases/eco1``. The patched model adds a zero-score word for every slot
+of an event that holds no word, and gives exact outcomes at the reset and
+re-lock edges of the directed edge runs. The patched bench reads
+``events.hex`` beside the expected words and holds every event to one word
+per listed slot, with the event's crossing number and zero scores in its
+empty slots, so a missing or extra slot word fails a run. Every release run
+was regenerated. Of them, ``onejet`` gains 17 words and ``random`` 11. In
+``protocol`` and ``corereset`` every new empty slot is abandoned by a later
+re-lock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases
+   * - ``relock2``
+     - a word of slot 2 re-locks, the old event's remaining slots are
+       dropped, the new event sends slot 2 and a zero word for slot 3
+   * - ``relockempty``
+     - a stray word re-locks an event whose slots 1 to 3 are empty
+   * - ``resetevent``
+     - core resets inside events with empty slots, and just before an event
+   * - ``samecrossing``
+     - four frames of one crossing number, opening at slots 0, 0, 1 and 3
+   * - ``afterclose``
+     - slot 3 after the close, the next frame's slot 0 without a word, a late
+       opening, a word at frame cycle 800
+   * - ``supersede``
+     - another event opens on the held frame at slots 1, 2 and 3
+   * - ``relockedge``, ``resetedge``
+     - a re-lock word or a 2-cycle reset at each edge from *x* - 7 to *x* + 1
+       around a word due at *x*, for an empty and a non-empty slot
+   * - ``zeroscore``
+     - a jet that scores zero beside an empty slot
+   * - ``framing``, ``edges``
+     - the directed cases above, gathered from the same builders for
+       sign-off's bench, which takes twelve runs at most
+
+``make eco1-bench`` runs all 21. Sign-off's ECO configuration runs the ten
+release runs with ``framing`` and ``edges``. The patched bench failed on
+release 1.0's RTL (``onejet``) and on a copy without ``& ~flush`` in
+``send_word`` (``relockedge`` and ``edges``). Sign-off's mutant check on ECO 1
+drew no mutant in the new logic, and its survivors are release 1.0's seven
+listed below. Coverage was 99.8% of lines and 99.7% of branches
+(``runs/12_eco1.rst``).
+
 Mutants
 -------
 

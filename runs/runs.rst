@@ -189,8 +189,20 @@ on the RTL of the first integration, before the ring forwarding fix.
      - 91,036
      - 13,898
      - 62.7%
+   * - 16, ECO 1 on run 15's database (``12_eco1.rst``)
+     - ``f0f9a2b``, judged at ``282cd50``
+     - ECO stage routed and extracted, whole sign-off run
+     - +9.5 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     -
+     - 0
+     - 91,109
+     - 13,906
+     - 62.7%
 
 The power ratios of the frozen design are in ``06_power_ratio.rst``, the
 hand-off views and their read-back in ``07_views.rst``, the outline change
 in ``08_outline.rst``, the two-level clock plan with its power ratios in
-``10_unit_gates.rst``, and release 1.0 in ``11_release.rst``.
+``10_unit_gates.rst``, release 1.0 in ``11_release.rst``, and ECO 1 in
+``12_eco1.rst``.
