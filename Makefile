@@ -258,6 +258,9 @@ $(eval $(call eco1_stamp,src,$(ECO1_INPUTS) $(ECO1_PATCHES),$(ECO1_COPIED)))
 $(eval $(call eco1_stamp,synth,$(RTL) eco/eco1_rtl.patch tools/synth.tcl constraints/bzura_func.sdc tools/tools.mk,$(call synth_in,synth)))
 $(eval $(call eco1_stamp,layout,$(BUILD)/eco/7_eco.odb $(BUILD)/reports/scan_chains.txt flow/eco1.tcl $(FLOW_BACK),$(call pnr_run,flow/eco1.tcl)))
 
+# The chain list is written by the placement stage
+$(BUILD)/reports/scan_chains.txt: $(BUILD)/2_place.odb ;
+
 # COPY
 # The tests folder is shared, because the patched bench reads its cases from tests/cases/eco1
 eco1-src: $(ECO1_SRC)/.patched
