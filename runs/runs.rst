@@ -200,9 +200,20 @@ on the RTL of the first integration, before the ring forwarding fix.
      - 91,109
      - 13,906
      - 62.7%
+   * - 17, release 1.1 build from a fresh clone (``13_release11.rst``)
+     - ``dc1f4fb``
+     - release 1.0 whole sign-off run, ECO 1 release run
+     - +9.5 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     -
+     - 0
+     - 91,109
+     - 13,906
+     - 62.7%
 
 The power ratios of the frozen design are in ``06_power_ratio.rst``, the
 hand-off views and their read-back in ``07_views.rst``, the outline change
 in ``08_outline.rst``, the two-level clock plan with its power ratios in
-``10_unit_gates.rst``, release 1.0 in ``11_release.rst``, and ECO 1 in
-``12_eco1.rst``.
+``10_unit_gates.rst``, release 1.0 in ``11_release.rst``, ECO 1 in
+``12_eco1.rst``, and release 1.1 in ``13_release11.rst``.
