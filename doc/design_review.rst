@@ -301,3 +301,93 @@ and stopped at five faults.
        that slots are told apart by jet index and crossing number.
      - run ``zeroscore`` (a one-constituent jet with zero biases beside an
        empty slot; the two words differ in jet index only)
+
+Spare plan review
+-----------------
+
+The spare plan of release 1.2 (``doc/spec.rst``, Spare cells) was read by a
+fresh reviewer against the requirements and the layout picture, with the
+question of how a late fix would use the spares, before the stage was
+written. Its numbers were re-derived on release 1.1's DEF. Seven findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - A spare flop with its clock on a tie cell has no clock, which
+       sign-off's clock check reports for every mode, and the stage's own
+       stop rules (DRC, slew, slack) would not see it. Tied gates have
+       constant outputs.
+     - high
+     - The spare flop joins the clock net ahead of its nearest register's
+       leaf buffer now, and the stage stops on a clock pin without a clock
+       or an unconstrained endpoint. Constant outputs of spares are listed
+       in the sign-off configuration only if its structure check reports
+       them.
+     - the stage's clock and endpoint stops; sign-off's clocks, structure,
+       constrained and frozen checks on the spare base
+       (``runs/14_spare.rst``)
+   * - 26
+     - A new register with its own enable needs a clock near the group. Only
+       21 registers on ``clk`` are ungated, nearly all in the west, and a
+       spare flop hooked to a leaf later adds a stub of up to 30 um to a leaf
+       of many sinks, against 9.7 ps of hold at FF.
+     - medium-high
+     - The spare flop is clocked and timed now, on the unit's clock where
+       register gates hang, and takes an enable through the ``AOI22`` hold
+       loop. A fix connects only its data and scan pins.
+     - the stage's timing at both corners; ``make spare-own-checks``
+       (insertion delay with the spare flops as sinks); sign-off's hold
+       check at FF
+   * - 27
+     - The plan did not name the distance used for reach; a fix's wire runs
+       in Manhattan distance. The modelled worst kind came within 0.4 um of
+       the limit, and removing any of four groups (east edge, and north of
+       the centre between SRAMs) still passed.
+     - medium
+     - Reach is stated as straight-line distance between centres with a
+       limit of 22 um, and the check prints the Manhattan figure. The fault
+       case names a group whose removal the check must catch.
+     - ``make spare-reach``; sign-off fault ``spare_group_removed``
+   * - 28
+     - The name scheme ``spare_gNN_KINDN`` made the second NAND2
+       ``nand21``, disagreed with the reach script, and left open how groups
+       are numbered and how a used spare is told apart.
+     - medium
+     - Names are ``spare_gNN_KIND_M``, groups numbered 01 to 42 over the kept
+       centres, and a spare with a net on its output other than the tie net
+       counts as used.
+     - ``make spare-map`` and ``make spare-reach`` on the spare base; the
+       stage stops on a name it cannot place
+   * - 29
+     - The database refuses to connect a pin of a ``dont_touch`` cell or net,
+       so flags set first would stop the stage. A fix must clear the tie
+       net's flag as well as the spare's, and a DEF drops the flags.
+     - medium-low
+     - The stage sets the flags after tying, and counts them in the written
+       database. The integration notes tell a fix to clear both and to start
+       from the database.
+     - the flag count in the stage log (``runs/14_spare.rst``)
+   * - 30
+     - No run showed that a fix on the spares can be made in metal only: one
+       input cut from a 28-pin tie net, a routed change that keeps the base
+       layers, and hold after it.
+     - medium
+     - A trial fix on a copy of release 1.2's database, kept out of the
+       release, that uses spares of one group and is judged by sign-off with
+       ``base_layers`` kept.
+     - the trial fix (``runs/14_spare.rst``)
+   * - 31
+     - ``BUFx6f`` is a poor hold-delay cell, and the enabled-register loop
+       uses the ``AOI22`` and both inverters of a group.
+     - low
+     - One ``NOR2x1`` of the group became a ``BUFx2`` for hold delay, and
+       the plan notes that a ``NAND2`` with joined inputs serves as an
+       inverter.
+     - the group mix in the spare map (``doc/spare_map.txt``)

@@ -313,28 +313,30 @@ Spare cells (release 1.2)
 
 Release 1.2 is release 1.1 with 42 groups of spare cells, the base for fixes
 in metal only (``doc/spec.rst``, Spare cells). The die, pins, pin order,
-placement of every release-1.1 cell, the clock tree and the function are
-release 1.1's; the abstract must be the same file (``make spare-abstract-diff``).
+placement of every release-1.1 cell and the function are release 1.1's; the
+abstract must be the same file (``make spare-abstract-diff``). The clock tree
+gains one sink in each group, the spare flop.
 
 A metal-only change on release 1.2:
 
 * Uses spares by name. ``doc/spare_map.txt`` (``make spare-map``) lists each
   group with its centre, and each spare with its master, threshold flavour,
-  place and orientation. A fix takes the group nearest the cells it joins;
-  no standard cell is further than the reach that ``make spare-reach``
-  prints from a spare of each kind.
-* Moves a spare's inputs from its group's tie-low net to the fix's nets and
-  connects its output, and clears its ``dont_touch``. A spare flop's clock
-  goes to a leaf clock net near it, and its scan pins to a neighbour's chain
-  or stay tied (``doc/spec.rst``, Spare cells).
+  place, orientation and whether a fix has used it. A fix takes the group
+  nearest the cells it joins; no standard cell is further than the reach
+  that ``make spare-reach`` prints from an unused spare of each kind.
+* Starts from the database, clears ``dont_touch`` on the spares it takes and
+  on their group's tie-low net, moves their inputs from that net to the
+  fix's nets and connects their outputs. A spare flop keeps its clock, and
+  its scan pins go to a neighbour's chain or stay tied
+  (``doc/spec.rst``, Spare cells).
 * May change V1 and M2 to M7 with V2 to V6, the layers of the signal and
   clock routing. The cells' own layers (M1 and below, the implants and the
   threshold layers), the fillers and the M8 and M9 straps stay. Sign-off's
   frozen check with ``base_layers`` judges that on the fixed layout.
 * Changes the GDS, both netlists, the SPEF and the Liberty models, which are
-  rebuilt and read back as for release 1.1. The LEF stays the same unless a
-  pin changes, which a metal-only change does not allow. The SDCs change
-  only with the constraints.
+  rebuilt and read back as for release 1.1. The LEF stays the same, because
+  a metal-only change keeps the pins. The SDCs change only with the
+  constraints.
 * Counts a used spare flop in the chain list of its chain, and the test
   program's chain lengths with it.
 

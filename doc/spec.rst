@@ -167,10 +167,12 @@ Spare cells (release 1.2)
 Release 1.2 is release 1.1 with groups of spare cells on filler sites of its
 routed layout, so that a fix found after the base layers are made can be
 drawn in metal only. It changes no function and no cell of release 1.1: no
-cell moves, changes size or goes, and no net of release 1.1 changes its pins.
-The spares are added by a scripted stage on ECO 1's routed database
-(``flow/spare.tcl``, ``make spare-layout``). Releases 1.0 and 1.1 build as
-before.
+cell moves, changes size or goes, and the only release-1.1 nets that gain
+pins are the clock nets that the spare flops join. The spares are added by a
+scripted stage on ECO 1's routed database (``flow/spare.tcl``,
+``make spare-layout``). Releases 1.0 and 1.1 build as before. The plan was
+reviewed before the stage was written (``doc/design_review.rst``, rows 25 to
+31).
 
 Mix of a group
 ~~~~~~~~~~~~~~
@@ -178,8 +180,8 @@ Mix of a group
 The mix follows what a small late fix in this block has needed so far: ECO 1
 took 66 gates, nearly all two-input gates, inverters and AND/OR trees of
 decoded counter bits, an AOI22 per select, five flops and an OR in front of
-clock-gate enables (``runs/12_eco1.rst``). A group holds 15 cells of 112
-sites (1.633 um2):
+clock-gate enables (``runs/12_eco1.rst``). A group holds 15 cells of 111
+sites (1.618 um2):
 
 .. list-table::
    :header-rows: 1
@@ -188,12 +190,16 @@ sites (1.633 um2):
    * - Cell
      - Count
      - Sites
-     - Why
-   * - ``NAND2x1``, ``NOR2x1``
-     - 2 each
+     - Use
+   * - ``NAND2x1``
+     - 2
      - 6 each
-     - inverting two-input gates, the commonest gates of a decode or a gate
-       of an enable
+     - inverting two-input gate, the commonest gate of a decode; with its
+       inputs joined, an inverter
+   * - ``NOR2x1``
+     - 1
+     - 6
+     - the dual inverting gate
    * - ``AND2x2``, ``OR2x2``
      - 1 each
      - 6 each
@@ -202,7 +208,7 @@ sites (1.633 um2):
    * - ``AOI22x1``
      - 1
      - 10
-     - a two-way select, or two gates in one, as ECO 1's context select
+     - a two-way select, or the hold loop of a new register with an enable
    * - ``OAI21x1``
      - 1
      - 8
@@ -220,7 +226,11 @@ sites (1.633 um2):
      - 1
      - 10
      - a net across the block (the core is 265 um wide, about 60 fF of M4
-       or M5 wire at SS) or a hold delay
+       or M5 wire at SS)
+   * - ``BUFx2``
+     - 1
+     - 5
+     - a hold delay after a fix
    * - ``SDFHx1``
      - 1
      - 25
@@ -228,37 +238,40 @@ sites (1.633 um2):
    * - ``TIEHIx1``, ``TIELOx1``
      - 1 each
      - 3 each
-     - the group's constants; the tie-low drives every spare input of the
-       group, and the tie-high is a spare constant one
+     - the group's constants; the tie-low drives every spare data input of
+       the group, and the tie-high is a spare constant one
 
-No clock gate and no latch is added. The block has no latch, and each
-register gate of the synthesized netlist has leaf nets of its own, so a new
-register with the enable of existing registers takes a leaf clock of one of
-them, and a changed enable is made in front of the existing gate's ``ENA``
-with spare gates, as ECO 1 did. A new enable of its own is a spare flop on a
-free-running leaf net with its hold value fed back through the ``AOI22`` and
-inverters. Clock gates (18 sites) in every group would take the spare area
-from 68.6 to 79.6 um2, near the edge of the outline's utilization window.
+No clock gate and no latch is added. The block has no latch. A fix that
+changes an existing enable does it in front of the gate's ``ENA`` with spare
+gates, as ECO 1 did. A new register with an enable of its own is the spare
+flop with its value held through the ``AOI22`` and an inverter, on the
+clock it already has (below). Clock gates (18 sites) in every group would
+take the spare area from 68.0 to 79.0 um2, near the edge of the outline's
+utilization window.
 
 Count and grid
 ~~~~~~~~~~~~~~
 
 The groups sit on a grid of 9 columns and 5 rows over the core, 29.47 um by
 25.92 um apart, each centre at the middle of its cell of the grid. A centre
-whose nearest filler site lies more than half a pitch away (12.96 um) falls
+whose nearest filler lies more than half a pitch away (12.96 um) falls
 inside an SRAM and gets no group. On release 1.1's layout that leaves 42
-groups. The cells of a group take the filler runs nearest its centre. A model
-of the grid on release 1.1's DEF (group centres only) put every placed
-standard cell within 19.6 um of a group centre, and 99% within 18.0 um. The
-spread of a group's cells around its centre comes on top, so the reach of
-each kind is checked on the layout (below), with a limit of 22 um.
+groups, numbered 01 to 42 row by row from the south-west. The cells of a
+group take the filler runs nearest its centre, widest first.
+
+Reach is the distance between cell centres in a straight line. A model of
+the grid on release 1.1's DEF put every placed standard cell within 19.6 um
+of a group centre (27.6 um in Manhattan distance), and 99% within 18.0 um.
+The spread of a group's cells around its centre comes on top, about 2 um in
+a model of the placement, so the own reach check allows 22 um for the
+nearest spare of each kind, and prints the Manhattan figure too.
 
 42 groups are 630 cells, 0.69% of the 91,109 placed cells of release 1.1, and
-68.6 um2, 0.49% of its 13,906 um2 of standard cells with taps. The count stays
+68.0 um2, 0.49% of its 13,906 um2 of standard cells with taps. The count stays
 under the aim of 1% because of the outline: release 1.1 is routed at 62.73% of
 the core (cells with taps and SRAMs, 21,565 of 34,376 um2), and the window of
 62 +/- 1% leaves 92 um2. 42 groups take release 1.2 to 62.93%. A finer grid of
-10 by 6 (53 groups, 795 cells, 86.5 um2) would bring the reach to 17.4 um
+10 by 6 (53 groups, 795 cells, 85.8 um2) would bring the reach to 17.4 um
 and the utilization to 62.98%. The stage stops if the grid gives another
 number of groups than 42, and the sign-off goal ``cells_added`` is at most
 630.
@@ -276,36 +289,43 @@ A group's cells can therefore mix flavours. Release 1.1's fillers are 42%
 LVT, 52% RVT and 7% SLVT by count, so most spares are LVT or RVT. A fix that
 needs a faster cell than the spare's flavour cannot change it in metal.
 
-Ties, flops and names
-~~~~~~~~~~~~~~~~~~~~~
+Ties, clocks and names
+~~~~~~~~~~~~~~~~~~~~~~
 
-* Every input of a group's spares, the flop's ``D``, ``SI``, ``SE`` and
-  ``CLK`` included, is on the group's tie-low net. Outputs are left open. A
+* Every data input of a group's spares, the flop's ``D``, ``SI`` and ``SE``
+  included, is on the group's tie-low net (28 pins). Outputs are left open. A
   spare so tied does not switch, and draws leakage only.
-* The spare flop is off the clock tree and off the scan chains. A fix that
-  uses it moves ``CLK`` from the tie net to a leaf clock net near it (a gated
-  leaf of the registers whose enable it shares), ``D`` to its logic, and
-  ``SE`` and ``SI`` to the scan enable and a scan hop of a neighbour in its
-  chain, or leaves it off the chains and lists it so. The test program's
-  chain lengths change with it.
-* Every spare is named ``spare_gNN_KIND`` or ``spare_gNN_KINDN``, NN the group
-  number (row by row from the south-west), KIND one of ``nand2``, ``nor2``,
-  ``and2``, ``or2``, ``aoi22``, ``oai21``, ``xor2``, ``inv``, ``buf``,
-  ``flop``, ``tiehi`` and ``tielo``, and the group's tie net
-  ``spare_gNN_tie0``. Later stages and checks find spares by the prefix
-  ``spare_``. Spares and tie nets are marked ``dont_touch`` in the database,
-  so that no repair resizes or removes them.
+* The spare flop is clocked now, so that a fix needs no change to the clock
+  tree. Its ``CLK`` joins the clock net ahead of the leaf buffer of the
+  nearest register, where that register's gate hangs (the unit's clock, or
+  the free-running clock outside the units), as ECO 1's gates did. The tree
+  is timed with it in place. A fix that uses the flop connects only ``D``,
+  ``QN`` and, to put it in a chain, ``SE`` and ``SI`` to a neighbour's scan
+  enable and scan hop, and lists it in the chain list. Otherwise it stays off
+  the chains, and the test program's chain lengths do not change.
+* Every spare is named ``spare_gNN_KIND_M``, NN the group number, KIND one of
+  ``nand2``, ``nor2``, ``and2``, ``or2``, ``aoi22``, ``oai21``, ``xor2``,
+  ``inv``, ``buf6``, ``buf2``, ``flop``, ``tiehi`` and ``tielo``, and M the
+  copy (0 or 1). The group's tie net is ``spare_gNN_low``. Later stages and
+  checks find spares by the prefix ``spare_``. A spare with a net on its
+  output other than the tie net counts as used, and the spare map marks it.
+* Spares and tie nets are marked ``dont_touch`` in the database after they
+  are tied, so that no repair resizes or removes them. A fix clears the flag
+  on the spare it takes and on that group's tie net. The DEF does not carry
+  the flag, so a fix starts from the database.
 
 The stage
 ~~~~~~~~~
 
 ``flow/spare.tcl`` works on ECO 1's routed database as ``flow/eco1.tcl`` does:
 every place is found by query, each spare replaces a run of fillers of one
-flavour, and leftover sites get fillers of that flavour. Only the 42 tie nets
-are new; they are routed incrementally, with the other nets' wires kept. The
-stage then extracts, times the whole design at both corners and stops on a
-routing violation, a slew or load violation, a setup or hold miss, or a
-count that differs from this plan. Its database and views are under
+flavour, and leftover sites get fillers of that flavour. The 42 tie nets are
+new, and the 42 clock nets that the spare flops join lose their wires and are
+routed again, with the other nets' wires kept. The stage then extracts,
+times the whole design at both corners and stops on a router DRC marker, a
+slew or load violation, a setup or hold miss, a register clock pin without a
+clock, an unconstrained endpoint, a release-1.1 cell that moved or changed,
+or a count that differs from this plan. Its database and views are under
 ``build/spare/layout``.
 
 Clocks, resets and modes
