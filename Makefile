@@ -23,11 +23,12 @@ eco: $(BUILD)/eco/7_eco.odb
 # A stamp holds the checksums of a stage's inputs and changes only when one of them does,
 # so a stage is redone on a change of content, never of a date alone.
 # $(call stamp,NAME,FILES,SETTINGS)
+# Each make writes a file of its own first, so that two runs in one checkout cannot mix their stamps.
 define stamp
 $(BUILD)/stamps/$(1).md5: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ md5sum $(2); echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$$$(mktemp $$@.XXXXXX); { md5sum $(2); echo '$(3)'; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 $(eval $(call stamp,synth,$(RTL) tools/synth.tcl constraints/bzura_func.sdc tools/tools.mk,$(call synth_run)))
@@ -250,8 +251,8 @@ ECO1_RUNS := $(BENCH_RUNS) relock2 relockempty resetevent samecrossing afterclos
 define eco1_stamp
 $(ECO1)/stamps/$(1).md5: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ md5sum $(2); echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$$$(mktemp $$@.XXXXXX); { md5sum $(2); echo '$(3)'; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 $(eval $(call eco1_stamp,src,$(ECO1_INPUTS) $(ECO1_PATCHES),$(ECO1_COPIED)))
@@ -373,3 +374,118 @@ eco1-check-routed: $(ECO1_LAYOUT)/7_eco.odb
 	@grep -h '^ok\|check:' $(ECO1)/reports/check_routed_outline.log
 
 eco1: eco1-cases eco1-layout eco1-gds eco1-signoff
+
+# SPARE CELLS (RELEASE 1.2)
+# Groups of spare cells on filler sites of ECO 1's routed layout, the base for metal-only fixes.
+# The function is ECO 1's, so the patched copy, its synthesis and its bench serve here too.
+SPARE := build/spare
+SPARE_LAYOUT := $(SPARE)/layout
+SPARE_ABS := $(abspath $(SPARE))
+SPARE_CONFIG := signoff/bzura_spare.toml
+SPARE_VIEWS := $(SPARE)/views
+
+.PHONY: spare spare-layout spare-gds spare-map spare-reach spare-own-checks spare-signoff spare-views \
+	spare-read-views spare-abstract-diff spare-check-routed ci-spare-frozen
+
+# $(call spare_stamp,NAME,FILES,SETTINGS)
+define spare_stamp
+$(SPARE)/stamps/$(1).md5: $(2) FORCE
+	@mkdir -p $$(@D)
+	@new=$$$$(mktemp $$@.XXXXXX); { md5sum $(2); echo '$(3)'; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
+endef
+
+$(eval $(call spare_stamp,layout,$(ECO1_LAYOUT)/7_eco.odb $(ECO1_LAYOUT)/scan_chains.txt flow/spare.tcl $(FLOW_BACK),$(call pnr_run,flow/spare.tcl)))
+
+spare-layout: $(SPARE_LAYOUT)/7_eco.odb
+
+$(SPARE_LAYOUT)/7_eco.odb: $(SPARE)/stamps/layout.md5
+	$(call run_logged,spare_layout,START_DIR=$(ECO1_LAYOUT) SPARE_DIR=$(SPARE_LAYOUT) $(call pnr_run,flow/spare.tcl))
+
+spare-gds: $(SPARE)/final.gds
+
+$(SPARE)/final.gds: $(SPARE_LAYOUT)/7_eco.odb flow/gds.py
+	$(call run_logged,spare_gds,$(PYTHON_EXE) flow/gds.py --def $(SPARE_LAYOUT)/eco.def --out $@ \
+		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)))
+
+# The map is committed, so that a fix can be planned without a build
+spare-map: $(SPARE_LAYOUT)/7_eco.odb
+	python3 scripts/spares.py map $(SPARE_LAYOUT)/eco.def doc/spare_map.txt
+
+spare-reach: $(SPARE_LAYOUT)/7_eco.odb
+	python3 scripts/spares.py reach $(SPARE_LAYOUT)/eco.def
+
+# CHECKS
+# Release 1.1's own checks on the spare base, against the same targets and on the same activity runs
+spare-own-checks: $(SPARE_LAYOUT)/7_eco.odb $(ECO1)/synth/synth.v $(ECO1_SRC)/.patched
+	@status=0; \
+	DEF=$(SPARE_LAYOUT)/eco.def SPEF=$(SPARE_LAYOUT)/eco_slow.spef $(OPENROAD) -no_init -exit \
+		scripts/clock_insertion.tcl || status=1; \
+	python3 scripts/gated_share.py $(SPARE_LAYOUT)/eco.v || status=1; \
+	python3 scripts/slvt_share.py $(SPARE_LAYOUT)/eco.v || status=1; \
+	{ NETLIST=$(SPARE_ABS)/layout/eco.v ACTIVITY_DIR=$(SPARE_ABS)/activity VERILATE="$(SIM_VERILATE)" \
+		$(ECO1_SRC)/scripts/activity.sh && \
+	  DEF=$(SPARE_LAYOUT)/eco.def SPEF=$(SPARE_LAYOUT)/eco_slow.spef ACTIVITY_DIR=$(SPARE)/activity \
+		$(OPENROAD) -no_init -exit scripts/power_ratio.tcl; } || status=1; \
+	BUILD=$(SPARE_ABS)/xcheck $(ECO1_SRC)/tools/xcheck.sh || status=1; \
+	NETLIST=$(SPARE_ABS)/layout/eco.v SYNTH_NETLIST=$(ECO1_ABS)/synth/synth.v EQUIV_DIR=$(SPARE_ABS)/equiv \
+		THREADS=$(THREADS) $(ECO1_SRC)/tools/equiv.sh || status=1; \
+	NETLIST=$(SPARE_ABS)/layout/eco.v CHAINS=$(SPARE_ABS)/layout/scan_chains.txt SCAN_DIR=$(SPARE_ABS)/scan_shift \
+		$(ECO1_SRC)/tools/scan_shift.sh || status=1; \
+	STAGE=routed DEF=$(SPARE_LAYOUT)/eco.def $(OPENROAD) -exit flow/check_floorplan.tcl \
+		> $(SPARE)/check_routed_outline.log 2>&1 || status=1; \
+	grep -h '^ok\|check:\|MISS' $(SPARE)/check_routed_outline.log; \
+	python3 scripts/spares.py reach $(SPARE_LAYOUT)/eco.def || status=1; \
+	if [ $$status -ne 0 ]; then echo "spare-own-checks: a check failed, see above"; fi; \
+	exit $$status
+
+# SIGN-OFF
+spare-signoff: $(SPARE)/final.gds $(ECO1)/synth/synth.v $(ECO1_SRC)/.patched
+	@status=0; \
+	$(SIGNOFF) run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/bzura_spare || status=1; \
+	$(MAKE) -k spare-own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "spare-signoff: the sign-off run or an own check failed, see above"; fi; \
+	exit $$status
+
+# What the spare stage may change, judged by sign-off on the routed layout alone
+ci-spare-frozen: $(SPARE_LAYOUT)/7_eco.odb
+	$(SIGNOFF) run $(SPARE_CONFIG) --only frozen,goals --out build/signoff/ci-spare-frozen
+
+# HAND-OFF VIEWS
+spare-views: $(SPARE)/final.gds
+	rm -rf $(SPARE_VIEWS)
+	$(call run_logged,spare_views_lef,ECO_DIR=$(SPARE_LAYOUT) $(call pnr_run_in,$(SPARE),flow/views.tcl))
+	$(call run_logged,spare_views_ss,ECO_DIR=$(SPARE_LAYOUT) CORNER=slow $(call pnr_run_in,$(SPARE),flow/views_timing.tcl))
+	$(call run_logged,spare_views_ff,ECO_DIR=$(SPARE_LAYOUT) CORNER=fast $(call pnr_run_in,$(SPARE),flow/views_timing.tcl))
+	$(call run_logged,spare_views_sdc_func_ss,ECO_DIR=$(SPARE_LAYOUT) CORNER=slow MODE=func $(call pnr_run_in,$(SPARE),flow/views_sdc.tcl))
+	$(call run_logged,spare_views_sdc_shift_ss,ECO_DIR=$(SPARE_LAYOUT) CORNER=slow MODE=shift $(call pnr_run_in,$(SPARE),flow/views_sdc.tcl))
+	$(call run_logged,spare_views_sdc_func_ff,ECO_DIR=$(SPARE_LAYOUT) CORNER=fast MODE=func $(call pnr_run_in,$(SPARE),flow/views_sdc.tcl))
+	$(call run_logged,spare_views_sdc_shift_ff,ECO_DIR=$(SPARE_LAYOUT) CORNER=fast MODE=shift $(call pnr_run_in,$(SPARE),flow/views_sdc.tcl))
+	cp $(SPARE_LAYOUT)/eco_slow.spef $(SPARE_VIEWS)/bzura_ss.spef
+	cp $(SPARE_LAYOUT)/eco_fast.spef $(SPARE_VIEWS)/bzura_ff.spef
+	cp $(SPARE)/final.gds $(SPARE_VIEWS)/bzura.gds
+
+spare-read-views:
+	$(MAKE) read-views VIEWS=$(SPARE_VIEWS) READBACK=$(SPARE)/readback
+
+# The abstract must be release 1.1's file
+spare-abstract-diff:
+	diff $(ECO1_VIEWS)/bzura.lef $(SPARE_VIEWS)/bzura.lef > $(SPARE)/abstract.diff; status=$$?; \
+	cat $(SPARE)/abstract.diff; \
+	if [ $$status -eq 0 ]; then echo "spare-abstract-diff: bzura.lef equals release 1.1's"; \
+	else echo "spare-abstract-diff: FAIL bzura.lef differs from release 1.1's"; exit 1; fi
+
+# The routed flow gate and the outline check, on the spare base
+spare-check-routed: $(SPARE_LAYOUT)/7_eco.odb
+	mkdir -p $(SPARE)/reports
+	BUILD_DIR=$(BUILD) THREADS=$(THREADS) DEF=$(SPARE_LAYOUT)/eco.def SPEF_SLOW=$(SPARE_LAYOUT)/eco_slow.spef \
+		SPEF_FAST=$(SPARE_LAYOUT)/eco_fast.spef ECO_DRC=$(SPARE_LAYOUT)/spare_drc.rpt \
+		$(OPENROAD) -no_init -exit scripts/check_routed.tcl > $(SPARE)/reports/check_routed.log 2>&1; \
+		grep -E '^(ok|KNOWN|MISS|check_routed):' $(SPARE)/reports/check_routed.log > $(SPARE)/reports/check_routed.rpt; \
+		cat $(SPARE)/reports/check_routed.rpt; grep -q '^check_routed: PASS' $(SPARE)/reports/check_routed.rpt
+	STAGE=routed DEF=$(SPARE_LAYOUT)/eco.def $(OPENROAD) -exit flow/check_floorplan.tcl \
+		> $(SPARE)/reports/check_routed_outline.log 2>&1 || { grep -E 'MISS|Error' $(SPARE)/reports/check_routed_outline.log; exit 1; }
+	@grep -h '^ok\|check:' $(SPARE)/reports/check_routed_outline.log
+	python3 scripts/spares.py reach $(SPARE_LAYOUT)/eco.def
+
+spare: eco1-cases spare-layout spare-gds spare-signoff

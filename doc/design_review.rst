@@ -325,9 +325,9 @@ written. Its numbers were re-derived on release 1.1's DEF. Seven findings:
        stop rules (DRC, slew, slack) would not see it. Tied gates have
        constant outputs.
      - high
-     - The spare flop joins the clock net ahead of its nearest register's
-       leaf buffer now, and the stage stops on a clock pin without a clock
-       or an unconstrained endpoint. Constant outputs of spares are listed
+     - The spare flop joins the clock net of its nearest register's gate
+       now, and the stage stops on a clock pin without a clock or an
+       unconstrained endpoint. Constant outputs of spares are listed
        in the sign-off configuration only if its structure check reports
        them.
      - the stage's clock and endpoint stops; sign-off's clocks, structure,

@@ -296,10 +296,12 @@ Ties, clocks and names
   included, is on the group's tie-low net (28 pins). Outputs are left open. A
   spare so tied does not switch, and draws leakage only.
 * The spare flop is clocked now, so that a fix needs no change to the clock
-  tree. Its ``CLK`` joins the clock net ahead of the leaf buffer of the
-  nearest register, where that register's gate hangs (the unit's clock, or
-  the free-running clock outside the units), as ECO 1's gates did. The tree
-  is timed with it in place. A fix that uses the flop connects only ``D``,
+  tree. Its ``CLK`` joins the clock net that feeds the register gate of the
+  nearest gated register, the unit's clock below its unit gate or the
+  free-running clock outside the units. It is not gated further, so a fix
+  can give it any enable through its ``D`` input. The clock nets keep their
+  wires and gain one branch each, and the tree is timed with the flops in
+  place. A fix that uses the flop connects only ``D``,
   ``QN`` and, to put it in a chain, ``SE`` and ``SI`` to a neighbour's scan
   enable and scan hop, and lists it in the chain list. Otherwise it stays off
   the chains, and the test program's chain lengths do not change.
@@ -320,8 +322,8 @@ The stage
 ``flow/spare.tcl`` works on ECO 1's routed database as ``flow/eco1.tcl`` does:
 every place is found by query, each spare replaces a run of fillers of one
 flavour, and leftover sites get fillers of that flavour. The 42 tie nets are
-new, and the 42 clock nets that the spare flops join lose their wires and are
-routed again, with the other nets' wires kept. The stage then extracts,
+new, and the clock nets that the spare flops join keep their wires and gain
+a branch. No other net is touched by the stage. The stage then extracts,
 times the whole design at both corners and stops on a router DRC marker, a
 slew or load violation, a setup or hold miss, a register clock pin without a
 clock, an unconstrained endpoint, a release-1.1 cell that moved or changed,

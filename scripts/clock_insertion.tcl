@@ -21,6 +21,24 @@ if {[llength $latencies] < 1} {
   error "no register on clk"
 }
 
+# SPARES
+# Spare flops wait off the tree with their clock on a tie cell, until a fix connects one
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match spare_* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  set tied 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+  }
+  incr spare_flops $tied
+}
+puts "spare flops (spare_*) with a tied clock: $spare_flops, not sinks"
+
 # REPORT
 set sorted [lsort -real -index 0 $latencies]
 set total 0.0

@@ -3,6 +3,7 @@ import sys
 from netlist import CheckError, read_liberty, read_netlist
 
 LIMIT = 0.92
+SPARE = "spare_"
 
 
 def main(path):
@@ -23,6 +24,7 @@ def main(path):
     # Back from each flop's clock pin through buffers and inverters to a clock gate
     flops = 0
     gated = 0
+    spares = 0
     for name, (master, pins) in instances.items():
         cell = cells.get(master)
         if cell is None:
@@ -31,10 +33,15 @@ def main(path):
             raise CheckError(f"no Liberty cell {master} for {name}")
         if cell["kind"] != "flop":
             continue
-        flops += 1
         net = pins.get(cell["clock"])
         if net is None:
             raise CheckError(f"{name} ({master}) has no clock net")
+        # A spare flop counts once a fix has taken its clock off the tie net
+        tie = drivers.get(aliases.get(net, net))
+        if name.startswith(SPARE) and tie and instances[tie[0]][0].startswith("TIELO"):
+            spares += 1
+            continue
+        flops += 1
         for _ in range(64):
             net = aliases.get(net, net)
             if net not in drivers:
@@ -53,6 +60,7 @@ def main(path):
 
     share = gated / flops
     print(f"gated flops: {gated} of {flops} ({100 * share:.1f}%), limit {100 * LIMIT:.0f}%")
+    print(f"spare flops ({SPARE}*) with a tied clock: {spares}, counted apart")
     if share < LIMIT:
         print(f"FAIL gated flop share {100 * share:.1f}% under {100 * LIMIT:.0f}%")
         return 1

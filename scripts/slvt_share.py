@@ -4,6 +4,7 @@ from collections import Counter
 from netlist import CELL_NAME, CheckError, read_netlist
 
 LIMIT = 0.32
+SPARE = "spare_"
 
 
 def main(path):
@@ -11,10 +12,13 @@ def main(path):
 
     # Standard cells by threshold flavour; the SRAMs are left out
     flavours = Counter()
+    spares = Counter()
     for name, (master, pins) in instances.items():
         flavour = CELL_NAME.search(master)
         if flavour:
             flavours[flavour.group(1)] += 1
+            if name.startswith(SPARE):
+                spares[flavour.group(1)] += 1
         elif not master.startswith("fakeram"):
             raise CheckError(f"{name} has an unknown master {master}")
     cells = sum(flavours.values())
@@ -23,6 +27,7 @@ def main(path):
 
     share = flavours["SL"] / cells
     print(f"cells: {cells}, LVT {flavours['L']}, RVT {flavours['R']}, SLVT {flavours['SL']} ({100 * share:.1f}%)")
+    print(f"spares ({SPARE}*) among them: {sum(spares.values())}, LVT {spares['L']}, RVT {spares['R']}, SLVT {spares['SL']}")
     if share > LIMIT:
         print(f"FAIL SLVT share {100 * share:.1f}% over {100 * LIMIT:.0f}%")
         return 1
