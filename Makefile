@@ -129,12 +129,13 @@ ci-function:
 ci-early: $(BUILD)/2_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/2_place.def --out build/signoff/ci-early
 
-# Release 1.0 and ECO 1 are built through routing beside sign-off's function checks of both
+# Release 1.0, ECO 1 and the spare base are built through routing beside sign-off's function checks.
+# The spare base has ECO 1's function, so ECO 1's function checks stand for it.
 CI_SIGNOFF_JOBS ?= 6
 ci: cases eco1-cases
 	$(MAKE) -j 3 -O SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) ci-function ci-eco1-function ci-layouts
 
-ci-layouts: check-floorplan ci-early check-routed equiv eco1-check-routed
+ci-layouts: check-floorplan ci-early check-routed equiv eco1-check-routed spare-check-routed ci-spare-frozen
 
 # PICTURE
 # The README's picture, from the newest layout; committed with this rule as its generator.
@@ -447,9 +448,10 @@ spare-signoff: $(SPARE)/final.gds $(ECO1)/synth/synth.v $(ECO1_SRC)/.patched
 	if [ $$status -ne 0 ]; then echo "spare-signoff: the sign-off run or an own check failed, see above"; fi; \
 	exit $$status
 
-# What the spare stage may change, judged by sign-off on the routed layout alone
+# What the spare stage may change, judged by sign-off on the routed layout alone. The goals wait for
+# the whole run, because the locked ones need the bench and the placement.
 ci-spare-frozen: $(SPARE_LAYOUT)/7_eco.odb
-	$(SIGNOFF) run $(SPARE_CONFIG) --only frozen,goals --out build/signoff/ci-spare-frozen
+	$(SIGNOFF) run $(SPARE_CONFIG) --only frozen --out build/signoff/ci-spare-frozen
 
 # HAND-OFF VIEWS
 spare-views: $(SPARE)/final.gds
@@ -487,5 +489,39 @@ spare-check-routed: $(SPARE_LAYOUT)/7_eco.odb
 		> $(SPARE)/reports/check_routed_outline.log 2>&1 || { grep -E 'MISS|Error' $(SPARE)/reports/check_routed_outline.log; exit 1; }
 	@grep -h '^ok\|check:' $(SPARE)/reports/check_routed_outline.log
 	python3 scripts/spares.py reach $(SPARE_LAYOUT)/eco.def
+
+# SPARE TRIAL
+# A fix on the spare base in metal only, kept out of the release: two inverters of the central group
+# in series ahead of one register input and its buffer ahead of another. The function is ECO 1's.
+SPARE_TRIAL := build/spare_trial
+SPARE_TRIAL_LAYOUT := $(SPARE_TRIAL)/layout
+SPARE_TRIAL_CONFIG := signoff/bzura_spare_trial.toml
+
+.PHONY: spare-trial spare-trial-gds spare-trial-signoff
+
+spare-trial: $(SPARE_TRIAL_LAYOUT)/7_eco.odb
+
+$(eval $(call spare_stamp,trial,$(SPARE_LAYOUT)/7_eco.odb flow/spare_trial.tcl $(FLOW_BACK),$(call pnr_run,flow/spare_trial.tcl)))
+
+$(SPARE_TRIAL_LAYOUT)/7_eco.odb: $(SPARE)/stamps/trial.md5
+	$(call run_logged,spare_trial,START_DIR=$(SPARE_LAYOUT) TRIAL_DIR=$(SPARE_TRIAL_LAYOUT) $(call pnr_run,flow/spare_trial.tcl))
+
+spare-trial-gds: $(SPARE_TRIAL)/final.gds
+
+$(SPARE_TRIAL)/final.gds: $(SPARE_TRIAL_LAYOUT)/7_eco.odb flow/gds.py
+	$(call run_logged,spare_trial_gds,$(PYTHON_EXE) flow/gds.py --def $(SPARE_TRIAL_LAYOUT)/eco.def --out $@ \
+		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)))
+
+# The checks that a metal-only change can break, with the bench and placement that the locked goals
+# need. The trial's spare map goes to its build folder, because doc/spare_map.txt is the release's.
+# Its reach is printed and not judged, since the limit is the spare base's and a fix uses spares up.
+spare-trial-signoff: $(SPARE_TRIAL)/final.gds $(ECO1)/synth/synth.v $(ECO1_SRC)/.patched
+	@status=0; \
+	$(SIGNOFF) run $(SPARE_TRIAL_CONFIG) --only frozen,goals,bench,placement,routing,antenna,lvs,equiv,slack \
+		-j $(SIGNOFF_JOBS) --out build/signoff/bzura_spare_trial || status=1; \
+	python3 scripts/spares.py map $(SPARE_TRIAL_LAYOUT)/eco.def $(SPARE_TRIAL)/spare_map.txt || status=1; \
+	python3 scripts/spares.py reach $(SPARE_TRIAL_LAYOUT)/eco.def; \
+	if [ $$status -ne 0 ]; then echo "spare-trial-signoff: the sign-off run or the map failed, see above"; fi; \
+	exit $$status
 
 spare: eco1-cases spare-layout spare-gds spare-signoff

@@ -264,7 +264,9 @@ the grid on release 1.1's DEF put every placed standard cell within 19.6 um
 of a group centre (27.6 um in Manhattan distance), and 99% within 18.0 um.
 The spread of a group's cells around its centre comes on top, about 2 um in
 a model of the placement, so the own reach check allows 22 um for the
-nearest spare of each kind, and prints the Manhattan figure too.
+nearest spare of each kind, and prints the Manhattan figure too. Reach is a
+property of the base. Each fix uses spares up, and the check counts only
+unused ones, so after a fix it shows how far the remaining spares reach.
 
 42 groups are 630 cells, 0.69% of the 91,109 placed cells of release 1.1, and
 68.0 um2, 0.49% of its 13,906 um2 of standard cells with taps. The count stays
@@ -293,7 +295,7 @@ Ties, clocks and names
 ~~~~~~~~~~~~~~~~~~~~~~
 
 * Every data input of a group's spares, the flop's ``D``, ``SI`` and ``SE``
-  included, is on the group's tie-low net (28 pins). Outputs are left open. A
+  included, is on the group's tie-low net (26 inputs). Outputs are left open. A
   spare so tied does not switch, and draws leakage only.
 * The spare flop is clocked now, so that a fix needs no change to the clock
   tree. Its ``CLK`` joins the clock net that feeds the register gate of the

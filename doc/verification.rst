@@ -108,6 +108,32 @@ drew no mutant in the new logic, and its survivors are release 1.0's seven
 listed below. Coverage was 99.8% of lines and 99.7% of branches
 (``runs/12_eco1.rst``).
 
+Spare cells (release 1.2)
+-------------------------
+
+The spare base has ECO 1's function, so its RTL checks are ECO 1's and
+sign-off's configuration ``signoff/bzura_spare.toml`` names ECO 1's design
+description. Its gate-level runs and proofs are on the spare netlist. The
+own checks of release 1.1 run on it (``make spare-own-checks``), with the
+spares counted by their prefix ``spare_``:
+
+* Insertion delay counts the spare flops as sinks, since they are clocked,
+  and prints their count and their range of arrivals.
+* The gated share counts them as flops and prints how many are behind a gate.
+* The SLVT share counts every spare as a cell and prints the spares' count by
+  flavour.
+* Scan shift counts apart the spare flops that no chain lists, and prints
+  their count. A register of ECO 1 left out of the chain list still fails it
+  (sign-off fault ``spare_chain_list_short``).
+* The power ratios are measured on the patched bench's ``workload``,
+  ``empty`` and ``onejet`` runs, the runs of release 1.1.
+* ``scripts/spares.py reach`` gives, for each kind, the largest distance
+  from a standard cell of release 1.1 to the nearest unused spare. It fails
+  on ECO 1's layout, which has no spare, and on the spare base with group 13
+  taken out (sign-off fault ``spare_group_removed``).
+* ``scripts/spares.py map`` writes ``doc/spare_map.txt``, and marks as used
+  a spare with a net other than its tie net on any pin but a flop's clock.
+
 Mutants
 -------
 

@@ -29,3 +29,18 @@ bzura_eco1,setup_slack_ns,0.009481
 bzura_eco1,synth_cells,79008
 bzura_eco1,timed_endpoints,68328
 bzura_eco1,wire_length_um,576193
+bzura_spare,bench_jet_interval_cycles,216
+bzura_spare,bench_traffic_start_ns,14937
+bzura_spare,cell_area_um2,13868.5
+bzura_spare,core_area_um2,34376.1
+bzura_spare,die_area_um2,36100.5
+bzura_spare,excepted_endpoints,1136
+bzura_spare,exceptions,10
+bzura_spare,hold_slack_ns,0.009727
+bzura_spare,max_delays_ns,0.693
+bzura_spare,period_ns,0.693
+bzura_spare,power_mw,44.317
+bzura_spare,setup_slack_ns,0.009474
+bzura_spare,synth_cells,79008
+bzura_spare,timed_endpoints,68328
+bzura_spare,wire_length_um,577033

@@ -21,24 +21,6 @@ if {[llength $latencies] < 1} {
   error "no register on clk"
 }
 
-# SPARES
-# Spare flops wait off the tree with their clock on a tie cell, until a fix connects one
-set spare_flops 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match spare_* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm CLK] getNet]
-  set tied 0
-  if {$net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
-        set tied 1
-      }
-    }
-  }
-  incr spare_flops $tied
-}
-puts "spare flops (spare_*) with a tied clock: $spare_flops, not sinks"
-
 # REPORT
 set sorted [lsort -real -index 0 $latencies]
 set total 0.0
@@ -57,6 +39,15 @@ foreach entry $sorted {
   }
 }
 puts [format "registers alone: %d, from %.1f to %.1f ps" [llength $registers] [lindex $registers 0] [lindex $registers end]]
+
+# Spare flops hang on the clock of a register gate, ahead of it
+set spares [lsearch -all -inline -index 1 $sorted spare_*]
+if {[llength $spares]} {
+  puts [format "spare flops (spare_*) among the sinks: %d, from %.1f to %.1f ps" [llength $spares] \
+    [lindex $spares 0 0] [lindex $spares end 0]]
+} else {
+  puts "spare flops (spare_*) among the sinks: 0"
+}
 
 if {$latest > $limit} {
   puts [format "FAIL clock insertion delay %.1f ps over %.0f ps" $latest $limit]

@@ -25,6 +25,7 @@ def main(path):
     flops = 0
     gated = 0
     spares = 0
+    spares_gated = 0
     for name, (master, pins) in instances.items():
         cell = cells.get(master)
         if cell is None:
@@ -36,12 +37,9 @@ def main(path):
         net = pins.get(cell["clock"])
         if net is None:
             raise CheckError(f"{name} ({master}) has no clock net")
-        # A spare flop counts once a fix has taken its clock off the tie net
-        tie = drivers.get(aliases.get(net, net))
-        if name.startswith(SPARE) and tie and instances[tie[0]][0].startswith("TIELO"):
-            spares += 1
-            continue
         flops += 1
+        spare = name.startswith(SPARE)
+        spares += spare
         for _ in range(64):
             net = aliases.get(net, net)
             if net not in drivers:
@@ -49,6 +47,7 @@ def main(path):
             driver, driver_cell = drivers[net]
             if driver_cell["kind"] == "gate":
                 gated += 1
+                spares_gated += spare
                 break
             if driver_cell["kind"] not in ("buffer", "inverter"):
                 break
@@ -60,7 +59,7 @@ def main(path):
 
     share = gated / flops
     print(f"gated flops: {gated} of {flops} ({100 * share:.1f}%), limit {100 * LIMIT:.0f}%")
-    print(f"spare flops ({SPARE}*) with a tied clock: {spares}, counted apart")
+    print(f"spare flops ({SPARE}*) among them: {spares}, {spares_gated} behind a gate")
     if share < LIMIT:
         print(f"FAIL gated flop share {100 * share:.1f}% under {100 * LIMIT:.0f}%")
         return 1
