@@ -398,6 +398,9 @@ endef
 
 $(eval $(call spare_stamp,layout,$(ECO1_LAYOUT)/7_eco.odb $(ECO1_LAYOUT)/scan_chains.txt flow/spare.tcl $(FLOW_BACK),$(call pnr_run,flow/spare.tcl)))
 
+# The chain list is written by ECO 1's stage
+$(ECO1_LAYOUT)/scan_chains.txt: $(ECO1_LAYOUT)/7_eco.odb ;
+
 spare-layout: $(SPARE_LAYOUT)/7_eco.odb
 
 $(SPARE_LAYOUT)/7_eco.odb: $(SPARE)/stamps/layout.md5
