@@ -385,7 +385,7 @@ SPARE_ABS := $(abspath $(SPARE))
 SPARE_CONFIG := signoff/bzura_spare.toml
 SPARE_VIEWS := $(SPARE)/views
 
-.PHONY: spare spare-layout spare-gds spare-map spare-reach spare-own-checks spare-signoff spare-views \
+.PHONY: spare spare-layout spare-gds spare-map spare-picture spare-reach spare-own-checks spare-signoff spare-views \
 	spare-read-views spare-abstract-diff spare-check-routed ci-spare-frozen
 
 # $(call spare_stamp,NAME,FILES,SETTINGS)
@@ -415,6 +415,13 @@ $(SPARE)/final.gds: $(SPARE_LAYOUT)/7_eco.odb flow/gds.py
 # The map is committed, so that a fix can be planned without a build
 spare-map: $(SPARE_LAYOUT)/7_eco.odb
 	python3 scripts/spares.py map $(SPARE_LAYOUT)/eco.def doc/spare_map.txt
+
+# The groups highlighted on the cells, committed with this rule as its generator
+spare-picture: $(SPARE_LAYOUT)/7_eco.odb
+	mkdir -p $(SPARE)/reports
+	DEF=$(SPARE_LAYOUT)/eco.def IMAGE=$(SPARE)/reports/spares.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit flow/spare_image.tcl > $(SPARE)/reports/spare_picture.log 2>&1
+	convert $(SPARE)/reports/spares.png -resize 50% doc/spare_map.png
 
 spare-reach: $(SPARE_LAYOUT)/7_eco.odb
 	python3 scripts/spares.py reach $(SPARE_LAYOUT)/eco.def
