@@ -325,7 +325,8 @@ The stage
 every place is found by query, each spare replaces a run of fillers of one
 flavour, and leftover sites get fillers of that flavour. The 42 tie nets are
 new, and the clock nets that the spare flops join keep their wires and gain
-a branch. No other net is touched by the stage. The stage then extracts,
+a branch. No other net changes its pins, though the router moves the wires
+of a few neighbours (``runs/14_spare.rst``). The stage then extracts,
 times the whole design at both corners and stops on a router DRC marker, a
 slew or load violation, a setup or hold miss, a register clock pin without a
 clock, an unconstrained endpoint, a release-1.1 cell that moved or changed,

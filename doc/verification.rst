@@ -133,6 +133,15 @@ spares counted by their prefix ``spare_``:
   taken out (sign-off fault ``spare_group_removed``).
 * ``scripts/spares.py map`` writes ``doc/spare_map.txt``, and marks as used
   a spare with a net other than its tie net on any pin but a flop's clock.
+  On the trial fix it marked the three spares taken, and the reach check
+  counted them out (``runs/14_spare.rst``).
+* ``make spare-abstract-diff`` fails when the spare base's ``bzura.lef``
+  differs from release 1.1's. It was seen to fail on a copy with another
+  size.
+
+No mutant was drawn for the spare stage, since it changes no RTL. Sign-off's
+mutant check on the spare base runs ECO 1's bench on ECO 1's RTL, with
+release 1.0's seven survivors (2, 24, 97, 98, 99, 100 and 107).
 
 Mutants
 -------
