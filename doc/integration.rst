@@ -340,6 +340,14 @@ A metal-only change on release 1.2:
 * Counts a used spare flop in the chain list of its chain, and the test
   program's chain lengths with it.
 
+Take release 1.2's views from ``make spare-views`` (``build/spare/views``,
+the same file names as before). The GDS, both netlists, the SPEF and the
+Liberty models are new, and the models read back within 3.1 ps of the
+netlist at every port. The scan chains and the port timing are release
+1.1's. The spare flops are clocked, so the workload power at TT rises from
+44.22 to 44.32 mW (standard cells 26.73 mW, leakage 1.581 mW), and the drop
+stays at 1.29% on the worst rail (``runs/14_spare.rst``).
+
 Estimates and open items
 ------------------------
 
