@@ -224,9 +224,22 @@ on the RTL of the first integration, before the ring forwarding fix.
      - 13,974
      - 62.9%
 
+   * - 19, release 1.2 build from a fresh clone (``15_release12.rst``)
+     - ``02de9d3``
+     - release 1.0 and ECO 1 whole sign-off runs, spare base release run
+     - +9.5 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     -
+     - 0
+     - 91,739
+     - 13,974
+     - 62.9%
+
 The power ratios of the frozen design are in ``06_power_ratio.rst``, the
 hand-off views and their read-back in ``07_views.rst``, the outline change
 in ``08_outline.rst``, the two-level clock plan with its power ratios in
 ``10_unit_gates.rst``, release 1.0 in ``11_release.rst``, ECO 1 in
 ``12_eco1.rst``, release 1.1 in ``13_release11.rst``, and the spare base of
-release 1.2 with its trial fix in ``14_spare.rst``.
+release 1.2 with its trial fix in ``14_spare.rst``, and release 1.2 in
+``15_release12.rst``.
