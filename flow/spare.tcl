@@ -292,14 +292,6 @@ require {[lsort $grown] eq [lsort [dict keys $clock_nets]]} "nets other than the
 # The tie nets are new. The clock nets that gained a spare flop keep their wires, so that the tree's
 # arrivals move only by the new branch.
 set routed [concat [lmap net $tie_nets {$net getName}] [dict keys $clock_nets]]
-if {[info exists ::env(SPARE_CLOCK_REROUTE)]} {
-  foreach name [dict keys $clock_nets] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
 global_route -end_incremental
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
