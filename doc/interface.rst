@@ -149,6 +149,12 @@ specification (``doc/spec.rst``, ECO 1), first in release 1.1.
 
 ``out_data`` is zero whenever ``out_valid`` is low.
 
+Each score is a signed 10-bit field. From release 1.3 its range is -511 to
+511, so that every field has a 10-bit negation: a score that would be -512
+is sent as -511, and every other value is unchanged. Releases 1.0 to 1.2
+send -512 to 511. An empty slot sends five zero scores in every release from
+1.1. The change is ECO 2 of the specification (``doc/spec.rst``, ECO 2).
+
 A reset or a re-lock takes effect on the score stream a few cycles after the
 word or level that causes it:
 

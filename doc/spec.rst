@@ -333,6 +333,225 @@ clock, an unconstrained endpoint, a release-1.1 cell that moved or changed,
 or a count that differs from this plan. Its database and views are under
 ``build/spare/layout``.
 
+ECO 2 (release 1.3)
+-------------------
+
+ECO 2 makes the range of each score symmetric. A score that would leave the
+block as -512 leaves as -511, and every other value leaves as before.
+Downstream each score is negated in 10 bits, and -512 has no 10-bit
+negation. The change is drawn in metal only on release 1.2's routed layout,
+with its spare cells. No cell is added, moved, resized or removed, and the
+base layers stay as they are. Releases 1.0, 1.1 and 1.2 build as before. The
+RTL, model and testbench changes are patches in ``eco/``, applied after ECO
+1's to a copy in ``build/eco2/src``. The plan was reviewed before the stage
+was written (``doc/design_review.rst``, rows 32 onwards).
+
+The rule
+~~~~~~~~
+
+Each dense2 result is formed as before (``CNN``) and then taken through
+
+.. code-block:: text
+
+   score[k] = -511 if post(...) = -512, else post(...)
+
+so the field range is -511 to 511. The rule sits between the two score
+post units and the score registers of the spine, so the held scores, the
+port register and every later copy only ever hold the new range. An empty
+slot still sends five zero scores, because ECO 1 selects zero for the score
+bits of an empty word at the port register (``send ? held_scores : 0``),
+after the held scores. A jet that saturated at -512 holds -511 in
+``held_scores``, and an empty slot right after it sends zeros from that
+select, whatever the held scores contain. Reset clears the score registers
+to zero as before.
+
+Gate-level fix
+~~~~~~~~~~~~~~
+
+Release 1.2's netlist has one ``AND2x2`` in front of the score registers of
+each post unit's bit 0. It combines bit 0 of the post unit's result with the
+clear term, and drives ``D`` of all the registers that take that result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Post unit
+     - Score registers (bit 0)
+     - Gate and pin cut
+     - Net cut from the pin
+   * - ``u_post_even_score``
+     - ``scores[0]``, ``scores[20]``, ``scores[40]``
+     - ``_118242_/A`` (193.6, 78.0 um)
+     - ``_028559_``, bit 0 from ``_094565_``
+   * - ``u_post_odd_score``
+     - ``scores[10]``, ``scores[30]``
+     - ``_110475_/A`` (221.9, 82.9 um)
+     - ``_027246_``, bit 0 from ``_093307_``
+
+The result registers are scan flops with ``QN`` only. We write *q*\ :sub:`i`
+for the ``QN`` net of ``result[i]`` and *b*\ :sub:`i` for the output of the
+inverter that ``QN`` drives. Bits 0 to 7 of both units have that inverter,
+bits 8 and 9 have none, so the fix takes *q* for those. The new bit 0 is
+
+.. code-block:: text
+
+   bit0 = b0 | (b9 & ~(b1 | ... | b8)) = OAI21(A1 = any, A2 = q9, B = q0)
+   any  = b1 | ... | b8 = OR2(NAND2(c12, c34), NAND2(c56, c78))
+   c12 = ~(b1 | b2), c34 = ~(b3 | b4), c56 = ~(b5 | b6), c78 = q7 & q8
+
+which is eight gates for each unit, four levels deep. Eight is the least for
+a ten-input function with two-input gates and one ``OAI21``. A group has
+four cells that can form a pair term or the ``OAI21`` (``AND2``, ``NOR2``,
+``AOI22`` with its inputs joined in pairs, ``OAI21`` with ``B`` on a
+constant one), two ``NAND2`` and one ``OR2``, so each unit needs one pair
+term from a second group. Groups 33 and 24 lie within the 22 um reach of
+the result registers and of the even gate, and group 34 within reach of the
+odd gate. Group 33 sits on the registers, so the even unit takes it whole
+and borrows its pair term from group 24, whose ``OAI21`` gives a NOR with
+``B`` on the group's tie-high. The odd unit takes the rest of group 24 and
+its last three gates and one pair term from group 34, next to its gate.
+
+.. list-table:: Spares taken (names as in ``doc/spare_map.txt``)
+   :header-rows: 1
+   :widths: 10 22 30 18 20
+
+   * - Unit
+     - Spare
+     - Inputs
+     - Output net
+     - Wire to its inputs (um)
+   * - even
+     - ``spare_g33_nor2_0``
+     - ``A`` = *b*\ :sub:`1` (``_028560_``), ``B`` = *b*\ :sub:`2` (``_032447_``)
+     - ``eco2_even_c12``
+     - 6.4, 4.1
+   * - even
+     - ``spare_g33_aoi22_0``
+     - ``A1``, ``A2`` = *b*\ :sub:`3` (``_028561_``), ``B1``, ``B2`` = *b*\ :sub:`4` (``_028562_``)
+     - ``eco2_even_c34``
+     - 3.8, 5.5
+   * - even
+     - ``spare_g24_oai21_0``
+     - ``A1`` = *b*\ :sub:`5` (``_032448_``), ``A2`` = *b*\ :sub:`6` (``_034746_``), ``B`` = ``spare_g24_tiehi_0/H``
+     - ``eco2_even_c56``
+     - 15.2, 13.6, 2.2
+   * - even
+     - ``spare_g33_and2_0``
+     - ``A`` = *q*\ :sub:`7` (``_000221_``), ``B`` = *q*\ :sub:`8` (``_000222_``)
+     - ``eco2_even_c78``
+     - 4.4, 5.4
+   * - even
+     - ``spare_g33_nand2_0``
+     - ``eco2_even_c12``, ``eco2_even_c34``
+     - ``eco2_even_a1234``
+     - 1.7, 1.2
+   * - even
+     - ``spare_g33_nand2_1``
+     - ``eco2_even_c56``, ``eco2_even_c78``
+     - ``eco2_even_a5678``
+     - 15.5, 0.9
+   * - even
+     - ``spare_g33_or2_0``
+     - ``eco2_even_a1234``, ``eco2_even_a5678``
+     - ``eco2_even_any``
+     - 0.3, 2.1
+   * - even
+     - ``spare_g33_oai21_0``
+     - ``A1`` = ``eco2_even_any``, ``A2`` = *q*\ :sub:`9` (``_000223_``), ``B`` = *q*\ :sub:`0` (``_000214_``)
+     - ``eco2_even_bit0`` to ``_118242_/A``
+     - 1.9, 5.8, 8.1; 5.6 to the gate
+   * - odd
+     - ``spare_g24_nor2_0``
+     - *b*\ :sub:`1` (``_028563_``), *b*\ :sub:`2` (``_027247_``)
+     - ``eco2_odd_c12``
+     - 24.4, 26.4
+   * - odd
+     - ``spare_g24_aoi22_0``
+     - ``A1``, ``A2`` = *b*\ :sub:`3` (``_028360_``), ``B1``, ``B2`` = *b*\ :sub:`4` (``_034748_``)
+     - ``eco2_odd_c34``
+     - 24.2, 20.9
+   * - odd
+     - ``spare_g34_nor2_0``
+     - *b*\ :sub:`5` (``_034749_``), *b*\ :sub:`6` (``_028361_``)
+     - ``eco2_odd_c56``
+     - 45.7, 47.8
+   * - odd
+     - ``spare_g24_and2_0``
+     - *q*\ :sub:`7` (``_000231_``), *q*\ :sub:`8` (``_000232_``)
+     - ``eco2_odd_c78``
+     - 17.7, 18.1
+   * - odd
+     - ``spare_g24_nand2_0``
+     - ``eco2_odd_c12``, ``eco2_odd_c34``
+     - ``eco2_odd_a1234``
+     - 0.9, 0.7
+   * - odd
+     - ``spare_g34_nand2_0``
+     - ``eco2_odd_c56``, ``eco2_odd_c78``
+     - ``eco2_odd_a5678``
+     - 0.3, 56.9
+   * - odd
+     - ``spare_g34_or2_0``
+     - ``eco2_odd_a1234``, ``eco2_odd_a5678``
+     - ``eco2_odd_any``
+     - 54.5, 1.4
+   * - odd
+     - ``spare_g34_oai21_0``
+     - ``A1`` = ``eco2_odd_any``, ``A2`` = *q*\ :sub:`9` (``_000233_``), ``B`` = *q*\ :sub:`0` (``_000224_``)
+     - ``eco2_odd_bit0`` to ``_110475_/A``
+     - 0.3, 39.4, 39.6; 10.6 to the gate
+
+The tie-high ``spare_g24_tiehi_0`` drives a new net ``eco2_g24_high``.
+Every input of a taken spare is driven by the fix, so no taken spare keeps a
+tie, and the untaken spares of groups 24, 33 and 34 stay on their tie nets.
+Wire lengths are Manhattan distances between the cells' origins in the spare
+map and release 1.2's DEF. The nets of release 1.2 are named as in its
+netlist (``build/spare/layout/eco.v``, MD5 ``ed6e14c2...``). The stage finds
+each of them again by query, from the registers' names, and stops if any
+differs from this table.
+
+The fix takes 17 spares: seven of group 33 (both ``NAND2``, the ``NOR2``,
+``AND2``, ``OR2``, ``AOI22`` and ``OAI21``), six of group 24 (``NAND2``
+copy 0, ``NOR2``, ``AND2``, ``AOI22``, ``OAI21`` and the tie-high) and four
+of group 34 (``NAND2`` copy 0, ``NOR2``, ``OR2`` and ``OAI21``). It changes
+42 nets: the 17 new ones, the 22 tapped or cut nets above (``q``\ 0, 7, 8, 9
+and ``b``\ 0 to 6 of each unit) and the tie nets of groups 24, 33 and 34.
+
+Timing
+~~~~~~
+
+Before the fix, the paths from ``result[0]`` to the bit-0 score registers
+have 349 to 350 ps of setup slack (even) and 370 ps (odd) at SS, and 81 to
+89 ps of hold slack at FF. The fix puts four gates and up to 60 um of extra
+wire (odd unit, through group 34) on them, about 100 ps of gates and 40 ps of
+wire at SS, so we expect setup slack of about 200 ps or more on every path
+into those five registers, from any of the ten result bits. Hold can only
+improve, because every new path is longer than the one it replaces. The
+tapped nets also feed pooling and transpose logic, with 83 to 152 ps of
+setup slack through them. The longest taps (odd *b*\ :sub:`5`,
+*b*\ :sub:`6`, *q*\ :sub:`0` and *q*\ :sub:`9`, 40 to 48 um) add about
+10 fF, so we expect those paths to lose at most 25 ps. The stage reports
+setup and hold before and after at the five score registers and through
+every tapped net, at both corners.
+
+The stage
+~~~~~~~~~
+
+``flow/eco2.tcl`` works on the spare base's routed database, like
+``flow/spare_trial.tcl``. It finds every register, net, pin and spare of the
+tables above by query and by name, checks that each taken spare is free and
+on its group's tie net, and clears ``dont_touch`` on the taken spares and on
+the three tie nets. It moves the inputs from the tie nets, connects the
+outputs, and routes only the 42 changed nets again. The router also moves
+neighbouring wires, and sign-off's ``nets_rerouted`` counts them. We expect
+at most 30 of them, so the goal is ``nets_rerouted`` at most 72.
+``dont_touch`` is set again on the taken spares, the three tie nets and the
+17 new nets, so that no later repair resizes or buffers them. The stage then
+extracts, times both corners and stops on a router DRC marker, a slew or
+load violation, a setup or hold miss, an input pin left without a driver,
+or a cell count other than release 1.2's. Its database and views are under
+``build/eco2/layout``.
+
 Clocks, resets and modes
 ------------------------
 
