@@ -535,3 +535,59 @@ spare-trial-signoff: $(SPARE_TRIAL)/final.gds $(ECO1)/synth/synth.v $(ECO1_SRC)/
 	exit $$status
 
 spare: eco1-cases spare-layout spare-gds spare-signoff
+
+# ECO 2
+# A score that would leave as -512 leaves as -511, on top of ECO 1. The RTL, model and testbench
+# changes are patches applied after ECO 1's to a copy, and the cases are in tests/cases/eco2.
+ECO2 := build/eco2
+ECO2_SRC := $(ECO2)/src
+ECO2_PATCHES := $(ECO1_PATCHES) $(wildcard eco/eco2_rtl.patch eco/eco2_model.patch eco/eco2_tb.patch)
+ECO2_CONFIG := signoff/bzura_eco2.toml
+ECO2_ABS := $(abspath $(ECO2))
+ECO2_RUNS := $(ECO1_RUNS) symmetric saturatededge
+
+.PHONY: eco2-src eco2-cases eco2-bench eco2-synth ci-eco2-function
+
+# $(call eco2_stamp,NAME,FILES,SETTINGS)
+define eco2_stamp
+$(ECO2)/stamps/$(1).md5: $(2) FORCE
+	@mkdir -p $$(@D)
+	@new=$$$$(mktemp $$@.XXXXXX); { md5sum $(2); echo '$(3)'; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
+endef
+
+$(eval $(call eco2_stamp,src,$(ECO1_INPUTS) $(ECO2_PATCHES),$(ECO1_COPIED)))
+$(eval $(call eco2_stamp,synth,$(RTL) $(filter %_rtl.patch,$(ECO2_PATCHES)) tools/synth.tcl constraints/bzura_func.sdc tools/tools.mk,$(call synth_in,synth)))
+
+# COPY
+eco2-src: $(ECO2_SRC)/.patched
+
+$(ECO2_SRC)/.patched: $(ECO2)/stamps/src.md5
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r $(ECO1_COPIED) $(ECO2_SRC)/
+	ln -s $(CURDIR)/tests $(ECO2_SRC)/tests
+	for patch in $(ECO2_PATCHES); do patch -s -p1 -d $(ECO2_SRC) < $$patch || exit 1; done
+	touch $@
+
+# CASES AND BENCH
+eco2-cases: $(ECO2_SRC)/.patched
+	cd $(ECO2_SRC) && python3 model/check_model.py
+	cd $(ECO2_SRC) && python3 model/gen_cases.py > /dev/null
+	git diff --exit-code --stat tests/cases/eco2
+	test -z "$$(git status --porcelain tests/cases/eco2)"
+
+eco2-bench: $(ECO2_SRC)/.patched
+	cd $(ECO2_SRC) && BUILD=$(abspath $(ECO2)/bench) tb/run_bench.sh $(ECO2_RUNS)
+
+# SYNTHESIS
+# The twice-patched RTL synthesized as release 1.0 was
+eco2-synth: $(ECO2)/synth/synth.v
+
+$(ECO2)/synth/synth.v: $(ECO2)/stamps/synth.md5 | $(ECO2_SRC)/.patched
+	$(call run_logged,eco2_synth,cd $(ECO2_SRC) && $(call synth_in,$(ECO2_ABS)/synth))
+
+# CONTINUOUS INTEGRATION
+ci-eco2-function: $(ECO2_SRC)/.patched
+	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out build/signoff/ci-eco2-function
