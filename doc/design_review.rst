@@ -391,3 +391,80 @@ written. Its numbers were re-derived on release 1.1's DEF. Seven findings:
        the plan notes that a ``NAND2`` with joined inputs serves as an
        inverter.
      - the group mix in the spare map (``doc/spare_map.txt``)
+
+ECO 2 review
+------------
+
+The ECO 2 plan (``doc/spec.rst``, ECO 2) was read by one fresh reviewer
+against the requirements, release 1.2's netlist and DEF, the spare map and
+the layout picture, before the stage was written. The reviewer worked the
+values -513, -512, -511, -510, -256, -1, 0 and 511 through the rule and the
+gates, and checked every net, pin, position and wire length of the plan's
+tables against the netlist and DEF. The timing after the fix was estimated
+with placement parasitics and the fix applied in memory.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 32
+     - The plan gave no verification of the rule. ECO 1's cases hold 12
+       score fields of -512 (9 in ``collide``), none of -511 or any other
+       -512 + 2^i, and the W, Z and top fields never reach -512, so a mutant
+       that drops one of bits 1 to 8 from the OR would survive.
+     - medium
+     - The model gives -511 for -512, and ECO 1's cases are regenerated
+       under it in ``tests/cases/eco2``. Directed runs add scores of -512 in
+       every field, alone and together, and -511, -510, -508, -504, -496,
+       -480, -448, -384, -256, -1, 0 and 511, an empty slot after a -512
+       jet, and the reset and re-lock edges with a saturated jet.
+       ``files.synth`` is the twice-patched RTL, synthesized again.
+     - sign-off's bench on the RTL and ECO 2's netlist, its mutants and
+       ``equiv`` (``signoff/bzura_eco2.toml``), ``make eco2-cases``
+   * - 33
+     - Nothing said how M1, V7, M8, V8 and M9 stay unchanged. Every pin
+       landing in the DEF is written as an M1 point with ``VIA12``, the fix
+       adds about 66 of them, and the trial fix was never judged with
+       ``layers``.
+     - medium
+     - The stage routes on M2 to M7 only. The trial fix is judged by
+       sign-off's frozen check with ``layers`` before the stage is written.
+     - sign-off's frozen check with ``layers`` on the trial fix and on ECO 2
+       (``runs/16_eco2.rst``)
+   * - 34
+     - The bound of 72 on ``nets_rerouted`` had no derivation, and "routes
+       the 42 nets again" left the method open. Destroying all their wires
+       reroutes 20 tapped nets whose other paths have 83 to 152 ps of slack.
+       Keeping the cut nets' wires leaves their old branch on the gate pin,
+       a short with the new net.
+     - medium-low
+     - Only the two cut nets and the three tie nets lose their wires. The
+       tapped nets keep theirs and gain a branch, as the clock nets did in
+       the spare stage. The bound is derived from the stage's own count of
+       the nets the router changed.
+     - the stage's net report and sign-off's goal ``nets_rerouted``
+       (``runs/16_eco2.rst``)
+   * - 35
+     - The expected timing was optimistic and the hold argument wrong. With
+       placement parasitics the odd unit's setup comes to about 163 ps (the
+       plan said 200 or more), and the paths from ``q0`` and ``q9`` into the
+       last gate are as short as the old one, so hold at ``scores[0]`` falls
+       from 75 to 57 ps. Short taps lose up to 26 ps.
+     - low
+     - The plan's figures are corrected, and the stage reports setup and
+       hold before and after at the five score registers and through every
+       tapped net, at both corners.
+     - the stage's endpoint report and sign-off's slack check
+       (``runs/16_eco2.rst``)
+   * - 36
+     - After the fix the nearest free ``NOR2`` to the result registers is 32
+       to 33 um away, over the reach limit of 22 um.
+     - low
+     - Reach stays the spare base's property. ECO 2's build prints it and
+       does not judge it, as for the trial fix.
+     - ``make eco2-map`` (``runs/16_eco2.rst``)

@@ -407,9 +407,13 @@ constant one), two ``NAND2`` and one ``OR2``, so each unit needs one pair
 term from a second group. Groups 33 and 24 lie within the 22 um reach of
 the result registers and of the even gate, and group 34 within reach of the
 odd gate. Group 33 sits on the registers, so the even unit takes it whole
-and borrows its pair term from group 24, whose ``OAI21`` gives a NOR with
-``B`` on the group's tie-high. The odd unit takes the rest of group 24 and
-its last three gates and one pair term from group 34, next to its gate.
+and borrows its pair term from group 24, whose ``OAI21`` gives
+``~((b5 | b6) & c78)``. That equals *c*\ :sub:`56` whenever ``c78`` is 1,
+and when ``c78`` is 0 the ``NAND2`` that takes both gives 1 either way, so
+the unit's output is unchanged. The group's tie-high is not used, because
+sign-off counts a cell that gains its first connection as added (below).
+The odd unit takes the rest of group 24 and its last three gates and one
+pair term from group 34, next to its gate.
 
 .. list-table:: Spares taken (names as in ``doc/spare_map.txt``)
    :header-rows: 1
@@ -432,9 +436,9 @@ its last three gates and one pair term from group 34, next to its gate.
      - 3.8, 5.5
    * - even
      - ``spare_g24_oai21_0``
-     - ``A1`` = *b*\ :sub:`5` (``_032448_``), ``A2`` = *b*\ :sub:`6` (``_034746_``), ``B`` = ``spare_g24_tiehi_0/H``
+     - ``A1`` = *b*\ :sub:`5` (``_032448_``), ``A2`` = *b*\ :sub:`6` (``_034746_``), ``B`` = ``eco2_even_c78``
      - ``eco2_even_c56``
-     - 15.2, 13.6, 2.2
+     - 15.2, 13.6, 15.4
    * - even
      - ``spare_g33_and2_0``
      - ``A`` = *q*\ :sub:`7` (``_000221_``), ``B`` = *q*\ :sub:`8` (``_000222_``)
@@ -501,38 +505,41 @@ its last three gates and one pair term from group 34, next to its gate.
      - ``eco2_odd_bit0`` to ``_110475_/A``
      - 0.3, 39.4, 39.6; 10.6 to the gate
 
-The tie-high ``spare_g24_tiehi_0`` drives a new net ``eco2_g24_high``.
 Every input of a taken spare is driven by the fix, so no taken spare keeps a
 tie, and the untaken spares of groups 24, 33 and 34 stay on their tie nets.
+Sign-off's ``cells_added`` for release 1.2 is 588, the 630 spares less the 42
+tie-high cells, which connect to no net there (``runs/14_spare.rst``). A fix
+that connected one would show as an added cell.
 Wire lengths are Manhattan distances between the cells' origins in the spare
 map and release 1.2's DEF. The nets of release 1.2 are named as in its
 netlist (``build/spare/layout/eco.v``, MD5 ``ed6e14c2...``). The stage finds
 each of them again by query, from the registers' names, and stops if any
 differs from this table.
 
-The fix takes 17 spares: seven of group 33 (both ``NAND2``, the ``NOR2``,
-``AND2``, ``OR2``, ``AOI22`` and ``OAI21``), six of group 24 (``NAND2``
-copy 0, ``NOR2``, ``AND2``, ``AOI22``, ``OAI21`` and the tie-high) and four
-of group 34 (``NAND2`` copy 0, ``NOR2``, ``OR2`` and ``OAI21``). It changes
-42 nets: the 17 new ones, the 22 tapped or cut nets above (``q``\ 0, 7, 8, 9
-and ``b``\ 0 to 6 of each unit) and the tie nets of groups 24, 33 and 34.
+The fix takes 16 spares: seven of group 33 (both ``NAND2``, the ``NOR2``,
+``AND2``, ``OR2``, ``AOI22`` and ``OAI21``), five of group 24 (``NAND2``
+copy 0, ``NOR2``, ``AND2``, ``AOI22`` and ``OAI21``) and four of group 34
+(``NAND2`` copy 0, ``NOR2``, ``OR2`` and ``OAI21``). It changes 41 nets: the
+16 new ones, the 22 tapped or cut nets above (``q``\ 0, 7, 8, 9 and ``b``\ 0
+to 6 of each unit) and the tie nets of groups 24, 33 and 34.
 
 Timing
 ~~~~~~
 
 Before the fix, the paths from ``result[0]`` to the bit-0 score registers
 have 349 to 350 ps of setup slack (even) and 370 ps (odd) at SS, and 81 to
-89 ps of hold slack at FF. The fix puts four gates and up to 60 um of extra
-wire (odd unit, through group 34) on them, about 100 ps of gates and 40 ps of
-wire at SS, so we expect setup slack of about 200 ps or more on every path
-into those five registers, from any of the ten result bits. Hold can only
-improve, because every new path is longer than the one it replaces. The
-tapped nets also feed pooling and transpose logic, with 83 to 152 ps of
-setup slack through them. The longest taps (odd *b*\ :sub:`5`,
-*b*\ :sub:`6`, *q*\ :sub:`0` and *q*\ :sub:`9`, 40 to 48 um) add about
-10 fF, so we expect those paths to lose at most 25 ps. The stage reports
-setup and hold before and after at the five score registers and through
-every tapped net, at both corners.
+89 ps of hold slack at FF. The fix puts four gates and, for the odd unit, 55
+to 60 um of wire from group 24 to group 34 on the paths into those five
+registers. With placement parasitics and the fix applied in memory, setup
+comes to about 250 ps (even) and 163 ps (odd) at SS, the odd worst path
+starting at ``result[4]`` through the inverter ``_100374_``. Hold can fall,
+because the paths from ``q0`` and ``q9`` into the last gate are about as
+short as the old path from ``q0`` through its inverter. The same estimate
+gives 57 ps at ``scores[0]`` and 71 ps at ``scores[10]`` at FF. The tapped
+nets also feed pooling and transpose logic, with 83 to 152 ps of setup slack
+through them, and lose up to 26 ps (``_034748_``, odd ``b4``). Every figure
+stays met. The stage reports setup and hold before and after at the five
+score registers and through every tapped net, at both corners.
 
 The stage
 ~~~~~~~~~
@@ -541,16 +548,23 @@ The stage
 ``flow/spare_trial.tcl``. It finds every register, net, pin and spare of the
 tables above by query and by name, checks that each taken spare is free and
 on its group's tie net, and clears ``dont_touch`` on the taken spares and on
-the three tie nets. It moves the inputs from the tie nets, connects the
-outputs, and routes only the 42 changed nets again. The router also moves
-neighbouring wires, and sign-off's ``nets_rerouted`` counts them. We expect
-at most 30 of them, so the goal is ``nets_rerouted`` at most 72.
-``dont_touch`` is set again on the taken spares, the three tie nets and the
-17 new nets, so that no later repair resizes or buffers them. The stage then
-extracts, times both corners and stops on a router DRC marker, a slew or
-load violation, a setup or hold miss, an input pin left without a driver,
-or a cell count other than release 1.2's. Its database and views are under
-``build/eco2/layout``.
+the three tie nets. It moves the inputs from the tie nets and connects the
+outputs. The wires of the two cut nets and the three tie nets are removed,
+because their old branches end on pins that now belong to other nets. The
+20 tapped nets keep their wires and gain a branch, as the clock nets did in
+the spare stage, so that the pooling and transpose paths through them keep
+their routes. The 16 new nets are routed from scratch, on M2 to M7 as in
+the flow, so that M1 keeps only the cells' own shapes and the pin landings
+(``VIA12``) of the nets the fix touches. The router also moves a few
+neighbouring wires, which sign-off's ``nets_rerouted`` counts. In run 18 the
+router moved 46 neighbours for 83 routed nets, which for 41 nets would be
+about 23, so the goal allows 41 and 31 neighbours, at most 72. The first
+layout of the stage gave 44 (``runs/16_eco2.rst``). ``dont_touch`` is set again on the taken
+spares, the three tie nets and the 16 new nets, so that no later repair
+resizes or buffers them. The stage then extracts, times both corners and
+stops on a router DRC marker, a slew or load violation, a setup or hold
+miss, an input pin left without a driver, or a cell count other than
+release 1.2's. Its database and views are under ``build/eco2/layout``.
 
 Clocks, resets and modes
 ------------------------
