@@ -36,8 +36,8 @@ Changes
    * - threshold flavour, taken from the fillers replaced
      - 208 LVT, 371 RVT, 51 SLVT
    * - sign-off's ``cells_added``
-     - 588 (placed cells 91,109 to 91,739; the report does not list which
-       42 of the 630 it leaves out)
+     - 588 (placed cells 91,109 to 91,739), the 630 spares less the 42
+       tie-high cells (below)
    * - cells removed, resized or moved
      - 0, 0, 0 (sign-off's figures, and the stage's own comparison of every
        release-1.1 cell)
@@ -162,6 +162,33 @@ Attempts
        sinks until ``except = ["spare_*"]`` was given
    * - the same, with the except entry (run 18)
      - SIGNOFF PASS, 30 checks
+
+Sign-off's cell count
+---------------------
+
+Sign-off's ``cells_added`` reads 588 for the 630 spares, and its report does
+not say which 42 it leaves out. Three ``--only frozen`` runs on the layout
+of run 18 (``build/scratch`` copies of ``signoff/bzura_spare.toml``, not
+committed) settle it:
+
+* without ``except``, ``clock_tree`` fails with exactly the 42 spare flops
+  as added sinks, and ``cells_added`` is still 588;
+* with ``keep = ["placement"]`` alone, so that no clock-tree item is judged,
+  it is still 588, so the flops are counted;
+* with ``keep = ["placement"]`` on a copy of the DEF without the 42
+  ``spare_gNN_tiehi_0`` cells, it is still 588.
+
+Removing the tie-high cells leaves the count as it was, so they are the 42
+that it leaves out. They are the only spares with no net at all: a
+``TIEHIx1`` has no input, and its output is left open on the base (the
+netlist writes them as ``TIEHIx1 spare_g01_tiehi_0 ();``). Sign-off counts
+them like fill and taps, which also connect to no signal net. ECO 2 uses
+none of them for that reason (``doc/spec.rst``, ECO 2).
+
+The unused setting ``SPARE_CLOCK_REROUTE`` of the first attempt was removed
+from ``flow/spare.tcl`` at ``7735e07``. The stage rebuilt from it gives
+release 1.2's files again: netlist MD5 ``ed6e14c2...`` and DEF MD5
+``2c692dba...``, in 25 s.
 
 Trial fix
 ---------
