@@ -108,7 +108,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/bzura.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: bench cases xcheck ci ci-function ci-early picture signoff
+.PHONY: bench cases xcheck ci ci-function ci-early picture signoff release10-signoff
 
 bench:
 	BUILD=build/bench tb/run_bench.sh $(BENCH_RUNS)
@@ -164,12 +164,26 @@ check-power: $(BUILD)/eco/7_eco.odb
 own-checks: check-clock check-gating check-slvt check-power xcheck equiv scan-shift
 
 # SIGN-OFF
-# The own checks run after a failing sign-off run too, so that one command gives every figure
-signoff: $(BUILD)/final.gds
+# Every release from the clean build to GDS, then each configuration's sign-off run with its own
+# checks: release 1.0 (bzura), 1.1 (bzura_eco1), 1.2 (bzura_spare) and 1.3 (bzura_eco2). Two runs go
+# at a time, because two whole runs took 34 of the machine's 47 GB and a third was killed. The
+# newest configuration runs with the release bars. The own checks run after a failing sign-off run
+# too, so that one command gives every figure, and the target fails at the end if anything failed.
+SIGNOFF_RELEASE ?= --release
+
+signoff:
+	$(MAKE) $(BUILD)/final.gds eco1-cases eco1-gds eco1-synth spare-gds eco2-cases eco2-gds eco2-synth
+	@status=0; \
+	$(MAKE) -k -j 2 -O release10-signoff eco1-signoff || status=1; \
+	$(MAKE) -k -j 2 -O spare-signoff eco2-signoff ECO2_SIGNOFF_FLAGS=$(SIGNOFF_RELEASE) || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a sign-off run or an own check failed, see above"; fi; \
+	exit $$status
+
+release10-signoff: $(BUILD)/final.gds
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/bzura || status=1; \
 	$(MAKE) -k own-checks || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: the sign-off run or an own check failed, see above"; fi; \
+	if [ $$status -ne 0 ]; then echo "release10-signoff: the sign-off run or an own check failed, see above"; fi; \
 	exit $$status
 
 # EQUIVALENCE AND SCAN
@@ -591,3 +605,115 @@ $(ECO2)/synth/synth.v: $(ECO2)/stamps/synth.md5 | $(ECO2_SRC)/.patched
 ci-eco2-function: $(ECO2_SRC)/.patched
 	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 		--out build/signoff/ci-eco2-function
+
+# ECO 2 LAYOUT
+# The fix in metal only on the spare base's routed database
+ECO2_LAYOUT := $(ECO2)/layout
+ECO2_VIEWS := $(ECO2)/views
+ECO2_SIGNOFF_FLAGS ?=
+
+.PHONY: eco2-layout eco2-gds eco2-map eco2-layer-diff eco2-own-checks eco2-signoff eco2-views eco2-read-views eco2-abstract-diff \
+	eco2-check-routed ci-eco2-frozen
+
+$(eval $(call eco2_stamp,layout,$(SPARE_LAYOUT)/7_eco.odb $(SPARE_LAYOUT)/scan_chains.txt flow/eco2.tcl $(FLOW_BACK),$(call pnr_run,flow/eco2.tcl)))
+
+# The chain list is the spare base's
+$(SPARE_LAYOUT)/scan_chains.txt: $(SPARE_LAYOUT)/7_eco.odb ;
+
+eco2-layout: $(ECO2_LAYOUT)/7_eco.odb
+
+$(ECO2_LAYOUT)/7_eco.odb: $(ECO2)/stamps/layout.md5
+	$(call run_logged,eco2_layout,START_DIR=$(SPARE_LAYOUT) ECO2_DIR=$(ECO2_LAYOUT) $(call pnr_run,flow/eco2.tcl))
+
+eco2-gds: $(ECO2)/final.gds
+
+$(ECO2)/final.gds: $(ECO2_LAYOUT)/7_eco.odb flow/gds.py
+	$(call run_logged,eco2_gds,$(PYTHON_EXE) flow/gds.py --def $(ECO2_LAYOUT)/eco.def --out $@ \
+		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)))
+
+# The spare map with ECO 2's spares marked, committed as the map of release 1.3. Reach is printed
+# and not judged, because it is the spare base's property and a fix uses spares up.
+eco2-map: $(ECO2_LAYOUT)/7_eco.odb
+	python3 scripts/spares.py map $(ECO2_LAYOUT)/eco.def doc/spare_map_eco2.txt
+	python3 scripts/spares.py reach $(ECO2_LAYOUT)/eco.def || true
+
+# CHECKS
+# Release 1.0's targets, on the same activity runs as release 1.2, with the twice-patched bench and RTL
+eco2-own-checks: $(ECO2_LAYOUT)/7_eco.odb $(ECO2)/synth/synth.v $(ECO2_SRC)/.patched $(SPARE)/final.gds $(ECO2)/final.gds
+	@status=0; \
+	$(MAKE) eco2-layer-diff || status=1; \
+	DEF=$(ECO2_LAYOUT)/eco.def SPEF=$(ECO2_LAYOUT)/eco_slow.spef $(OPENROAD) -no_init -exit \
+		scripts/clock_insertion.tcl || status=1; \
+	python3 scripts/gated_share.py $(ECO2_LAYOUT)/eco.v || status=1; \
+	python3 scripts/slvt_share.py $(ECO2_LAYOUT)/eco.v || status=1; \
+	{ NETLIST=$(ECO2_ABS)/layout/eco.v ACTIVITY_DIR=$(ECO2_ABS)/activity VERILATE="$(SIM_VERILATE)" \
+		$(ECO1_SRC)/scripts/activity.sh && \
+	  DEF=$(ECO2_LAYOUT)/eco.def SPEF=$(ECO2_LAYOUT)/eco_slow.spef ACTIVITY_DIR=$(ECO2)/activity \
+		$(OPENROAD) -no_init -exit scripts/power_ratio.tcl; } || status=1; \
+	BUILD=$(ECO2_ABS)/xcheck $(ECO2_SRC)/tools/xcheck.sh || status=1; \
+	NETLIST=$(ECO2_ABS)/layout/eco.v SYNTH_NETLIST=$(ECO2_ABS)/synth/synth.v EQUIV_DIR=$(ECO2_ABS)/equiv \
+		THREADS=$(THREADS) $(ECO2_SRC)/tools/equiv.sh || status=1; \
+	NETLIST=$(ECO2_ABS)/layout/eco.v CHAINS=$(ECO2_ABS)/layout/scan_chains.txt SCAN_DIR=$(ECO2_ABS)/scan_shift \
+		$(ECO2_SRC)/tools/scan_shift.sh || status=1; \
+	STAGE=routed DEF=$(ECO2_LAYOUT)/eco.def $(OPENROAD) -exit flow/check_floorplan.tcl \
+		> $(ECO2)/check_routed_outline.log 2>&1 || status=1; \
+	grep -h '^ok\|check:\|MISS' $(ECO2)/check_routed_outline.log; \
+	echo "eco2-own-checks: spare reach after the fix, printed and not judged:"; \
+	python3 scripts/spares.py reach $(ECO2_LAYOUT)/eco.def; \
+	if [ $$status -ne 0 ]; then echo "eco2-own-checks: a check failed, see above"; fi; \
+	exit $$status
+
+# The merged M1 and power-layer shapes of the GDS against release 1.2's. It stands in for sign-off's
+# frozen layer/M1 item, which counts each new pin landing as an M1 change (signoff/pending).
+eco2-layer-diff: $(SPARE)/final.gds $(ECO2)/final.gds
+	$(PYTHON_EXE) scripts/layer_diff.py --base $(SPARE)/final.gds --changed $(ECO2)/final.gds --layers M1 V7 M8 V8 M9
+
+# SIGN-OFF
+eco2-signoff: $(ECO2)/final.gds $(ECO2)/synth/synth.v $(ECO2_SRC)/.patched
+	@status=0; \
+	$(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(ECO2_SIGNOFF_FLAGS) --out build/signoff/bzura_eco2 || status=1; \
+	$(MAKE) -k eco2-own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "eco2-signoff: the sign-off run or an own check failed, see above"; fi; \
+	exit $$status
+
+# What the fix may change, judged by sign-off on the routed layout alone
+ci-eco2-frozen: $(ECO2_LAYOUT)/7_eco.odb
+	$(SIGNOFF) run $(ECO2_CONFIG) --only frozen --out build/signoff/ci-eco2-frozen
+
+# HAND-OFF VIEWS
+eco2-views: $(ECO2)/final.gds
+	rm -rf $(ECO2_VIEWS)
+	$(call run_logged,eco2_views_lef,ECO_DIR=$(ECO2_LAYOUT) $(call pnr_run_in,$(ECO2),flow/views.tcl))
+	$(call run_logged,eco2_views_ss,ECO_DIR=$(ECO2_LAYOUT) CORNER=slow $(call pnr_run_in,$(ECO2),flow/views_timing.tcl))
+	$(call run_logged,eco2_views_ff,ECO_DIR=$(ECO2_LAYOUT) CORNER=fast $(call pnr_run_in,$(ECO2),flow/views_timing.tcl))
+	$(call run_logged,eco2_views_sdc_func_ss,ECO_DIR=$(ECO2_LAYOUT) CORNER=slow MODE=func $(call pnr_run_in,$(ECO2),flow/views_sdc.tcl))
+	$(call run_logged,eco2_views_sdc_shift_ss,ECO_DIR=$(ECO2_LAYOUT) CORNER=slow MODE=shift $(call pnr_run_in,$(ECO2),flow/views_sdc.tcl))
+	$(call run_logged,eco2_views_sdc_func_ff,ECO_DIR=$(ECO2_LAYOUT) CORNER=fast MODE=func $(call pnr_run_in,$(ECO2),flow/views_sdc.tcl))
+	$(call run_logged,eco2_views_sdc_shift_ff,ECO_DIR=$(ECO2_LAYOUT) CORNER=fast MODE=shift $(call pnr_run_in,$(ECO2),flow/views_sdc.tcl))
+	cp $(ECO2_LAYOUT)/eco_slow.spef $(ECO2_VIEWS)/bzura_ss.spef
+	cp $(ECO2_LAYOUT)/eco_fast.spef $(ECO2_VIEWS)/bzura_ff.spef
+	cp $(ECO2)/final.gds $(ECO2_VIEWS)/bzura.gds
+
+eco2-read-views:
+	$(MAKE) read-views VIEWS=$(ECO2_VIEWS) READBACK=$(ECO2)/readback
+
+# The abstract must be release 1.2's file
+eco2-abstract-diff:
+	diff $(SPARE_VIEWS)/bzura.lef $(ECO2_VIEWS)/bzura.lef > $(ECO2)/abstract.diff; status=$$?; \
+	cat $(ECO2)/abstract.diff; \
+	if [ $$status -eq 0 ]; then echo "eco2-abstract-diff: bzura.lef equals release 1.2's"; \
+	else echo "eco2-abstract-diff: FAIL bzura.lef differs from release 1.2's"; exit 1; fi
+
+# The routed flow gate and the outline check, on ECO 2's layout
+eco2-check-routed: $(ECO2_LAYOUT)/7_eco.odb
+	mkdir -p $(ECO2)/reports
+	BUILD_DIR=$(BUILD) THREADS=$(THREADS) DEF=$(ECO2_LAYOUT)/eco.def SPEF_SLOW=$(ECO2_LAYOUT)/eco_slow.spef \
+		SPEF_FAST=$(ECO2_LAYOUT)/eco_fast.spef ECO_DRC=$(ECO2_LAYOUT)/eco2_drc.rpt \
+		$(OPENROAD) -no_init -exit scripts/check_routed.tcl > $(ECO2)/reports/check_routed.log 2>&1; \
+		grep -E '^(ok|KNOWN|MISS|check_routed):' $(ECO2)/reports/check_routed.log > $(ECO2)/reports/check_routed.rpt; \
+		cat $(ECO2)/reports/check_routed.rpt; grep -q '^check_routed: PASS' $(ECO2)/reports/check_routed.rpt
+	STAGE=routed DEF=$(ECO2_LAYOUT)/eco.def $(OPENROAD) -exit flow/check_floorplan.tcl \
+		> $(ECO2)/reports/check_routed_outline.log 2>&1 || { grep -E 'MISS|Error' $(ECO2)/reports/check_routed_outline.log; exit 1; }
+	@grep -h '^ok\|check:' $(ECO2)/reports/check_routed_outline.log
+
+eco2: eco2-cases eco2-layout eco2-gds eco2-signoff
