@@ -234,6 +234,19 @@ foreach unit {even odd} {
   $cut_pin($unit) connect $node($unit,bit0)
 }
 
+# Every signal input has a net with a driver, a port or a tie cell
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || (![llength [driver_of $net]] && ![llength [$net getBTerms]])} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+require {![llength $floating]} "[llength $floating] inputs float: [lrange $floating 0 9]"
+
 # UNCHANGED CELLS AND NETS
 set changed {}
 foreach inst [$block getInsts] {
@@ -258,19 +271,6 @@ foreach net [$block getNets] {
 }
 require {[lsort $rewired] eq $planned} "nets rewired: [lsort $rewired], planned: $planned"
 puts "eco2: [llength $rewired] nets rewired"
-
-# Every signal input has a net with a driver, a port or a tie cell
-set floating {}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || (![llength [driver_of $net]] && ![llength [$net getBTerms]])} {
-      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-}
-require {![llength $floating]} "[llength $floating] inputs float: [lrange $floating 0 9]"
 
 # ROUTE
 # The cut nets and the tie nets lose pins whose old branches would touch the new nets, so their
