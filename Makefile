@@ -129,13 +129,14 @@ ci-function:
 ci-early: $(BUILD)/2_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/2_place.def --out build/signoff/ci-early
 
-# Release 1.0, ECO 1 and the spare base are built through routing beside sign-off's function checks.
-# The spare base has ECO 1's function, so ECO 1's function checks stand for it.
-CI_SIGNOFF_JOBS ?= 6
-ci: cases eco1-cases
-	$(MAKE) -j 3 -O SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) ci-function ci-eco1-function ci-layouts
+# Release 1.0, ECO 1, the spare base and ECO 2 are built through routing beside sign-off's function
+# checks. The spare base has ECO 1's function, so ECO 1's function checks stand for it.
+CI_SIGNOFF_JOBS ?= 4
+ci: cases eco1-cases eco2-cases
+	$(MAKE) -j 4 -O SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) ci-function ci-eco1-function ci-eco2-function ci-layouts
 
-ci-layouts: check-floorplan ci-early check-routed equiv eco1-check-routed spare-check-routed ci-spare-frozen
+ci-layouts: check-floorplan ci-early check-routed equiv eco1-check-routed spare-check-routed ci-spare-frozen \
+	eco2-check-routed ci-eco2-frozen eco2-equiv eco2-layer-diff
 
 # PICTURE
 # The README's picture, from the newest layout; committed with this rule as its generator.
@@ -612,7 +613,7 @@ ECO2_LAYOUT := $(ECO2)/layout
 ECO2_VIEWS := $(ECO2)/views
 ECO2_SIGNOFF_FLAGS ?=
 
-.PHONY: eco2-layout eco2-gds eco2-map eco2-layer-diff eco2-own-checks eco2-signoff eco2-views eco2-read-views eco2-abstract-diff \
+.PHONY: eco2-layout eco2-gds eco2-map eco2-equiv eco2-layer-diff eco2-own-checks eco2-signoff eco2-views eco2-read-views eco2-abstract-diff \
 	eco2-check-routed ci-eco2-frozen
 
 $(eval $(call eco2_stamp,layout,$(SPARE_LAYOUT)/7_eco.odb $(SPARE_LAYOUT)/scan_chains.txt flow/eco2.tcl $(FLOW_BACK),$(call pnr_run,flow/eco2.tcl)))
@@ -651,8 +652,7 @@ eco2-own-checks: $(ECO2_LAYOUT)/7_eco.odb $(ECO2)/synth/synth.v $(ECO2_SRC)/.pat
 	  DEF=$(ECO2_LAYOUT)/eco.def SPEF=$(ECO2_LAYOUT)/eco_slow.spef ACTIVITY_DIR=$(ECO2)/activity \
 		$(OPENROAD) -no_init -exit scripts/power_ratio.tcl; } || status=1; \
 	BUILD=$(ECO2_ABS)/xcheck $(ECO2_SRC)/tools/xcheck.sh || status=1; \
-	NETLIST=$(ECO2_ABS)/layout/eco.v SYNTH_NETLIST=$(ECO2_ABS)/synth/synth.v EQUIV_DIR=$(ECO2_ABS)/equiv \
-		THREADS=$(THREADS) $(ECO2_SRC)/tools/equiv.sh || status=1; \
+	$(MAKE) eco2-equiv || status=1; \
 	NETLIST=$(ECO2_ABS)/layout/eco.v CHAINS=$(ECO2_ABS)/layout/scan_chains.txt SCAN_DIR=$(ECO2_ABS)/scan_shift \
 		$(ECO2_SRC)/tools/scan_shift.sh || status=1; \
 	STAGE=routed DEF=$(ECO2_LAYOUT)/eco.def $(OPENROAD) -exit flow/check_floorplan.tcl \
@@ -662,6 +662,11 @@ eco2-own-checks: $(ECO2_LAYOUT)/7_eco.odb $(ECO2)/synth/synth.v $(ECO2_SRC)/.pat
 	python3 scripts/spares.py reach $(ECO2_LAYOUT)/eco.def; \
 	if [ $$status -ne 0 ]; then echo "eco2-own-checks: a check failed, see above"; fi; \
 	exit $$status
+
+# ECO 2's routed netlist against the twice-patched RTL
+eco2-equiv: $(ECO2_LAYOUT)/7_eco.odb $(ECO2)/synth/synth.v $(ECO2_SRC)/.patched
+	NETLIST=$(ECO2_ABS)/layout/eco.v SYNTH_NETLIST=$(ECO2_ABS)/synth/synth.v EQUIV_DIR=$(ECO2_ABS)/equiv \
+		THREADS=$(THREADS) $(ECO2_SRC)/tools/equiv.sh
 
 # The merged M1 and power-layer shapes of the GDS against release 1.2's. It stands in for sign-off's
 # frozen layer/M1 item, which counts each new pin landing as an M1 change (signoff/pending).

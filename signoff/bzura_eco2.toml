@@ -129,7 +129,7 @@ sources.VSS = [["M9", 27.12, 36.711], ["M9", 27.12, 71.271], ["M9", 27.12, 105.8
 # One M1 square planted in the top cell of ECO 2's GDS, which the layer comparison must see
 [[fault]]
 name = "eco2_m1_shape_added"
-build = "$PYTHON_EXE -c \"import klayout.db as db; layout = db.Layout(); layout.read('build/eco2/final.gds'); layout.top_cell().shapes(layout.layer(19, 0)).insert(db.Box(400000, 200000, 400400, 200400)); layout.write('build/eco2/final.gds')\""
-command = "$PYTHON_EXE scripts/layer_diff.py --base build/spare/final.gds --changed build/eco2/final.gds --layers M1"
+build = "python3 -c \"import klayout.db as db; layout = db.Layout(); layout.read('build/eco2/final.gds'); layout.top_cell().shapes(layout.layer(19, 0)).insert(db.Box(400000, 200000, 400400, 200400)); layout.write('build/eco2/final.gds')\""
+command = "python3 scripts/layer_diff.py --base build/spare/final.gds --changed build/eco2/final.gds --layers M1"
 says = "layer-diff: FAIL"
 needs = ["build/spare/final.gds", "build/eco2/final.gds"]
