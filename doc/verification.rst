@@ -143,6 +143,83 @@ No mutant was drawn for the spare stage, since it changes no RTL. Sign-off's
 mutant check on the spare base runs ECO 1's bench on ECO 1's RTL, with
 release 1.0's seven survivors (2, 24, 97, 98, 99, 100 and 107).
 
+ECO 2 (release 1.3)
+-------------------
+
+ECO 2's model patch (``eco/eco2_model.patch``) keeps dense2's result before
+the rule and then takes -512 to -511, as the specification gives it. Its
+``check_model.py`` feeds dense2 accumulators within 3 of -512, 0 and 511 at
+shifts 0, 2 and 5 through the whole CNN (130 of them give -512 before the
+rule). With ``--plant symmetric``, which leaves the rule out, it fails
+(``FAIL score of accumulator -515 at shift 0: -512``). Every case of ECO 1
+is written again under the rule in ``tests/cases/eco2``, and two directed
+runs are added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases
+   * - ``symmetric``
+     - 21 jets, two a frame in slots 0 and 2, so that each is followed by an
+       empty slot that must send zeros. -512 alone in each of the five
+       fields, saturated or exactly -512 at a rounding edge, then in fields
+       {0, 1}, {2, 4}, {1, 3, 4} and all five, then twelve words that put
+       -511, -510, -508, -504, -496, -480, -448, -384, -256, -1, 0 and 511
+       in every field. Each jet has its own dense2 biases and shift (0, 2 or
+       5), loaded over the ring into the set it reads and committed.
+   * - ``saturatededge``
+     - ECO 1's re-lock and reset edges from seven before to one after a
+       word, for an empty and a non-empty slot 1, with weight set 0 holding
+       fields 0, 1 and 3 at -512 in every jet
+
+Sign-off takes twelve runs, so ``framing`` also gathers ``symmetric`` and
+``edges`` also gathers ``saturatededge`` in ``eco/eco2.json``. ``make
+eco2-bench`` runs all 23 runs alone. The fields that reach -512 before the
+rule, by run: ``symmetric`` 17, ``saturatededge`` 114, ``framing`` 18,
+``edges`` 114, ``collide`` 9, ``reload`` 1, ``samecrossing`` 1, and none in
+the others. On ECO 1's RTL the new cases fail in ``symmetric``,
+``saturatededge``, ``framing``, ``edges``, ``collide``, ``reload`` and
+``samecrossing``, and ``workload`` passes.
+
+Sign-off's mutant check on ECO 2's RTL drew 51 mutants: 43 were caught, one
+was set aside and the seven survivors are release 1.0's (2, 24, 97, 98, 99,
+100 and 107, below). One was drawn in the new logic (the -512 term stuck at
+1), and ``onejet`` caught it. Three hand-made copies that drop one bit from
+the -512 term (bit 1 or bit 8 of fields 0, 2 and 4, bits 1 to 4 of fields 1
+and 3) are caught only by ``symmetric`` and ``framing``, and a copy without
+the rule in fields 1 and 3 by five runs.
+
+The layout checks of ECO 2 are those of the spare base, on ECO 2's netlist
+and layout, with these additions:
+
+* The stage stops on its own checks. It was seen to stop on the spare base
+  with one input of a taken spare left out of the plan
+  (``1 inputs float: spare_g33_nor2_0/B``), on its own output (the cut gate
+  no longer has an input on bit 0) and on ECO 1's layout (``no cell
+  spare_g33_nor2_0``).
+* ``scripts/layer_diff.py`` compares the merged shapes of named layers in two
+  GDS files. It stands in for sign-off's frozen item ``layer/M1``, which
+  counts each new pin landing as an M1 change (``signoff/pending``). It
+  failed on V1 of the trial fix, which changes V1 as every metal fix does,
+  and fails on a GDS with one M1 square added (sign-off fault
+  ``eco2_m1_shape_added``).
+* The power ratios are measured on ECO 1's bench runs ``workload``,
+  ``empty`` and ``onejet``, the same runs as release 1.2, so that the
+  figures compare like for like. None of the three holds a score of -512.
+* The reach check is printed and not judged, because a fix uses spares up.
+
+ECO 2's bench patch also corrects the core period. The bench converted
+``period_ns`` to picoseconds by adding a half before a cast that already
+rounds, so the core clock of releases 1.0 to 1.2 ran at 694 ps where the
+model assumes 693. The core and the ring then drift apart by 1 ps a core
+cycle. It came to light when ``framing`` failed on the new cases about
+45,000 cycles in, where a commit that the model places after a jet's start
+reached the design before it. Every run of releases 1.0 to 1.2 passes at 694
+ps and their benches stay as they are, so this is a miss of those releases:
+their bench and activity runs, ``traffic_start_ns`` among them, were taken at
+694 ps.
+
 Mutants
 -------
 
