@@ -348,6 +348,50 @@ netlist at every port. The scan chains and the port timing are release
 44.22 to 44.32 mW (standard cells 26.73 mW, leakage 1.581 mW), and the drop
 stays at 1.29% on the worst rail (``runs/14_spare.rst``).
 
+ECO 2 (release 1.3)
+-------------------
+
+Release 1.3 is release 1.2 with ECO 2 drawn on its spares in metal only
+(``doc/spec.rst``, ECO 2). The serializer sees one change: each 10-bit score
+field now ranges from -511 to 511, so that its 10-bit negation always
+exists. A score that would have been -512 arrives as -511, every other value
+is as before, and an empty slot still sends five zero scores. Nothing else
+at the pins changes: the header bits, ``out_valid``, the latency of 390
+cycles, the ring and scan.
+
+The die, pins, pin order, placement, fillers, clock tree, the M1 shapes and
+the M8 and M9 straps with V7 and V8 are release 1.2's. The fix takes 16
+spares of groups 24, 33 and 34 and changes V1 to M7 along 41 nets (44 with
+the neighbours that the router moved). The views change as follows
+(``make eco2-views``, ``build/eco2/views``, the same file names as before):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.3 against release 1.2
+   * - ``bzura.lef``
+     - the same file (MD5 ``bfb81a6e...``, ``make eco2-abstract-diff``)
+   * - ``bzura.gds``
+     - new: V1 to M7 of the fix; M1, V7, M8, V8 and M9 merge to the same
+       shapes (``make eco2-layer-diff``)
+   * - ``bzura.v``, ``bzura_pg.v``
+     - new: the 16 spares wired, two gate inputs moved, the same cells
+   * - ``bzura_ss.spef``, ``bzura_ff.spef``
+     - new
+   * - ``bzura_ss.lib``, ``bzura_ff.lib``
+     - new; they read back within 3.1 ps of the netlist at every port
+   * - SDCs of each mode and corner
+     - new numbers only: the resolved port delays move by less than 1 ps
+       with the extraction
+
+Setup (+9.5 ps at SS) and hold (+9.7 ps at FF), the drop (1.29% on the
+worst rail) and the workload power at TT (44.33 mW, leakage 1.581 mW) are
+release 1.2's within 0.02 mW (``runs/16_eco2.rst``). A later fix takes its
+spares from ``doc/spare_map_eco2.txt``, which marks the 16 used. Near the
+score post units the nearest free ``NOR2``, ``AND2``, ``AOI22`` and
+``OAI21`` are then 26 to 33 um away, beyond the base's reach of 22 um.
+
 Estimates and open items
 ------------------------
 
