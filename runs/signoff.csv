@@ -29,6 +29,21 @@ bzura_eco1,setup_slack_ns,0.009481
 bzura_eco1,synth_cells,79008
 bzura_eco1,timed_endpoints,68328
 bzura_eco1,wire_length_um,576193
+bzura_eco2,bench_jet_interval_cycles,216
+bzura_eco2,bench_traffic_start_ns,14915
+bzura_eco2,cell_area_um2,13868.5
+bzura_eco2,core_area_um2,34376.1
+bzura_eco2,die_area_um2,36100.5
+bzura_eco2,excepted_endpoints,1136
+bzura_eco2,exceptions,10
+bzura_eco2,hold_slack_ns,0.009727
+bzura_eco2,max_delays_ns,0.693
+bzura_eco2,period_ns,0.693
+bzura_eco2,power_mw,44.3333
+bzura_eco2,setup_slack_ns,0.009474
+bzura_eco2,synth_cells,79075
+bzura_eco2,timed_endpoints,68328
+bzura_eco2,wire_length_um,577421
 bzura_spare,bench_jet_interval_cycles,216
 bzura_spare,bench_traffic_start_ns,14937
 bzura_spare,cell_area_um2,13868.5
