@@ -652,6 +652,7 @@ eco2-own-checks: $(ECO2_LAYOUT)/7_eco.odb $(ECO2)/synth/synth.v $(ECO2_SRC)/.pat
 	  DEF=$(ECO2_LAYOUT)/eco.def SPEF=$(ECO2_LAYOUT)/eco_slow.spef ACTIVITY_DIR=$(ECO2)/activity \
 		$(OPENROAD) -no_init -exit scripts/power_ratio.tcl; } || status=1; \
 	BUILD=$(ECO2_ABS)/xcheck $(ECO2_SRC)/tools/xcheck.sh || status=1; \
+	NETLIST=$(ECO2_ABS)/layout/eco.v BUILD=$(ECO2_ABS)/xcheck_netlist $(ECO2_SRC)/tools/xcheck.sh || status=1; \
 	$(MAKE) eco2-equiv || status=1; \
 	NETLIST=$(ECO2_ABS)/layout/eco.v CHAINS=$(ECO2_ABS)/layout/scan_chains.txt SCAN_DIR=$(ECO2_ABS)/scan_shift \
 		$(ECO2_SRC)/tools/scan_shift.sh || status=1; \

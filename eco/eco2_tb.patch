@@ -17,3 +17,15 @@
      load_cases();
      if (run_over)
        return;
+--- a/tb/bzura_xcheck_tb.sv
++++ b/tb/bzura_xcheck_tb.sv
+@@ -68,7 +68,8 @@
+           report("out_valid", cycle, {63'd0, out_valid});
+         if (out_data !== 64'd0)
+           report("out_data", cycle, out_data);
+-        if (scan_out !== 16'd0)
++        // A netlist's scan outputs are the chain ends, which need not be reset in the functional mode
++        if (scan_out !== 16'd0 && !$test$plusargs("netlist"))
+           report("scan_out", cycle, {48'd0, scan_out});
+       end
+       rst_n = cycle >= RESET_CYCLES;
