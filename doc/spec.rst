@@ -539,7 +539,8 @@ gives 57 ps at ``scores[0]`` and 71 ps at ``scores[10]`` at FF. The tapped
 nets also feed pooling and transpose logic, with 83 to 152 ps of setup slack
 through them, and lose up to 26 ps (``_034748_``, odd ``b4``). Every figure
 stays met. The stage reports setup and hold before and after at the five
-score registers and through every tapped net, at both corners.
+score registers and through every tapped net, at both corners, and its
+extracted figures are in ``runs/16_eco2.rst``.
 
 The stage
 ~~~~~~~~~

@@ -12,9 +12,9 @@ gds = "build/eco2/final.gds"
 start = "build/spare/layout/eco.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M1", "V7", "M8", "V8", "M9"]
-reason = "ECO 2 rewires 17 spares of groups 24, 33 and 34 in front of the bit-0 score registers and routes only the 42 nets whose pins change, so release 1.2's cells, fillers, base layers, clock tree, outline, pins, M1 and the power layers V7 to M9 stay as they are"
+reason = "ECO 2 rewires 16 spares of groups 24, 33 and 34 in front of the bit-0 score registers and routes only the 41 nets whose pins change, so release 1.2's cells, fillers, base layers, clock tree, outline, pins, M1 and the power layers V7 to M9 stay as they are"
 
-# No cell is added, removed, moved or resized. The plan's 42 changed nets and at most 30
+# No cell is added, removed, moved or resized. The plan's 41 changed nets and at most 31
 # neighbours that the router moves give the bound on nets_rerouted.
 [[goal]]
 figure = "cells_added"
