@@ -165,20 +165,53 @@ check-power: $(BUILD)/eco/7_eco.odb
 own-checks: check-clock check-gating check-slvt check-power xcheck equiv scan-shift
 
 # SIGN-OFF
-# Every release from the clean build to GDS, then each configuration's sign-off run with its own
-# checks: release 1.0 (bzura), 1.1 (bzura_eco1), 1.2 (bzura_spare) and 1.3 (bzura_eco2). Two runs go
-# at a time, because two whole runs took 34 of the machine's 47 GB and a third was killed. The
-# newest configuration runs with the release bars. The own checks run after a failing sign-off run
-# too, so that one command gives every figure, and the target fails at the end if anything failed.
+# Every release from the clean build to GDS, then the sign-off run of each configuration with its own
+# checks: release 1.0 (bzura), 1.1 (bzura_eco1), 1.2 (bzura_spare) and 1.3 (bzura_eco2). The runs go
+# one at a time, because two whole runs at eight jobs each were killed by the kernel for memory, and
+# each release's own checks go beside the next run. The newest configuration runs with the release
+# bars. A failing run or check is written down and the rest go on, and the target fails at the end.
 SIGNOFF_RELEASE ?= --release
+SIGNOFF_STATUS := build/signoff/status
+
+.PHONY: signoff-run-bzura signoff-run-eco1 signoff-run-spare signoff-run-eco2 \
+	signoff-checks-bzura signoff-checks-eco1 signoff-checks-spare signoff-checks-eco2
 
 signoff:
 	$(MAKE) $(BUILD)/final.gds eco1-cases eco1-gds eco1-synth spare-gds eco2-cases eco2-gds eco2-synth
-	@status=0; \
-	$(MAKE) -k -j 2 -O release10-signoff eco1-signoff || status=1; \
-	$(MAKE) -k -j 2 -O spare-signoff eco2-signoff ECO2_SIGNOFF_FLAGS=$(SIGNOFF_RELEASE) || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: a sign-off run or an own check failed, see above"; fi; \
-	exit $$status
+	rm -rf $(SIGNOFF_STATUS)
+	mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) -j 2 -O signoff-checks-bzura signoff-checks-eco1 signoff-checks-spare signoff-checks-eco2
+	@failed=$$(cat $(SIGNOFF_STATUS)/*.failed 2>/dev/null); \
+	if [ -n "$$failed" ]; then echo "signoff: failed:"; echo "$$failed"; exit 1; fi; \
+	echo "signoff: every sign-off run and own check passed"
+
+# $(call signoff_mark,TEXT): the recipe line's failure, written down
+signoff_mark = || echo "$(1)" > $(SIGNOFF_STATUS)/$@.failed
+
+signoff-run-bzura:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/bzura $(call signoff_mark,bzura sign-off run)
+
+signoff-run-eco1: | signoff-run-bzura
+	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/bzura_eco1 $(call signoff_mark,bzura_eco1 sign-off run)
+
+signoff-run-spare: | signoff-run-eco1
+	$(SIGNOFF) run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/bzura_spare $(call signoff_mark,bzura_spare sign-off run)
+
+signoff-run-eco2: | signoff-run-spare
+	$(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) --out build/signoff/bzura_eco2 \
+		$(call signoff_mark,bzura_eco2 sign-off run $(SIGNOFF_RELEASE))
+
+signoff-checks-bzura: | signoff-run-bzura
+	$(MAKE) -k own-checks $(call signoff_mark,release 1.0 own checks)
+
+signoff-checks-eco1: | signoff-run-eco1
+	$(MAKE) -k eco1-own-checks $(call signoff_mark,release 1.1 own checks)
+
+signoff-checks-spare: | signoff-run-spare
+	$(MAKE) -k spare-own-checks $(call signoff_mark,release 1.2 own checks)
+
+signoff-checks-eco2: | signoff-run-eco2
+	$(MAKE) -k eco2-own-checks $(call signoff_mark,release 1.3 own checks)
 
 release10-signoff: $(BUILD)/final.gds
 	@status=0; \
