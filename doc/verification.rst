@@ -208,6 +208,13 @@ and layout, with these additions:
   ``empty`` and ``onejet``, the same runs as release 1.2, so that the
   figures compare like for like. None of the three holds a score of -512.
 * The reach check is printed and not judged, because a fix uses spares up.
+* The four-state reset check also runs on ECO 2's routed netlist
+  (``tools/xcheck.sh`` with ``NETLIST``), with the kit's cell models from X.
+  ECO 2's bench patch leaves the scan outputs out there, because in the
+  netlist they are the chain ends, which the functional reset need not
+  clear (its first netlist run reported ``scan_out[3:0]`` unknown). It
+  failed on a copy of the netlist whose ``out_valid`` register has an
+  undriven ``D``.
 
 ECO 2's bench patch also corrects the core period. The bench converted
 ``period_ns`` to picoseconds by adding a half before a cast that already
