@@ -248,10 +248,22 @@ on the RTL of the first integration, before the ring forwarding fix.
      - 13,974
      - 62.9%
 
+   * - 21, release 1.3 build from a fresh clone (``17_release13.rst``)
+     - ``84b1abe``
+     - four whole sign-off runs, ECO 2's with ``--release``
+     - +9.5 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     -
+     - 0
+     - 91,739
+     - 13,974
+     - 62.9%
+
 The power ratios of the frozen design are in ``06_power_ratio.rst``, the
 hand-off views and their read-back in ``07_views.rst``, the outline change
 in ``08_outline.rst``, the two-level clock plan with its power ratios in
 ``10_unit_gates.rst``, release 1.0 in ``11_release.rst``, ECO 1 in
 ``12_eco1.rst``, release 1.1 in ``13_release11.rst``, and the spare base of
 release 1.2 with its trial fix in ``14_spare.rst``, release 1.2 in
-``15_release12.rst``, and ECO 2 in ``16_eco2.rst``.
+``15_release12.rst``, ECO 2 in ``16_eco2.rst``, and release 1.3 in ``17_release13.rst``.
