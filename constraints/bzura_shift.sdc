@@ -1,3 +1,13 @@
+# CORE PERIOD
+# Releases 1.0 to 1.3 run the core clock at 693 ps. The fast grade (release 2.0) gives its period
+# once, as FAST_PERIOD_PS in the Makefile; its flow stages and its sign-off configuration pass it on
+# in BZURA_CORE_PERIOD_PS. The crossings below are bounded by the same period.
+if {[info exists ::env(BZURA_CORE_PERIOD_PS)]} {
+  set core_period $::env(BZURA_CORE_PERIOD_PS)
+} else {
+  set core_period 693
+}
+
 # CLOCKS
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
@@ -57,10 +67,10 @@ set_output_delay {*}$ring_clock -min 0 $ring_outputs
 # CLOCK CROSSINGS
 # Core to ring: synchronized core reset, handshake and read pointer (Gray) into two-flop synchronizers.
 # The bound of one core period keeps the bits of a Gray pointer within one code of each other.
-set_max_delay -ignore_clock_latency 693 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks ring_clk]
 # Ring to core: synchronized ring reset, handshake and write pointer (Gray), and the FIFO entries, which
 # are read only once the synchronized pointer shows them written. Bounded as above.
-set_max_delay -ignore_clock_latency 693 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks clk]
 # The clocks are asynchronous, so no hold relation exists from clk to ring_clk
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Likewise from ring_clk to clk

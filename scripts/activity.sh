@@ -8,6 +8,7 @@ out=${ACTIVITY_DIR:-build/bzura/activity}
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 bench=${BENCH:-tb/bzura_tb.sv}
 runs=${RUNS:-workload empty onejet}
+period_ps=${PERIOD_PS:-693}                     # the core period: 693 ps, or the fast grade's
 verilate=${VERILATE:-verilator}                 # the simulator's Verilator-compatible front end
 
 if [ ! -f "$netlist" ]; then
@@ -43,20 +44,20 @@ fi
 
 # WINDOW
 # From the first constituent word of the workload run, which all runs share.
-# The rising edge of core cycle c is at (2 c + 1) x 0.3465 ns.
+# The rising edge of core cycle c is at (2 c + 1) half periods (0.3465 ns at 693 ps).
 first=$(grep -v '^//' tests/cases/workload/core.hex | awk '{ bit = substr($1, 9, 1); if (index("13579bdfBDF", bit)) { print substr($1, 1, 8); exit } }')
 if [ -z "$first" ]; then
   echo "FAIL no constituent word in tests/cases/workload/core.hex"
   exit 1
 fi
-from_ns=$(( ( (2 * 16#$first + 1) * 3465 ) / 10000 ))
+from_ns=$(( ( (2 * 16#$first + 1) * period_ps * 5 ) / 10000 ))
 echo "activity from $from_ns ns (core cycle $((16#$first)))"
 
 # RUNS
 status=0
 for name in $runs; do
   rm -f "$out/$name.saif"
-  "$out/obj/bench" +test="$name" +period_ns=0.693 +activity="$out/$name.saif" +activity_from_ns=$from_ns +verilator+rand+reset+2 \
+  "$out/obj/bench" +test="$name" +period_ns=$(printf "0.%03d" "$period_ps") +activity="$out/$name.saif" +activity_from_ns=$from_ns +verilator+rand+reset+2 \
     > "$out/$name.log" 2>&1
   code=$?
   last=$(grep -v '^- ' "$out/$name.log" | tail -n 1)

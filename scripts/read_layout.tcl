@@ -47,7 +47,8 @@ if {[info exists release_tied_gates] && $release_tied_gates} {
   }
 }
 set ::flow_scan_free 0
-set ::clock_tree_built 1
+# A placed layout without its tree is timed with ideal clocks (IDEAL_CLOCKS=1)
+set ::clock_tree_built [expr {!([info exists ::env(IDEAL_CLOCKS)] && $::env(IDEAL_CLOCKS))}]
 read_sdc $func_sdc
 
 # PARASITICS
