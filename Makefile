@@ -129,11 +129,13 @@ ci-function:
 ci-early: $(BUILD)/2_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/2_place.def --out build/signoff/ci-early
 
-# Release 1.0, ECO 1, the spare base and ECO 2 are built through routing beside sign-off's function
-# checks. The spare base has ECO 1's function, so ECO 1's function checks stand for it.
+# Release 1.0, ECO 1, the spare base, ECO 2 and the fast grade are built through routing beside
+# sign-off's function checks. The spare base has ECO 1's function and the fast grade ECO 2's RTL, so
+# those function checks stand for them.
 CI_SIGNOFF_JOBS ?= 4
 ci: cases eco1-cases eco2-cases
-	$(MAKE) -j 4 -O SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) ci-function ci-eco1-function ci-eco2-function ci-layouts
+	$(MAKE) -j 4 -O SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) ci-function ci-eco1-function ci-eco2-function ci-layouts \
+		ci-fast-layout
 
 ci-layouts: check-floorplan ci-early check-routed equiv eco1-check-routed spare-check-routed ci-spare-frozen \
 	eco2-check-routed ci-eco2-frozen eco2-equiv eco2-layer-diff
@@ -166,21 +168,22 @@ own-checks: check-clock check-gating check-slvt check-power xcheck equiv scan-sh
 
 # SIGN-OFF
 # Every release from the clean build to GDS, then the sign-off run of each configuration with its own
-# checks: release 1.0 (bzura), 1.1 (bzura_eco1), 1.2 (bzura_spare) and 1.3 (bzura_eco2). The runs go
-# one at a time, because two whole runs at eight jobs each were killed by the kernel for memory, and
-# each release's own checks go beside the next run. The newest configuration runs with the release
-# bars. A failing run or check is written down and the rest go on, and the target fails at the end.
+# checks: release 1.0 (bzura), 1.1 (bzura_eco1), 1.2 (bzura_spare), 1.3 (bzura_eco2) and 2.0 (bzura_fast).
+# The runs go one at a time, because two whole runs at eight jobs each were killed by the kernel for
+# memory, and each release's own checks go beside the next run. The newest configuration runs with the
+# release bars. A failing run or check is written down and the rest go on, and the target fails at the end.
 SIGNOFF_RELEASE ?= --release
 SIGNOFF_STATUS := build/signoff/status
 
-.PHONY: signoff-run-bzura signoff-run-eco1 signoff-run-spare signoff-run-eco2 \
-	signoff-checks-bzura signoff-checks-eco1 signoff-checks-spare signoff-checks-eco2
+.PHONY: signoff-run-bzura signoff-run-eco1 signoff-run-spare signoff-run-eco2 signoff-run-fast \
+	signoff-checks-bzura signoff-checks-eco1 signoff-checks-spare signoff-checks-eco2 signoff-checks-fast
 
 signoff:
-	$(MAKE) $(BUILD)/final.gds eco1-cases eco1-gds eco1-synth spare-gds eco2-cases eco2-gds eco2-synth
+	$(MAKE) $(BUILD)/final.gds eco1-cases eco1-gds eco1-synth spare-gds eco2-cases eco2-gds eco2-synth fast-gds
 	rm -rf $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) -j 2 -O signoff-checks-bzura signoff-checks-eco1 signoff-checks-spare signoff-checks-eco2
+	$(MAKE) -j 2 -O signoff-checks-bzura signoff-checks-eco1 signoff-checks-spare signoff-checks-eco2 \
+		signoff-checks-fast
 	@failed=$$(cat $(SIGNOFF_STATUS)/*.failed 2>/dev/null); \
 	if [ -n "$$failed" ]; then echo "signoff: failed:"; echo "$$failed"; exit 1; fi; \
 	echo "signoff: every sign-off run and own check passed"
@@ -198,8 +201,12 @@ signoff-run-spare: | signoff-run-eco1
 	$(SIGNOFF) run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/bzura_spare $(call signoff_mark,bzura_spare sign-off run)
 
 signoff-run-eco2: | signoff-run-spare
-	$(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) --out build/signoff/bzura_eco2 \
-		$(call signoff_mark,bzura_eco2 sign-off run $(SIGNOFF_RELEASE))
+	$(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/bzura_eco2 \
+		$(call signoff_mark,bzura_eco2 sign-off run)
+
+signoff-run-fast: | signoff-run-eco2
+	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) --out build/signoff/bzura_fast \
+		$(call signoff_mark,bzura_fast sign-off run $(SIGNOFF_RELEASE))
 
 signoff-checks-bzura: | signoff-run-bzura
 	$(MAKE) -k own-checks $(call signoff_mark,release 1.0 own checks)
@@ -212,6 +219,9 @@ signoff-checks-spare: | signoff-run-spare
 
 signoff-checks-eco2: | signoff-run-eco2
 	$(MAKE) -k eco2-own-checks $(call signoff_mark,release 1.3 own checks)
+
+signoff-checks-fast: | signoff-run-fast
+	$(MAKE) -k fast-own-checks $(call signoff_mark,release 2.0 own checks)
 
 release10-signoff: $(BUILD)/final.gds
 	@status=0; \
@@ -756,3 +766,207 @@ eco2-check-routed: $(ECO2_LAYOUT)/7_eco.odb
 	@grep -h '^ok\|check:' $(ECO2)/reports/check_routed_outline.log
 
 eco2: eco2-cases eco2-layout eco2-gds eco2-signoff
+
+# FAST GRADE (RELEASE 2.0)
+# Release 1.3's function (the RTL with ECO 1's and ECO 2's patches) implemented afresh from synthesis
+# at FAST_PERIOD_PS, on release 1.0's outline and pins, by release 1.0's stages in a build folder of
+# its own. The period is given here once: the stages and the SDCs read it from BZURA_CORE_PERIOD_PS,
+# and the settings that differ stand in flow/settings_fast.tcl, read when BZURA_GRADE is fast.
+FAST := build/fast
+FAST_ABS := $(abspath $(FAST))
+FAST_PERIOD_PS := 656
+FAST_ENV := BZURA_GRADE=fast BZURA_CORE_PERIOD_PS=$(FAST_PERIOD_PS)
+FAST_FLOW := $(FLOW_BACK) flow/settings_fast.tcl
+FAST_LAYOUT := $(FAST)/layout
+FAST_CONFIG := signoff/bzura_fast.toml
+
+.PHONY: fast fast-synth fast-floorplan fast-place fast-cts fast-groute fast-route fast-final fast-eco \
+	fast-layout fast-gds
+
+# $(call fast_stamp,NAME,FILES,SETTINGS)
+define fast_stamp
+$(FAST)/stamps/$(1).md5: $(2) FORCE
+	@mkdir -p $$(@D)
+	@new=$$$$(mktemp $$@.XXXXXX); { md5sum $(2); echo '$(3)'; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
+endef
+
+# $(call fast_pnr,SCRIPT)
+fast_pnr = $(FAST_ENV) $(call pnr_run_in,$(FAST),$(1))
+
+$(eval $(call fast_stamp,synth,$(ECO2_SRC)/.patched $(RTL) $(filter %_rtl.patch,$(ECO2_PATCHES)) tools/synth.tcl constraints/bzura_func.sdc tools/tools.mk,$(FAST_ENV) $(call synth_in,$(FAST_ABS))))
+$(eval $(call fast_stamp,floorplan,$(FAST)/synth.v $(BUILD)/1_floorplan.def flow/floorplan.tcl flow/scan_swap.tcl $(FAST_FLOW),$(call fast_pnr,flow/floorplan.tcl)))
+$(eval $(call fast_stamp,place,$(FAST)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/layout_image.tcl $(FAST_FLOW),$(call fast_pnr,flow/place.tcl)))
+$(eval $(call fast_stamp,cts,$(FAST)/2_place.odb flow/cts.tcl $(FAST_FLOW),$(call fast_pnr,flow/cts.tcl)))
+$(eval $(call fast_stamp,groute,$(FAST)/3_cts.odb flow/groute.tcl $(FAST_FLOW),$(call fast_pnr,flow/groute.tcl)))
+$(eval $(call fast_stamp,route,$(FAST)/4_groute.odb flow/route.tcl $(FAST_FLOW),$(call fast_pnr,flow/route.tcl)))
+$(eval $(call fast_stamp,final,$(FAST)/5_route.odb flow/final.tcl $(FAST_FLOW),$(call fast_pnr,flow/final.tcl)))
+$(eval $(call fast_stamp,eco,$(FAST)/6_final.odb flow/eco.tcl $(FAST_FLOW),$(call fast_pnr,flow/eco.tcl)))
+$(eval $(call fast_stamp,layout,$(FAST)/eco/7_eco.odb flow/spare.tcl $(FAST_FLOW),$(call fast_pnr,flow/spare.tcl)))
+
+fast-synth: $(FAST)/synth.v
+fast-floorplan: $(FAST)/1_floorplan.odb
+fast-place: $(FAST)/2_place.odb
+fast-cts: $(FAST)/3_cts.odb
+fast-groute: $(FAST)/4_groute.odb
+fast-route: $(FAST)/5_route.odb
+fast-final: $(FAST)/6_final.odb
+fast-eco: $(FAST)/eco/7_eco.odb
+fast-layout: $(FAST_LAYOUT)/7_eco.odb
+fast-gds: $(FAST)/final.gds
+
+# $(call fast_logged,LOG,COMMAND)
+fast_logged = mkdir -p $(FAST)/logs && ( $(2) ) > $(FAST)/logs/$(1).log 2>&1 \
+	|| { tail -n 40 $(FAST)/logs/$(1).log; exit 1; }
+
+$(FAST)/synth.v: $(FAST)/stamps/synth.md5
+	$(call fast_logged,synth,cd $(ECO2_SRC) && $(FAST_ENV) $(call synth_in,$(FAST_ABS)))
+
+$(FAST)/1_floorplan.odb: $(FAST)/stamps/floorplan.md5
+	$(call fast_logged,1_floorplan,$(call fast_pnr,flow/floorplan.tcl))
+
+$(FAST)/2_place.odb: $(FAST)/stamps/place.md5
+	$(call fast_logged,2_place,$(call fast_pnr,flow/place.tcl))
+	$(call fast_logged,2_place_image,DEF=$(FAST)/2_place.def IMAGE=$(FAST)/reports/2_place.png \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/layout_image.tcl)
+
+$(FAST)/3_cts.odb: $(FAST)/stamps/cts.md5
+	$(call fast_logged,3_cts,$(call fast_pnr,flow/cts.tcl))
+
+$(FAST)/4_groute.odb: $(FAST)/stamps/groute.md5
+	$(call fast_logged,4_groute,$(call fast_pnr,flow/groute.tcl))
+
+$(FAST)/5_route.odb: $(FAST)/stamps/route.md5
+	$(call fast_logged,5_route,$(call fast_pnr,flow/route.tcl))
+
+$(FAST)/6_final.odb: $(FAST)/stamps/final.md5
+	$(call fast_logged,6_final,$(call fast_pnr,flow/final.tcl))
+
+$(FAST)/eco/7_eco.odb: $(FAST)/stamps/eco.md5
+	$(call fast_logged,7_eco,$(call fast_pnr,flow/eco.tcl))
+	cp $(FAST)/reports/scan_chains.txt $(FAST)/eco/scan_chains.txt
+
+# The spare cells of release 1.2, placed by the spare stage on the grade's routed database
+$(FAST_LAYOUT)/7_eco.odb: $(FAST)/stamps/layout.md5
+	$(call fast_logged,spare_layout,START_DIR=$(FAST)/eco SPARE_DIR=$(FAST_LAYOUT) $(call fast_pnr,flow/spare.tcl))
+
+$(FAST)/final.gds: $(FAST_LAYOUT)/7_eco.odb flow/gds.py
+	$(call fast_logged,gds,$(PYTHON_EXE) flow/gds.py --def $(FAST_LAYOUT)/eco.def --out $@ \
+		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)))
+
+# Release 1.0's floorplan gives the grade its pins
+$(BUILD)/1_floorplan.def: $(BUILD)/1_floorplan.odb ;
+
+# FAST GRADE CHECKS
+FAST_VIEWS := $(FAST)/views
+.PHONY: fast-own-checks fast-equiv fast-check-routed fast-signoff fast-views fast-read-views fast-abstract-diff \
+	fast-at-693 fast-paths fast-map ci-fast-early ci-fast-layout
+
+# The routed flow gate and the outline check, on the grade's layout
+fast-check-routed: $(FAST_LAYOUT)/7_eco.odb
+	mkdir -p $(FAST)/reports
+	$(FAST_ENV) BUILD_DIR=$(FAST) THREADS=$(THREADS) DEF=$(FAST_LAYOUT)/eco.def SPEF_SLOW=$(FAST_LAYOUT)/eco_slow.spef \
+		SPEF_FAST=$(FAST_LAYOUT)/eco_fast.spef ECO_DRC=$(FAST_LAYOUT)/spare_drc.rpt \
+		$(OPENROAD) -no_init -exit scripts/check_routed.tcl > $(FAST)/reports/check_routed.log 2>&1; \
+		grep -E '^(ok|KNOWN|MISS|check_routed):' $(FAST)/reports/check_routed.log > $(FAST)/reports/check_routed.rpt; \
+		cat $(FAST)/reports/check_routed.rpt; grep -q '^check_routed: PASS' $(FAST)/reports/check_routed.rpt
+	$(FAST_ENV) STAGE=floorplan DEF=$(FAST)/1_floorplan.def $(OPENROAD) -exit flow/check_floorplan.tcl \
+		> $(FAST)/reports/check_floorplan.log 2>&1 || { grep -E 'MISS|Error' $(FAST)/reports/check_floorplan.log; exit 1; }
+	$(FAST_ENV) STAGE=place DEF=$(FAST)/2_place.def $(OPENROAD) -exit flow/check_floorplan.tcl \
+		> $(FAST)/reports/check_place.log 2>&1 || { grep -E 'MISS|Error' $(FAST)/reports/check_place.log; exit 1; }
+	$(FAST_ENV) STAGE=routed DEF=$(FAST_LAYOUT)/eco.def $(OPENROAD) -exit flow/check_floorplan.tcl \
+		> $(FAST)/reports/check_routed_outline.log 2>&1 || { grep -E 'MISS|Error' $(FAST)/reports/check_routed_outline.log; exit 1; }
+	@grep -h '^ok\|^chain\|check:' $(FAST)/reports/check_floorplan.log $(FAST)/reports/check_place.log \
+		$(FAST)/reports/check_routed_outline.log
+
+# The grade's routed netlist against the twice-patched RTL, with the stages of a synthesis at its period
+fast-equiv: $(FAST_LAYOUT)/7_eco.odb $(ECO2_SRC)/.patched
+	$(FAST_ENV) NETLIST=$(FAST_ABS)/layout/eco.v SYNTH_NETLIST=$(FAST_ABS)/synth.v EQUIV_DIR=$(FAST_ABS)/equiv \
+		THREADS=$(THREADS) $(ECO2_SRC)/tools/equiv.sh
+
+# Release 1.3's own checks against the same targets, on ECO 2's bench runs at the grade's period
+fast-own-checks: $(FAST_LAYOUT)/7_eco.odb $(ECO2_SRC)/.patched
+	@status=0; \
+	$(FAST_ENV) DEF=$(FAST_LAYOUT)/eco.def SPEF=$(FAST_LAYOUT)/eco_slow.spef $(OPENROAD) -no_init -exit \
+		scripts/clock_insertion.tcl || status=1; \
+	python3 scripts/gated_share.py $(FAST_LAYOUT)/eco.v || status=1; \
+	python3 scripts/slvt_share.py $(FAST_LAYOUT)/eco.v || status=1; \
+	{ PERIOD_PS=$(FAST_PERIOD_PS) NETLIST=$(FAST_ABS)/layout/eco.v ACTIVITY_DIR=$(FAST_ABS)/activity \
+		VERILATE="$(SIM_VERILATE)" $(ECO2_SRC)/scripts/activity.sh && \
+	  $(FAST_ENV) DEF=$(FAST_LAYOUT)/eco.def SPEF=$(FAST_LAYOUT)/eco_slow.spef ACTIVITY_DIR=$(FAST)/activity \
+		$(OPENROAD) -no_init -exit scripts/power_ratio.tcl; } || status=1; \
+	BUILD=$(FAST_ABS)/xcheck $(ECO2_SRC)/tools/xcheck.sh || status=1; \
+	NETLIST=$(FAST_ABS)/layout/eco.v BUILD=$(FAST_ABS)/xcheck_netlist $(ECO2_SRC)/tools/xcheck.sh || status=1; \
+	$(MAKE) fast-equiv || status=1; \
+	NETLIST=$(FAST_ABS)/layout/eco.v CHAINS=$(FAST_ABS)/layout/scan_chains.txt SCAN_DIR=$(FAST_ABS)/scan_shift \
+		$(ECO2_SRC)/tools/scan_shift.sh || status=1; \
+	$(FAST_ENV) STAGE=routed DEF=$(FAST_LAYOUT)/eco.def $(OPENROAD) -exit flow/check_floorplan.tcl \
+		> $(FAST)/check_routed_outline.log 2>&1 || status=1; \
+	grep -h '^ok\|check:\|MISS' $(FAST)/check_routed_outline.log; \
+	python3 scripts/spares.py reach $(FAST_LAYOUT)/eco.def || status=1; \
+	$(MAKE) fast-at-693 || status=1; \
+	if [ $$status -ne 0 ]; then echo "fast-own-checks: a check failed, see above"; fi; \
+	exit $$status
+
+# The grade's routed layout timed at release 1.3's 693 ps, on sign-off's extracted parasitics at SS
+FAST_SIGNOFF_SPEF ?= build/signoff/bzura_fast/parasitics/SS.spef
+fast-at-693: $(FAST_LAYOUT)/7_eco.odb
+	BZURA_CORE_PERIOD_PS=693 DEF=$(FAST_LAYOUT)/eco.def SPEF=$(FAST_SIGNOFF_SPEF) \
+		$(OPENROAD) -no_init -exit scripts/slack_at_period.tcl
+
+# The worst setup paths of the grade by family, at placement (ideal clocks), after the tree and routed
+fast-paths: $(FAST_LAYOUT)/7_eco.odb
+	$(FAST_ENV) IDEAL_CLOCKS=1 DEF=$(FAST)/2_place.def REPORT=$(FAST)/reports/2_place_paths.rpt \
+		$(OPENROAD) -no_init -exit scripts/path_families.tcl > $(FAST)/logs/paths_place.log 2>&1
+	$(FAST_ENV) DEF=$(FAST)/3_cts.def REPORT=$(FAST)/reports/3_cts_paths.rpt \
+		$(OPENROAD) -no_init -exit scripts/path_families.tcl > $(FAST)/logs/paths_cts.log 2>&1
+	$(FAST_ENV) DEF=$(FAST_LAYOUT)/eco.def SPEF=$(FAST_LAYOUT)/eco_slow.spef REPORT=$(FAST)/reports/routed_paths.rpt \
+		$(OPENROAD) -no_init -exit scripts/path_families.tcl > $(FAST)/logs/paths_routed.log 2>&1
+	@head -4 $(FAST)/reports/2_place_paths.rpt $(FAST)/reports/3_cts_paths.rpt $(FAST)/reports/routed_paths.rpt
+
+fast-map: $(FAST_LAYOUT)/7_eco.odb
+	python3 scripts/spares.py map $(FAST_LAYOUT)/eco.def doc/spare_map_fast.txt
+
+# SIGN-OFF
+fast-signoff: $(FAST)/final.gds $(ECO2_SRC)/.patched
+	@status=0; \
+	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) $(FAST_SIGNOFF_FLAGS) --out build/signoff/bzura_fast || status=1; \
+	$(MAKE) -k fast-own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "fast-signoff: the sign-off run or an own check failed, see above"; fi; \
+	exit $$status
+
+# VIEWS
+fast-views: $(FAST)/final.gds
+	rm -rf $(FAST_VIEWS)
+	$(call fast_logged,views_lef,ECO_DIR=$(FAST_LAYOUT) $(call fast_pnr,flow/views.tcl))
+	$(call fast_logged,views_ss,ECO_DIR=$(FAST_LAYOUT) CORNER=slow $(call fast_pnr,flow/views_timing.tcl))
+	$(call fast_logged,views_ff,ECO_DIR=$(FAST_LAYOUT) CORNER=fast $(call fast_pnr,flow/views_timing.tcl))
+	$(call fast_logged,views_sdc_func_ss,ECO_DIR=$(FAST_LAYOUT) CORNER=slow MODE=func $(call fast_pnr,flow/views_sdc.tcl))
+	$(call fast_logged,views_sdc_shift_ss,ECO_DIR=$(FAST_LAYOUT) CORNER=slow MODE=shift $(call fast_pnr,flow/views_sdc.tcl))
+	$(call fast_logged,views_sdc_func_ff,ECO_DIR=$(FAST_LAYOUT) CORNER=fast MODE=func $(call fast_pnr,flow/views_sdc.tcl))
+	$(call fast_logged,views_sdc_shift_ff,ECO_DIR=$(FAST_LAYOUT) CORNER=fast MODE=shift $(call fast_pnr,flow/views_sdc.tcl))
+	cp $(FAST_LAYOUT)/eco_slow.spef $(FAST_VIEWS)/bzura_ss.spef
+	cp $(FAST_LAYOUT)/eco_fast.spef $(FAST_VIEWS)/bzura_ff.spef
+	cp $(FAST)/final.gds $(FAST_VIEWS)/bzura.gds
+
+fast-read-views:
+	$(FAST_ENV) $(MAKE) read-views VIEWS=$(FAST_VIEWS) READBACK=$(FAST)/readback
+
+# The abstract must be release 1.0's file
+fast-abstract-diff:
+	diff $(VIEWS)/bzura.lef $(FAST_VIEWS)/bzura.lef > $(FAST)/abstract.diff; status=$$?; \
+	cat $(FAST)/abstract.diff; \
+	if [ $$status -eq 0 ]; then echo "fast-abstract-diff: bzura.lef equals release 1.0's"; \
+	else echo "fast-abstract-diff: FAIL bzura.lef differs from release 1.0's"; exit 1; fi
+
+# CONTINUOUS INTEGRATION
+ci-fast-early: $(FAST)/2_place.odb
+	$(SIGNOFF) run $(FAST_CONFIG) --early $(FAST)/2_place.def --out build/signoff/ci-fast-early
+
+ci-fast-layout: ci-fast-early fast-check-routed fast-equiv
+
+# RELEASE HASHES
+# Releases 1.0 to 1.3 rebuild to the netlists and DEFs of their release builds (runs/17_release13.rst)
+.PHONY: release-hashes
+release-hashes: $(BUILD)/eco/7_eco.odb $(ECO1_LAYOUT)/7_eco.odb $(SPARE_LAYOUT)/7_eco.odb $(ECO2_LAYOUT)/7_eco.odb
+	md5sum -c tests/cases/release_hashes.md5

@@ -52,6 +52,14 @@ set core_height [expr {2.16 * round($core_height / 2.16)}]
 set core_width [expr {0.432 * round($core_area / $core_height / 0.432)}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+# A grade on a fixed outline (flow/settings_fast.tcl) takes that die and its core instead
+if {[info exists fixed_die]} {
+  lassign $fixed_die die_width die_height
+  set core_width [expr {$die_width - 2 * $core_margin}]
+  set core_height [expr {$die_height - 2 * $core_margin}]
+  puts [format "core size: fixed die %.3f x %.3f um, utilization %.1f%% planned by this netlist" \
+    $die_width $die_height [expr {100.0 * ($cell_area * $cell_growth + $macro_area) / ($core_width * $core_height)}]]
+}
 puts [format "core size: cells %.0f um2 (x%.3f), macros %.0f um2, core %.2f x %.2f um" \
   $cell_area $cell_growth $macro_area $core_width $core_height]
 
@@ -136,30 +144,83 @@ set east_high [expr {$core_top - $dense_height - 2 * $macro_halo}]
 set south_low [expr {$core_left + $store_width + 2 * $macro_halo}]
 set south_high [expr {$core_right - $dense_width - 2 * $macro_halo}]
 
-set_io_pin_constraint -pin_names {clk rst_n} -region top:[expr {$centre_x - 4}]-[expr {$centre_x + 4}]
-set_io_pin_constraint -pin_names [concat in_valid [port_names {in_data[*]}]] \
-  -region left:[expr {max($west_low, $centre_y - 24)}]-[expr {min($west_high, $centre_y + 24)}]
-set_io_pin_constraint -pin_names [concat out_valid [port_names {out_data[*]}]] \
-  -region right:$east_low-$east_high
-set ring_ports [concat ring_clk ring_rst_n ring_in_valid ring_out_valid scan_en \
-  [port_names {ring_in_data[*]}] [port_names {ring_out_data[*]}]]
-set_io_pin_constraint -pin_names $ring_ports -region bottom:[expr {$centre_x - 40}]-[expr {$centre_x + 40}]
-
-# Chain i takes the i-th stripe from the west and enters and leaves it at the south edge, where
-# its pins sit a quarter of the stripe in from either side. Chain 15 (ring_clk) sits by the ring pins.
-set stripe [expr {($south_high - $south_low) / ($scan_chains - 1)}]
-for {set chain 0} {$chain < $scan_chains - 1} {incr chain} {
-  set west [expr {$south_low + $chain * $stripe}]
-  place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_vertical \
-    -location [list [expr {$west + 0.25 * $stripe}] 0] -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_vertical \
-    -location [list [expr {$west + 0.75 * $stripe}] 0] -force_to_die_boundary
+# A grade on a fixed outline copies every signal pin from the floorplan of release 1.0, so that its
+# abstract keeps the same pins; the copy is compared with its source box by box.
+proc def_signal_pins {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set pins {}
+  set section [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
+  foreach entry [split $section ";"] {
+    if {[regexp {^\s*-\s+(\S+)\s+\+\s+NET\s.*\+\s+USE\s+SIGNAL\s.*\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+N\s*$} \
+           $entry -> name layer x1 y1 x2 y2 x y]} {
+      lappend pins [list $name $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    }
+  }
+  return $pins
 }
-place_pin -pin_name "scan_in\[$scan_ring_chain\]" -layer $pin_layer_vertical \
-  -location [list [expr {$centre_x - 44}] 0] -force_to_die_boundary
-place_pin -pin_name "scan_out\[$scan_ring_chain\]" -layer $pin_layer_vertical \
-  -location [list [expr {$centre_x - 42}] 0] -force_to_die_boundary
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+if {[info exists pin_source_def]} {
+  set source_pins [def_signal_pins $pin_source_def]
+  if {[llength $source_pins] == 0} {
+    error "floorplan: no signal pin read from $pin_source_def"
+  }
+  foreach pin $source_pins {
+    lassign $pin name layer x1 y1 x2 y2
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]] \
+      -pin_size [list [expr {double($x2 - $x1) / $dbu}] [expr {double($y2 - $y1) / $dbu}]]
+  }
+  set copied 0
+  foreach pin $source_pins {
+    lassign $pin name layer x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: release 1.0's pin $name is not a port of this netlist"
+    }
+    set boxes [lmap bpin [$bterm getBPins] { lmap box [$bpin getBoxes] { list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] } }]
+    if {$boxes ne [list [list [list $layer $x1 $y1 $x2 $y2]]]} {
+      error "floorplan: pin $name is at $boxes, release 1.0 has $layer $x1 $y1 $x2 $y2"
+    }
+    incr copied
+  }
+  set signal_ports 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signal_ports
+    }
+  }
+  if {$copied != $signal_ports} {
+    error "floorplan: $copied pins copied for $signal_ports signal ports"
+  }
+  puts "floorplan: $copied signal pins copied from $pin_source_def, each equal to its source"
+} else {
+  set_io_pin_constraint -pin_names {clk rst_n} -region top:[expr {$centre_x - 4}]-[expr {$centre_x + 4}]
+  set_io_pin_constraint -pin_names [concat in_valid [port_names {in_data[*]}]] \
+    -region left:[expr {max($west_low, $centre_y - 24)}]-[expr {min($west_high, $centre_y + 24)}]
+  set_io_pin_constraint -pin_names [concat out_valid [port_names {out_data[*]}]] \
+    -region right:$east_low-$east_high
+  set ring_ports [concat ring_clk ring_rst_n ring_in_valid ring_out_valid scan_en \
+    [port_names {ring_in_data[*]}] [port_names {ring_out_data[*]}]]
+  set_io_pin_constraint -pin_names $ring_ports -region bottom:[expr {$centre_x - 40}]-[expr {$centre_x + 40}]
+
+  # Chain i takes the i-th stripe from the west and enters and leaves it at the south edge, where
+  # its pins sit a quarter of the stripe in from either side. Chain 15 (ring_clk) sits by the ring pins.
+  set stripe [expr {($south_high - $south_low) / ($scan_chains - 1)}]
+  for {set chain 0} {$chain < $scan_chains - 1} {incr chain} {
+    set west [expr {$south_low + $chain * $stripe}]
+    place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_vertical \
+      -location [list [expr {$west + 0.25 * $stripe}] 0] -force_to_die_boundary
+    place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_vertical \
+      -location [list [expr {$west + 0.75 * $stripe}] 0] -force_to_die_boundary
+  }
+  place_pin -pin_name "scan_in\[$scan_ring_chain\]" -layer $pin_layer_vertical \
+    -location [list [expr {$centre_x - 44}] 0] -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$scan_ring_chain\]" -layer $pin_layer_vertical \
+    -location [list [expr {$centre_x - 42}] 0] -force_to_die_boundary
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 
 # TAPS
 # Rows stop a halo short of every macro, which keeps the pin edges clear of cells

@@ -69,3 +69,10 @@ set hold_slack_margin 10                       ;# ps
 set signal_layers M2-M7
 set top_signal_layer M7
 set layer_adjustment 0.25
+
+# GRADE
+# The fast grade (release 2.0) runs these stages in a build folder of its own, with BZURA_GRADE set
+# to fast, and changes only the settings in flow/settings_fast.tcl.
+if {[info exists ::env(BZURA_GRADE)] && $::env(BZURA_GRADE) eq "fast"} {
+  source flow/settings_fast.tcl
+}

@@ -32,3 +32,9 @@ foreach vt $vt_flavours {
   lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 set extraction_rules $platform_dir/rcx_patterns.rules
+
+# GRADE
+# As at the end of flow/settings.tcl, for the settings of the later stages
+if {[info exists ::env(BZURA_GRADE)] && $::env(BZURA_GRADE) eq "fast"} {
+  source flow/settings_fast.tcl
+}
