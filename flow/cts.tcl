@@ -173,58 +173,14 @@ proc place_at_loads {inst pins} {
   $inst setPlacementStatus PLACED
 }
 
-# The module whose registers a clock pin clocks: the register's own, or for a register gate, that of
-# the first register behind it
-proc clocked_module {iterm} {
-  set inst [$iterm getInst]
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set gated [[$inst findITerm GCLK] getNet]
-    if {$gated ne "NULL"} {
-      foreach load [load_pins $gated] {
-        if {![string match ICG* [[[$load getInst] getMaster] getName]]} {
-          set inst [$load getInst]
-          break
-        }
-      }
-    }
-  }
-  regsub {\.[^.]*$} [$inst getName] {} module
-  return $module
-}
-
-# The loads of a gate by quadrant: each pin by its own place, or with unit_gate_split = module (the
-# fast grade), each module's pins together in the quadrant that holds most of them, so that the
-# registers of one module, such as a MAC lane across the centre line, hang on one copy of the gate.
-proc quadrant_groups {pins} {
-  set groups [dict create]
-  if {![info exists ::unit_gate_split] || $::unit_gate_split ne "module"} {
-    foreach iterm $pins {
-      dict lappend groups [quadrant_of {*}[pin_location $iterm]] $iterm
-    }
-    return $groups
-  }
-  set modules [dict create]
-  foreach iterm $pins {
-    dict lappend modules [clocked_module $iterm] $iterm
-  }
-  dict for {module members} $modules {
-    set votes [dict create 0 0 1 0 2 0 3 0]
-    foreach iterm $members {
-      dict incr votes [quadrant_of {*}[pin_location $iterm]]
-    }
-    set quadrant [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
-    foreach iterm $members {
-      dict lappend groups $quadrant $iterm
-    }
-  }
-  return $groups
-}
-
 # Placement puts a gate between its enable's driver and its loads, so each gate moves to the middle of
 # the loads that it keeps
 foreach gate $unit_gates {
   set gated_net [[$gate findITerm GCLK] getNet]
-  set groups [quadrant_groups [load_pins $gated_net]]
+  set groups [dict create]
+  foreach iterm [load_pins $gated_net] {
+    dict lappend groups [quadrant_of {*}[pin_location $iterm]] $iterm
+  }
   set kept [lindex [lsort -integer -decreasing -stride 2 -index 1 \
     [concat {*}[dict map {quadrant pins} $groups {llength $pins}]]] 0]
   dict for {quadrant pins} $groups {

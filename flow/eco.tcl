@@ -58,6 +58,12 @@ global_route -start_incremental
 if {[worst_slack max] < 0} {
   repair_timing -setup -setup_margin $setup_slack_margin
 }
+# A grade with vt_swap_margin set buys setup margin here, on the extracted wires, by threshold swaps
+# alone. They keep every footprint and so the utilization. The last gasp is left out, because it
+# copies clock-tree buffers.
+if {[info exists vt_swap_margin] && [worst_slack max] < $vt_swap_margin} {
+  repair_timing -setup -setup_margin $vt_swap_margin -sequence vt_swap -skip_last_gasp
+}
 if {[worst_slack min] < $eco_hold_margin} {
   repair_timing -hold -hold_margin $eco_hold_margin
 }

@@ -9,14 +9,10 @@
 set fixed_die {269.568 133.92}
 set pin_source_def build/bzura/1_floorplan.def
 
-# CLOCK TREE
-# A unit gate's copy in each quadrant takes the clock pins of whole modules, each in the quadrant that
-# holds most of its pins, so that a MAC lane across the centre line hangs on one copy (the plan's
-# measure P1: the worst paths of the first run at 656 ps ran between two copies).
-set unit_gate_split module
-
 # TIMING REPAIR
-# Repair after the tree and at global route works to this setup margin rather than to zero, so that
-# sizing and the threshold flavours (SLVT at most 32% of cells) buy the margin that extraction and
-# sign-off take (the plan's measure P2: the first run ended at +4.0 ps at sign-off).
+# Repair after the tree and at global route aims 15 ps past zero, and the ECO stage then swaps
+# thresholds alone, on the extracted wires, up to the same margin (the plan's measure P2). Swaps keep
+# each cell's footprint, so the routed utilization stays within 62 +/- 1% on the fixed die. Swaps
+# after the tree and at global route gained nothing once routed, and at 30 ps they left -7.5 ps.
 set setup_slack_margin 15                      ;# ps
+set vt_swap_margin 15                          ;# ps
