@@ -860,7 +860,7 @@ $(BUILD)/1_floorplan.def: $(BUILD)/1_floorplan.odb ;
 # FAST GRADE CHECKS
 FAST_VIEWS := $(FAST)/views
 .PHONY: fast-own-checks fast-equiv fast-check-routed fast-signoff fast-views fast-read-views fast-abstract-diff \
-	fast-at-693 fast-paths fast-map ci-fast-early ci-fast-layout
+	fast-at-693 fast-paths fast-map fast-bench-at-period ci-fast-early ci-fast-layout
 
 # The routed flow gate and the outline check, on the grade's layout
 fast-check-routed: $(FAST_LAYOUT)/7_eco.odb
@@ -884,15 +884,17 @@ fast-equiv: $(FAST_LAYOUT)/7_eco.odb $(ECO2_SRC)/.patched
 	$(FAST_ENV) NETLIST=$(FAST_ABS)/layout/eco.v SYNTH_NETLIST=$(FAST_ABS)/synth.v EQUIV_DIR=$(FAST_ABS)/equiv \
 		THREADS=$(THREADS) $(ECO2_SRC)/tools/equiv.sh
 
-# Release 1.3's own checks against the same targets, on ECO 2's bench runs at the grade's period
+# Release 1.3's own checks against the same targets. The activity runs are ECO 2's workload, empty and
+# onejet runs at the grade's period, on the cases that the model draws at that period.
 fast-own-checks: $(FAST_LAYOUT)/7_eco.odb $(ECO2_SRC)/.patched
 	@status=0; \
 	$(FAST_ENV) DEF=$(FAST_LAYOUT)/eco.def SPEF=$(FAST_LAYOUT)/eco_slow.spef $(OPENROAD) -no_init -exit \
 		scripts/clock_insertion.tcl || status=1; \
 	python3 scripts/gated_share.py $(FAST_LAYOUT)/eco.v || status=1; \
 	python3 scripts/slvt_share.py $(FAST_LAYOUT)/eco.v || status=1; \
-	{ PERIOD_PS=$(FAST_PERIOD_PS) NETLIST=$(FAST_ABS)/layout/eco.v ACTIVITY_DIR=$(FAST_ABS)/activity \
-		VERILATE="$(SIM_VERILATE)" $(ECO2_SRC)/scripts/activity.sh && \
+	$(MAKE) fast-bench-at-period || status=1; \
+	{ PERIOD_PS=$(FAST_PERIOD_PS) RUN_DIR=$(FAST_ABS)/bench NETLIST=$(FAST_ABS)/layout/eco.v \
+		ACTIVITY_DIR=$(FAST_ABS)/activity VERILATE="$(SIM_VERILATE)" $(ECO2_SRC)/scripts/activity.sh && \
 	  $(FAST_ENV) DEF=$(FAST_LAYOUT)/eco.def SPEF=$(FAST_LAYOUT)/eco_slow.spef ACTIVITY_DIR=$(FAST)/activity \
 		$(OPENROAD) -no_init -exit scripts/power_ratio.tcl; } || status=1; \
 	BUILD=$(FAST_ABS)/xcheck $(ECO2_SRC)/tools/xcheck.sh || status=1; \
@@ -907,6 +909,11 @@ fast-own-checks: $(FAST_LAYOUT)/7_eco.odb $(ECO2_SRC)/.patched
 	$(MAKE) fast-at-693 || status=1; \
 	if [ $$status -ne 0 ]; then echo "fast-own-checks: a check failed, see above"; fi; \
 	exit $$status
+
+# ECO 2's locked bench on ECO 2's RTL at the grade's period, on cases that the unchanged model draws at
+# that period. It stands in for sign-off's bench, whose cases of ECO 2 are drawn at 693 ps (signoff/pending).
+fast-bench-at-period: $(ECO2_SRC)/.patched
+	PERIOD_PS=$(FAST_PERIOD_PS) SRC=$(ECO2_SRC) WORK=$(FAST)/bench scripts/bench_at_period.sh
 
 # The grade's routed layout timed at release 1.3's 693 ps, on sign-off's extracted parasitics at SS
 FAST_SIGNOFF_SPEF ?= build/signoff/bzura_fast/parasitics/SS.spef
@@ -963,10 +970,16 @@ fast-abstract-diff:
 ci-fast-early: $(FAST)/2_place.odb
 	$(SIGNOFF) run $(FAST_CONFIG) --early $(FAST)/2_place.def --out build/signoff/ci-fast-early
 
-ci-fast-layout: ci-fast-early fast-check-routed fast-equiv
+ci-fast-layout: fast-period-check ci-fast-early fast-check-routed fast-equiv fast-bench-at-period
 
 # RELEASE HASHES
 # Releases 1.0 to 1.3 rebuild to the netlists and DEFs of their release builds (runs/17_release13.rst)
 .PHONY: release-hashes
 release-hashes: $(BUILD)/eco/7_eco.odb $(ECO1_LAYOUT)/7_eco.odb $(SPARE_LAYOUT)/7_eco.odb $(ECO2_LAYOUT)/7_eco.odb
 	md5sum -c tests/cases/release_hashes.md5
+
+# The grade's period, as the Makefile gives it, against the sign-off configuration's and the limits'
+.PHONY: fast-period-check
+fast-period-check:
+	python3 scripts/period_check.py --period-ps $(FAST_PERIOD_PS) --config $(FAST_CONFIG) \
+		--limits signoff/bzura_fast.limits.toml --design eco/fast.json

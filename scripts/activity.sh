@@ -9,6 +9,7 @@ platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 bench=${BENCH:-tb/bzura_tb.sv}
 runs=${RUNS:-workload empty onejet}
 period_ps=${PERIOD_PS:-693}                     # the core period: 693 ps, or the fast grade's
+run_dir=${RUN_DIR:-.}                           # where the bench finds tests/cases
 verilate=${VERILATE:-verilator}                 # the simulator's Verilator-compatible front end
 
 if [ ! -f "$netlist" ]; then
@@ -55,10 +56,11 @@ echo "activity from $from_ns ns (core cycle $((16#$first)))"
 
 # RUNS
 status=0
+out=$(realpath "$out")
 for name in $runs; do
   rm -f "$out/$name.saif"
-  "$out/obj/bench" +test="$name" +period_ns=$(printf "0.%03d" "$period_ps") +activity="$out/$name.saif" +activity_from_ns=$from_ns +verilator+rand+reset+2 \
-    > "$out/$name.log" 2>&1
+  ( cd "$run_dir" && "$out/obj/bench" +test="$name" +period_ns=$(printf "0.%03d" "$period_ps") +activity="$out/$name.saif" \
+    +activity_from_ns=$from_ns +verilator+rand+reset+2 ) > "$out/$name.log" 2>&1
   code=$?
   last=$(grep -v '^- ' "$out/$name.log" | tail -n 1)
   echo "$name: $last"

@@ -15,7 +15,13 @@ set report_file $::env(REPORT)
 proc unit_of {name} {
   set parts [split $name .]
   if {[llength $parts] < 2} {
-    return port
+    if {[string match {clockgate$*} $name]} {
+      return "register gate"
+    }
+    if {[llength [get_ports -quiet [lindex [split $name /] 0]]]} {
+      return port
+    }
+    return top
   }
   set units [lsearch -all -inline -regexp [lrange $parts 0 end-1] {^u_}]
   if {[llength $units] == 0} {
@@ -75,7 +81,8 @@ foreach entry [lsort -real -index 2 [lmap {key value} $families { list $key {*}$
 puts $out ""
 puts $out [format "%4s %8s %5s %8s %8s  %s" rank "slack" depth launch capture "startpoint -> endpoint"]
 set rank 0
-foreach end [lrange $ends 0 [expr {$path_count - 1}]] {
+set worst_ends [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack]
+foreach end [lrange $worst_ends 0 [expr {$path_count - 1}]] {
   incr rank
   set start [get_property $end startpoint]
   set stop [get_property $end endpoint]

@@ -1,0 +1,54 @@
+"""Holds the fast grade's core period, given once in the Makefile, to the copies that sign-off reads."""
+import argparse
+import json
+import sys
+import tomllib
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--period-ps', type=int, required=True)
+    parser.add_argument('--config', required=True)
+    parser.add_argument('--limits', required=True)
+    parser.add_argument('--design', required=True)
+    args = parser.parse_args()
+
+    found = []
+    with open(args.config, 'rb') as handle:
+        config = tomllib.load(handle)
+    modes = config.get('mode', [])
+    if not modes:
+        sys.exit(f'period-check: FAIL no [[mode]] in {args.config}')
+    for mode in modes:
+        value = mode.get('vars', {}).get('BZURA_CORE_PERIOD_PS')
+        if value is None:
+            sys.exit(f"period-check: FAIL mode {mode.get('name')} of {args.config} sets no BZURA_CORE_PERIOD_PS")
+        found.append((f"{args.config} mode {mode['name']}", int(value)))
+
+    with open(args.limits, 'rb') as handle:
+        limits = tomllib.load(handle)
+    clocks = [clock for clock in limits.get('timing', {}).get('clock', []) if clock.get('name') == 'clk']
+    if not clocks:
+        sys.exit(f'period-check: FAIL no clk entry in {args.limits}')
+    for clock in clocks:
+        found.append((f'{args.limits} clk', round(clock['period_ns'] * 1000)))
+
+    with open(args.design) as handle:
+        design = json.load(handle)
+    for clock in design['clocks']:
+        if clock['port'] == 'clk':
+            found.append((f'{args.design} clk period', round(clock['period_ns'] * 1000)))
+            found.append((f'{args.design} clk target', round(clock['target_ns'] * 1000)))
+
+    wrong = [(where, value) for where, value in found if value != args.period_ps]
+    for where, value in found:
+        print(f"period-check: {'ok  ' if value == args.period_ps else 'MISS'} {where}: {value} ps")
+    if wrong:
+        print(f'period-check: FAIL {len(wrong)} of {len(found)} differ from FAST_PERIOD_PS = {args.period_ps} ps')
+        return 1
+    print(f'period-check: PASS {len(found)} copies equal FAST_PERIOD_PS = {args.period_ps} ps')
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
