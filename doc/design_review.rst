@@ -468,3 +468,87 @@ with placement parasitics and the fix applied in memory.
      - Reach stays the spare base's property. ECO 2's build prints it and
        does not judge it, as for the trial fix.
      - ``make eco2-map`` (``runs/16_eco2.rst``)
+
+Release 2.0 (the fast grade)
+----------------------------
+
+The plan of the fast grade (``doc/spec.rst``, Release 2.0) was read by a
+fresh reviewer with run 22's path reports and sign-off's timing reports.
+Run 23, the plan's first measures as written, was rebuilt while the review
+was under way, because ``make fast-own-checks`` depends on the layout and
+its settings had changed. The findings below were then applied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 37
+     - Measure P1 did not keep a lane on one copy of the array's unit gate.
+       Synthesis shares register gates across lanes (308 of 456 lane gates
+       clock flops of two lanes), and P1 took the module of a gate's first
+       flop. Lane (0, 3)'s ``weight[1]`` and ``product[11]`` stayed on
+       ``u_cell_q2`` and ``u_cell_q3``, and parent-level groups such as the
+       spine's 146 gate pins moved whole to one copy.
+     - high
+     - P1 is dropped. Splitting the shared gates would add 308 clock gates
+       on a die with no area to spare (row 39).
+     - run 23 (``runs/19_fast_closure.rst``): the worst path unchanged at
+       the tree stage
+   * - 38
+     - The expected gain of P1 did not follow from run 22. Ten of the
+       thirteen lane paths among the twenty worst already launch and capture
+       on one copy, with 38 to 65 ps between the arrivals, from leaf buffers
+       of different sizes (63.0 against 41.8 ps). Run 23's gain came from
+       P2's sizing.
+     - high
+     - Each measure is judged on its own, at the same other settings, in
+       runs 23 to 28.
+     - ``runs/19_fast_closure.rst``, the table of attempts
+   * - 39
+     - The routed utilization of run 23 was 63.15%, over the 62 +/- 1% of
+       the fixed die. The ECO stage's 825 hold buffers (+64.5 um2) and the
+       spares (+68 um2) come on top of the final stage's 62.76%. The plan
+       had no area budget.
+     - high
+     - Budget: at most 13,998 um2 of cells with taps at the routed layout
+       (63.0% with the SRAMs). P2 is limited to measures that keep the
+       budget, and ``make fast-check-routed`` runs on every attempt.
+     - ``make fast-check-routed`` (utilization), on each attempt and in CI
+   * - 40
+     - With P1, the latest clock sink at the tree stage was an SRAM at
+       369.2 ps, and the copies reached up to 127 um from their loads. P3
+       named no fallback.
+     - medium
+     - P1 is dropped, which leaves the tree as release 1.0 builds it. The
+       insertion delay is read on every routed attempt.
+     - ``scripts/clock_insertion.tcl`` in ``make fast-own-checks``
+   * - 41
+     - P1 moved flops to other copies behind the chains, which are stitched
+       before the tree, adding 867 scan hops across copies, where sign-off
+       reads hold up to 10 ps below the flow.
+     - medium
+     - P1 is dropped. Hold at FF is judged by sign-off on the chosen layout.
+     - sign-off's slack check in both modes, the shift through all 16
+       chains
+   * - 42
+     - The path report filed register-gate enables (``clockgate$_N``) as
+       ports, and the budget had no rows for ports, gate enables or SRAM
+       inputs. SRAM figures rest on typical-only views and were not marked
+       as estimates.
+     - low
+     - ``scripts/path_families.tcl`` names register gates apart. The budget
+       gains the three rows, and SRAM figures are marked as estimates.
+     - ``make fast-paths``; sign-off's port budgets
+   * - 43
+     - The period stands in the ``Makefile`` and again in the sign-off
+       configuration, with nothing tying them together.
+     - low
+     - ``make fast-period-check`` holds ``FAST_PERIOD_PS`` to the
+       configuration's modes, the limits and the design description. It
+       fails at 650 ps.
+     - ``make fast-period-check``, in CI

@@ -392,6 +392,62 @@ spares from ``doc/spare_map_eco2.txt``, which marks the 16 used. Near the
 score post units the nearest free ``NOR2``, ``AND2``, ``AOI22`` and
 ``OAI21`` are then 26 to 33 um away, beyond the base's reach of 22 um.
 
+Release 2.0 (the fast grade)
+----------------------------
+
+Release 2.0 has release 1.3's function at a core clock of 656 ps
+(1.524 GHz) instead of 693 ps. It is implemented afresh from synthesis and
+replaces release 1.3 in the same place: the outline, pins, pin order and
+abstract are the same, and so is the timing at every port in core cycles
+(scores 390 cycles after a jet's first constituent, one jet every 216
+cycles). The ring clock and shift mode are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0 against release 1.3
+   * - core clock
+     - 656 ps (693 ps). Port budgets keep their absolute values: inputs
+       arrive by 280 ps and outputs are taken 350 ps before the next edge.
+       The crossings between the clocks are bounded by one core period.
+   * - ``bzura.lef``
+     - the same file as releases 1.0 to 1.3 (MD5 ``bfb81a6e...``,
+       ``make fast-abstract-diff``)
+   * - ``bzura.gds``, ``bzura.v``, ``bzura_pg.v``, SPEF
+     - new, from a new synthesis, placement, tree and routing
+       (``make fast-views``, ``build/fast/views``, the same file names)
+   * - ``bzura_ss.lib``, ``bzura_ff.lib``
+     - new timing models; they read back within 0.9 ps of the netlist at
+       every port (``make fast-read-views``)
+   * - SDCs of each mode and corner
+     - new: the core clock at 656 ps and new resolved port delays
+   * - setup at SS, hold at FF (sign-off, run 28)
+     - +21.0 ps and +9.4 ps at 656 ps; the same layout has +58.0 ps of
+       setup at 693 ps (``make fast-at-693``), against release 1.3's +9.5 ps
+   * - clock insertion delay at SS
+     - 365.9 ps (361.1 ps)
+   * - standard-cell power at TT, workload run
+     - 24.77 mW over the run's window (26.73 mW). The window holds 10,108
+       core cycles against 8,925 at 693 ps, because the ring-timed part of
+       the run lasts more core cycles, so the energy of the window (164 nJ
+       against 165 nJ) is the better comparison. Over release 1.3's 8,925
+       cycles the grade would draw about 28.0 mW.
+   * - SRAM power
+     - 1.585, 1.057 and 0.529 mW a macro of each size (the limits' figures
+       scaled by the clock ratio, estimates)
+   * - static drop, worst rail
+     - not measured by sign-off (its workload run fails on ECO 2's cases
+       at 656 ps); about 1.36%, release 1.3's 1.29% scaled by the power
+       (estimate)
+   * - spare cells
+     - 42 new groups of the same 15 cells at release 1.2's places, every
+       kind within 22 um (``doc/spare_map_fast.txt``); none used
+
+Scan, resets, weight loading and the configuration ring work as before.
+The scan chains are restitched on the new placement, so their order
+differs from release 1.3's, with the same 16 chains and ports.
+
 Estimates and open items
 ------------------------
 

@@ -567,6 +567,216 @@ stops on a router DRC marker, a slew or load violation, a setup or hold
 miss, an input pin left without a driver, or a cell count other than
 release 1.2's. Its database and views are under ``build/eco2/layout``.
 
+Release 2.0: the fast grade
+---------------------------
+
+Release 2.0 is a faster grade of release 1.3's function. The RTL of release
+1.0 with ECO 1's and ECO 2's patches (``build/eco2/src``) is implemented
+afresh, from synthesis, with the core clock at 656 ps (1.524 GHz, 38.0 times
+the bunch clock's 40.08 MHz) instead of 693 ps. It is a drop-in for release
+1.3: the same outline, pins, pin order and abstract, and the same cycle
+timing at every port (the output offset of 390 cycles, the jet interval of
+216 and the image budget of 170). Every other target stands as it is.
+Releases 1.0 to 1.3 build as before.
+
+The grade runs release 1.0's stages (synthesis, floorplan with power grid
+and scan flops, placement with the scan stitch, clock tree, global and
+detailed routing, the final stage, the ECO stage, the spare stage of
+release 1.2 and the GDS) in ``build/fast``. Its period is given once, as
+``FAST_PERIOD_PS`` in the ``Makefile``; the stages and both SDCs read it
+from ``BZURA_CORE_PERIOD_PS``, and shift mode stays at 10 ns. The settings
+that differ stand in ``flow/settings_fast.tcl``, read when ``BZURA_GRADE``
+is ``fast``. The floorplan takes release 1.0's die (269.568 x 133.920 um)
+instead of sizing one, and copies each signal pin from release 1.0's
+floorplan, box by box, with a stop on any difference. Sign-off judges it with
+``signoff/bzura_fast.toml``, which keeps release 1.3's outline, ports, pins
+and pin order (``[frozen]``) and runs ECO 2's bench at 656 ps.
+
+First run at 656 ps (run 22)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan rests on run 22: release 1.0's stages and settings, unchanged but
+for the period, the fixed outline and the copied pins, on the twice-patched
+RTL. Path reports are ``scripts/path_families.tcl`` (setup at SS, with scan
+flops, clock gates, the 5% derates and the 21 ps uncertainty of the SDC).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Point
+     - below 0 ps
+     - below +20 ps
+     - worst families (launch -> capture, worst slack)
+   * - synthesis
+     - (wire load only)
+     -
+     - 79,879 cells, 18,900 um2 (release 1.3: 79,086, 18,815 um2)
+   * - placement, ideal clocks
+     - 30
+     - 229
+     - axis -15.6 (``vector``), moment -10.6 (``phi2_high_4``), spine
+       -7.9 (post units), axis dividers -6.2, binning -5.0
+   * - after the tree and its repair
+     - 0
+     - 256
+     - MAC array +6.6 (157 endpoints, lane product and accumulator),
+       array to ports +7.1, moment +10.4, binning +11.7, spine +13.1
+   * - routed (ECO stage's extraction)
+     - 0
+     - 56
+     - MAC array +1.2 (34), spine +12.9, moment +14.1, axis dividers
+       +14.4, binning +15.2, sequencer to spine +15.3
+   * - sign-off, ``--only slack``
+     -
+     -
+     - setup +4.0 ps at SS, hold +9.8 ps at FF, both modes
+
+The twenty worst routed paths and the counts stand in
+``runs/18_fast_plan.rst``, each with its slack, logic depth and the clock
+arrival at its launching and capturing register. The SRAM paths are not
+among them: the least slack into or out of a macro is +55.6 ps (the
+address of ``u_cr0``), and out of an image macro +210 ps.
+
+The worst path of run 22 runs inside one MAC lane, from
+``g_row[0].g_column[3].u_lane.weight[1]`` to ``product[11]`` of the same
+lane (13 cells, carry-save adders). The lane straddles the centre line, so
+its weight register's gate hangs on the north-west copy of the array's unit
+gate (``u_cell_q2``) and its product register's gate on the north-east copy
+(``u_cell_q3``). The launch and capture clocks share only the trunk to
+``clk_centre`` (94 ps), so the derates act on 230 ps of separate branches,
+and the launch clock arrives at 325.5 ps, the capture clock at 287.4 ps.
+
+Cycle budget at 656 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+From sign-off's reports of run 22 at SS. SRAM figures rest on the macros'
+typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Item (ps)
+     - register to register
+     - out of an SRAM
+     - input port
+     - output port
+   * - period
+     - 656.0
+     - 656.0
+     - 656.0
+     - 656.0
+   * - setup uncertainty
+     - -21.0
+     - -21.0
+     - -21.0
+     - -21.0
+   * - outside the block (the SDC's budgets)
+     -
+     -
+     - -280.0
+     - -350.0
+   * - clock to output (``SDFHx2`` ``QN``; SRAM access 218 ps with the 10%
+       derate of a typical-only view)
+     - -93.5
+     - -239.8
+     -
+     - -93.5
+   * - library setup of the capturing scan flop
+     - -31.5
+     - -31.5
+     - -31.5
+     -
+   * - launch minus capture clock arrival, less the common-path credit
+     - -26.7
+     - (macro clock one level ahead)
+     - (ports count from the mean arrival)
+     - (ports count from the mean arrival)
+   * - left for logic and wires
+     - 483.3
+     - 363.7
+     - 323.5
+     - 191.5
+
+At 693 ps the register-to-register path had 520 ps for logic and wires. A
+carry-save lane product of 13 cells needs about 480 ps at SS, so the grade
+has little slack to lose to clock skew inside a unit. The other families
+keep room in run 22 at sign-off: the least input port path has +105.1 ps
+(``in_valid``), the least output +82.3 ps (``out_data[52]``), the register
+gates' enables +22.6 ps (``clockgate$_323``, whose clock runs about 45 ps
+ahead of its flops), into an SRAM +63.5 ps (``u_cr0`` address, estimate),
+and the ring-to-core crossings +174.8 ps against their bound of one core
+period.
+
+Measures
+~~~~~~~~
+
+Physical measures come first; the RTL is changed only for a family that
+they cannot close. The plan as first written had a clock-tree measure (P1)
+that the review rejected (``doc/design_review.rst``, rows 37 to 43). Each
+measure was then judged on its own in runs 23 to 28
+(``runs/19_fast_closure.rst``).
+
+* **Area budget.** The die is release 1.0's, so the routed cells with taps
+  may take at most 13,998 um2 (63.0% with the SRAMs' 7,659 um2 on the
+  34,376 um2 core). Run 22 used 13,994 um2. Every measure must keep it, and
+  ``make fast-check-routed`` judges it on every attempt.
+* **P1, one copy of a unit gate for each module (dropped).** Run 22's worst
+  path runs between two quadrant copies of the array's unit gate. Grouping
+  the register gates by module did not keep a lane on one copy, because
+  synthesis shares register gates between neighbouring lanes, and it added
+  scan hops across copies and longer copies (run 23). Most of the MAC
+  family's loss lies inside one copy anyway, between leaf buffers of
+  different sizes (row 38).
+* **P2, sizing and threshold flavour.** Repair after the tree and at global
+  route aims at +15 ps instead of 0 (run 27: +10.6 ps routed, 13,990 um2).
+  The ECO stage then swaps thresholds alone, on the extracted wires, up to
+  +15 ps (run 28: +17.1 ps). Swaps keep each footprint, so they cost no
+  area. Swaps at the earlier stages gained nothing once routed (run 24), and
+  at 30 ps they left -7.5 ps (run 25). SLVT stays far under 32%.
+* **P3, insertion delay.** The tree is release 1.0's, and its insertion
+  delay is read on every routed attempt against 380 ps.
+* **P4, macros, regions and density.** The SRAM paths keep at least
+  +55 ps, so the macros stay where release 1.0 has them and no region or
+  fence is drawn. Placement density stays at 0.68.
+* **P5, useful skew.** Not needed once P2 gave the margin. It would delay
+  the capturing gates of the lane products, bounded by the
+  ``product_first`` to ``accumulator`` paths that the same gates launch
+  (+22.8 ps in run 22).
+* **P6, the axis unit.** Release 1.3's worst path (the divide) had 55 ps of
+  skew between flops of one unit. In run 22 the axis families lie at
+  +14.4 ps and better, and no measure of their own was needed.
+* **RTL.** No change: no family misses after routing.
+
+Checks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+* Sign-off: ``signoff/bzura_fast.toml``, with the release run.
+* The locked bench of ECO 2 reads ECO 2's cases, which the model drew for a
+  693 ps core clock. Weight sets and resets that arrive over the ring take
+  effect by time, so at 656 ps they land on other core cycles, and six of
+  the twelve runs mismatch on release 1.3's unchanged RTL. The bench and
+  every check that needs its runs (coverage, mutants, gate-level runs,
+  power, drop and the jet-interval goal) stand in ``signoff/pending``.
+  ``make fast-bench-at-period`` stands in: the same bench at 656 ps on
+  cases that the unchanged model draws at 656 ps (``scripts/cases_at_period.py``).
+* Own checks (``make fast-own-checks``): insertion delay at most 380 ps,
+  gated flops at least 92%, SLVT at most 32%, standard-cell power with
+  empty events at most 15% and with one jet at most 40% of full load (ECO
+  2's workload, empty and onejet runs at 656 ps, on the cases drawn at
+  656 ps, power at TT), the four-state reset check on the RTL and the routed
+  netlist, the proof of the routed netlist against the twice-patched RTL,
+  the shift through all 16 chains, the floorplan and utilization check, the
+  reach of the spares (22 um), the bench at 656 ps and the timing at 693 ps.
+* The grade's routed layout timed at 693 ps in the project's own timing run
+  on sign-off's parasitics (``make fast-at-693``), beside release 1.3's
+  +9.5 ps.
+* The abstract written from the grade equals release 1.0's ``bzura.lef``
+  (``make fast-abstract-diff``), and ``make fast-period-check`` holds the
+  period of the ``Makefile`` to the sign-off configuration, its limits and
+  the design description.
+
 Clocks, resets and modes
 ------------------------
 

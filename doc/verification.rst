@@ -227,6 +227,31 @@ ps and their benches stay as they are, so this is a miss of those releases:
 their bench and activity runs, ``traffic_start_ns`` among them, were taken at
 694 ps.
 
+Release 2.0 (the fast grade)
+----------------------------
+
+The grade has release 1.3's RTL and is judged by ECO 2's locked bench with
+``+period_ns=0.656``. That bench reads ECO 2's committed cases, which the
+model drew for a 693 ps core clock. The model times the weight sets and
+resets that arrive over the ring by time (``commit_window``,
+``apply_times``), so at 656 ps they reach the core on other cycles than the
+cases expect. Six of the twelve runs (workload, onejet, reload, fiforeset,
+framing, edges) then mismatch on the RTL itself, the first at cycle 21,913
+of the workload run, and the other six pass. This is a limit of the cases,
+not a fault of the grade: the model is unchanged, and the same bench passes
+all twelve runs at 656 ps on cases that the model draws at 656 ps
+(``make fast-bench-at-period``, ``scripts/cases_at_period.py``). That check
+fails framing and edges on a copy with ECO 2's RTL change reversed.
+
+Sign-off's bench, coverage, mutant and gate-level checks therefore stand in
+``signoff/pending`` for the grade, with power, drop and the jet-interval
+goal, which take their activity or figure from the workload run. The RTL
+and the bench are release 1.3's, and their coverage and mutant checks pass
+at 693 ps in CI (``make ci-eco2-function``). The grade's routed netlist is
+proved equal to the RTL by sign-off's equivalence check and by
+``make fast-equiv``. The activity runs of the grade's own power checks use
+the cases drawn at 656 ps.
+
 Mutants
 -------
 

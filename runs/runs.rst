@@ -260,10 +260,110 @@ on the RTL of the first integration, before the ring forwarding fix.
      - 13,974
      - 62.9%
 
+   * - 22, first run at 656 ps (``18_fast_plan.rst``)
+     - working tree after ``064ec69``
+     - fast grade to the spare stage, sign-off slack
+     - +0.9 (+4.0 sign-off)
+     - 0
+     - +9.6 (+9.8 sign-off)
+     - 0
+     - 0
+     - 92,034
+     - 13,994
+     - 63.0%
+
+   * - 23, P1 and repair to +15 ps (``19_fast_closure.rst``)
+     - ``02fd48a``
+     - spare stage
+     - +17.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 92,598
+     - 14,049
+     - 63.15% (over)
+
+   * - 24, threshold swaps to +15 ps after the tree and at global route
+     - working tree
+     - spare stage
+     - +1.0
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 92,103
+     - 13,994
+     - 63.0%
+
+   * - 25, as run 24 to +30 ps
+     - working tree
+     - final stage
+     - -7.5
+     - -7.5
+     - +8.7
+     - 0
+     - 0
+     -
+     -
+     -
+
+   * - 26, threshold swaps to +15 ps in the ECO stage
+     - working tree
+     - spare stage
+     - +5.3
+     - 0
+     - +9.4
+     - 0
+     - 0
+     -
+     - 13,994
+     - 63.0%
+
+   * - 27, repair to +15 ps after the tree and at global route
+     - working tree
+     - spare stage
+     - +10.6
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 91,995
+     - 13,990
+     - 63.0%
+
+   * - 28, run 27 with ECO-stage swaps: the grade
+     - ``5e55557``
+     - spare stage, whole sign-off run
+     - +17.5 (+21.0 sign-off)
+     - 0
+     - +9.6 (+9.4 sign-off)
+     - 0
+     - 0
+     - 91,995
+     - 13,990
+     - 63.0%
+
+   * - 29, ECO 2's frozen item retried with sign-off 1.6d
+     - ``e1e4a70``
+     - ``--only frozen`` on run 20's layout
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
 The power ratios of the frozen design are in ``06_power_ratio.rst``, the
 hand-off views and their read-back in ``07_views.rst``, the outline change
 in ``08_outline.rst``, the two-level clock plan with its power ratios in
 ``10_unit_gates.rst``, release 1.0 in ``11_release.rst``, ECO 1 in
 ``12_eco1.rst``, release 1.1 in ``13_release11.rst``, and the spare base of
 release 1.2 with its trial fix in ``14_spare.rst``, release 1.2 in
-``15_release12.rst``, ECO 2 in ``16_eco2.rst``, and release 1.3 in ``17_release13.rst``.
+``15_release12.rst``, ECO 2 in ``16_eco2.rst``, release 1.3 in ``17_release13.rst``, the fast
+grade's first run and plan in ``18_fast_plan.rst``, its closure in
+``19_fast_closure.rst`` and release 2.0 in ``20_release20.rst``. Run 29
+still counted 38 ``VIA12`` landings under ECO 2's ``layer/M1``, so that
+pending row stays.
