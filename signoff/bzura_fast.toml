@@ -107,3 +107,11 @@ from_ns = "traffic_start_ns"
 # written by scripts/bump_sources.py from the final DEF.
 sources.VDD = [["M9", 9.84, 19.431], ["M9", 9.84, 53.991], ["M9", 9.84, 88.551], ["M9", 9.84, 123.111], ["M9", 44.4, 19.431], ["M9", 44.4, 53.991], ["M9", 44.4, 88.551], ["M9", 44.4, 123.111], ["M9", 78.96, 19.431], ["M9", 78.96, 53.991], ["M9", 78.96, 88.551], ["M9", 78.96, 123.111], ["M9", 113.52, 19.431], ["M9", 113.52, 53.991], ["M9", 113.52, 88.551], ["M9", 113.52, 123.111], ["M9", 148.08, 19.431], ["M9", 148.08, 53.991], ["M9", 148.08, 88.551], ["M9", 148.08, 123.111], ["M9", 182.64, 19.431], ["M9", 182.64, 53.991], ["M9", 182.64, 88.551], ["M9", 182.64, 123.111], ["M9", 217.2, 19.431], ["M9", 217.2, 53.991], ["M9", 217.2, 88.551], ["M9", 217.2, 123.111], ["M9", 251.76, 19.431], ["M9", 251.76, 53.991], ["M9", 251.76, 88.551], ["M9", 251.76, 123.111]]
 sources.VSS = [["M9", 27.12, 36.711], ["M9", 27.12, 71.271], ["M9", 27.12, 105.831], ["M9", 61.68, 36.711], ["M9", 61.68, 71.271], ["M9", 61.68, 105.831], ["M9", 96.24, 36.711], ["M9", 96.24, 71.271], ["M9", 96.24, 105.831], ["M9", 130.8, 36.711], ["M9", 130.8, 71.271], ["M9", 130.8, 105.831], ["M9", 165.36, 36.711], ["M9", 165.36, 71.271], ["M9", 165.36, 105.831], ["M9", 199.92, 36.711], ["M9", 199.92, 71.271], ["M9", 199.92, 105.831], ["M9", 234.48, 36.711], ["M9", 234.48, 71.271], ["M9", 234.48, 105.831]]
+
+# FAULTS FOR THE PROJECT'S OWN CHECKS
+# The period of the Makefile moved away from the configuration's, which the period check must see
+[[fault]]
+name = "fast_period_moved"
+build = "sed -i 's/^FAST_PERIOD_PS := 656$/FAST_PERIOD_PS := 650/' Makefile"
+command = "make fast-period-check"
+says = "period-check: FAIL"
