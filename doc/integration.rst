@@ -438,8 +438,9 @@ cycles). The ring clock and shift mode are unchanged.
        scaled by the clock ratio, estimates)
    * - static drop, worst rail
      - not measured by sign-off (its workload run fails on ECO 2's cases
-       at 656 ps); about 1.36%, release 1.3's 1.29% scaled by the power
-       (estimate)
+       at 656 ps). Scaled from release 1.3's (0.91% on VDD, 1.29% on VSS at
+       44.33 mW) by the power over the same cycles (about 46.7 mW), about
+       0.96% on VDD and 1.36% on VSS (estimate)
    * - spare cells
      - 42 new groups of the same 15 cells at release 1.2's places, every
        kind within 22 um (``doc/spare_map_fast.txt``); none used
