@@ -621,8 +621,9 @@ flops, clock gates, the 5% derates and the 21 ps uncertainty of the SDC).
      - 0
      - 256
      - MAC array +6.6 (157 endpoints, lane product and accumulator),
-       array to ports +7.1, moment +10.4, binning +11.7, spine +13.1
-   * - routed (ECO stage's extraction)
+       register-gate enables +7.1, moment +10.4, binning +11.7, spine
+       +13.1
+   * - routed (the flow's extraction)
      - 0
      - 56
      - MAC array +1.2 (34), spine +12.9, moment +14.1, axis dividers
@@ -636,7 +637,8 @@ The twenty worst routed paths and the counts stand in
 ``runs/18_fast_plan.rst``, each with its slack, logic depth and the clock
 arrival at its launching and capturing register. The SRAM paths are not
 among them: the least slack into or out of a macro is +55.6 ps (the
-address of ``u_cr0``), and out of an image macro +210 ps.
+address of ``u_cr0``), and out of an image macro +210 ps (estimates, on the
+macros' typical-only views).
 
 The worst path of run 22 runs inside one MAC lane, from
 ``g_row[0].g_column[3].u_lane.weight[1]`` to ``product[11]`` of the same

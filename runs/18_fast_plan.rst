@@ -57,8 +57,8 @@ Routed: 92,034 cells, SLVT 9.3%, utilization 63.0% at routed, insertion
 delay 362.0 ps at SS, 99.6% of flops gated. The tree stage's report gives
 the families as launch -> capture (endpoints below +20 ps, worst): placement
 u_axis -15.6 (48), u_moment -10.6 (76), spine -7.9 (4), u_divide_yy -6.2
-(11), u_binning -5.0 (31); after the tree, MAC array +6.6 (157), array to
-ports +7.1 (15), u_moment +10.4 (32), u_binning +11.7 (21), spine +13.1 (7).
+(11), u_binning -5.0 (31); after the tree, MAC array +6.6 (157), register-gate
+enables +7.1 (15, filed as ports by the first version of the script), u_moment +10.4 (32), u_binning +11.7 (21), spine +13.1 (7).
 
 Twenty worst routed paths
 -------------------------
@@ -220,7 +220,7 @@ register's clock pin, capture the early one at the capturing register.
 Routed families (below +20 ps): MAC array 34 (worst +1.2), spine 4
 (+12.9), u_moment 3 (+14.1), u_divide_xx 3 (+14.4), u_binning 1 (+15.2),
 sequencer to spine 3 (+15.3), axis to binning 1 (+15.9), axis and its
-dividers 6 (+16.4 to +19.7), array to a port 1 (+17.2).
+dividers 6 (+16.4 to +19.7), a register gate's enable 1 (+17.2).
 
 The worst path in sign-off's report (SS, func): lane (0, 3) ``weight[1]``
 on the north-west copy of the array's unit gate (``u_cell_q2``, clock at
