@@ -356,6 +356,18 @@ on the RTL of the first integration, before the ring forwarding fix.
      -
      -
 
+   * - 30, release 2.0 build from a fresh clone (``20_release20.rst``)
+     - ``c21b64c``
+     - five whole sign-off runs, the grade's with ``--release``
+     - +21.0 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     -
+     - 0
+     - 91,995
+     - 13,990
+     - 63.0%
+
 The power ratios of the frozen design are in ``06_power_ratio.rst``, the
 hand-off views and their read-back in ``07_views.rst``, the outline change
 in ``08_outline.rst``, the two-level clock plan with its power ratios in
