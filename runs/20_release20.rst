@@ -155,4 +155,5 @@ CI
 --
 
 ``.ci/run`` on a clean clone of ``c21b64c`` passed in 15 min 59 s, beside the
-release build.
+release build, and on a clean clone of ``51d66f3`` (this record) in 13 min
+6 s on an idle machine.
