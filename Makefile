@@ -130,12 +130,12 @@ ci-early: $(BUILD)/2_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/2_place.def --out build/signoff/ci-early
 
 # Release 1.0, ECO 1, the spare base, ECO 2 and the fast grade are built through routing beside
-# sign-off's function checks. The spare base has ECO 1's function and the fast grade ECO 2's RTL, so
-# those function checks stand for them.
+# sign-off's function checks. The spare base has ECO 1's function, so ECO 1's function checks stand
+# for it; the fast grade has ECO 2's RTL and its own function checks at its period.
 CI_SIGNOFF_JOBS ?= 4
-ci: cases eco1-cases eco2-cases
+ci: cases eco1-cases eco2-cases fast-cases
 	$(MAKE) -j 4 -O SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) ci-function ci-eco1-function ci-eco2-function ci-layouts \
-		ci-fast-layout
+		ci-fast-layout ci-fast-function
 
 ci-layouts: check-floorplan ci-early check-routed equiv eco1-check-routed spare-check-routed ci-spare-frozen \
 	eco2-check-routed ci-eco2-frozen eco2-equiv eco2-layer-diff
@@ -179,7 +179,7 @@ SIGNOFF_STATUS := build/signoff/status
 	signoff-checks-bzura signoff-checks-eco1 signoff-checks-spare signoff-checks-eco2 signoff-checks-fast
 
 signoff:
-	$(MAKE) $(BUILD)/final.gds eco1-cases eco1-gds eco1-synth spare-gds eco2-cases eco2-gds eco2-synth fast-gds
+	$(MAKE) $(BUILD)/final.gds eco1-cases eco1-gds eco1-synth spare-gds eco2-cases eco2-gds eco2-synth fast-gds fast-cases fast-src
 	rm -rf $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) -j 2 -O signoff-checks-bzura signoff-checks-eco1 signoff-checks-spare signoff-checks-eco2 \
@@ -779,6 +779,8 @@ FAST_ENV := BZURA_GRADE=fast BZURA_CORE_PERIOD_PS=$(FAST_PERIOD_PS)
 FAST_FLOW := $(FLOW_BACK) flow/settings_fast.tcl
 FAST_LAYOUT := $(FAST)/layout
 FAST_CONFIG := signoff/bzura_fast.toml
+FAST_SRC := $(FAST)/src
+FAST_RUNS := $(BENCH_RUNS) framing edges
 
 .PHONY: fast fast-synth fast-floorplan fast-place fast-cts fast-groute fast-route fast-final fast-eco \
 	fast-layout fast-gds
@@ -803,6 +805,29 @@ $(eval $(call fast_stamp,route,$(FAST)/4_groute.odb flow/route.tcl $(FAST_FLOW),
 $(eval $(call fast_stamp,final,$(FAST)/5_route.odb flow/final.tcl $(FAST_FLOW),$(call fast_pnr,flow/final.tcl)))
 $(eval $(call fast_stamp,eco,$(FAST)/6_final.odb flow/eco.tcl $(FAST_FLOW),$(call fast_pnr,flow/eco.tcl)))
 $(eval $(call fast_stamp,layout,$(FAST)/eco/7_eco.odb flow/spare.tcl $(FAST_FLOW),$(call fast_pnr,flow/spare.tcl)))
+
+# THE GRADE'S BENCH
+# ECO 2's patched copy with the grade's bench patch on top, which takes the case folder from
+# +cases=FOLDER. Only the bench of this copy is used; the RTL and the model stay ECO 2's.
+$(eval $(call fast_stamp,src,$(ECO2)/stamps/src.md5 eco/fast_tb.patch,))
+
+fast-src: $(FAST_SRC)/.patched
+
+$(FAST_SRC)/.patched: $(FAST)/stamps/src.md5 $(ECO2_SRC)/.patched
+	rm -rf $(FAST_SRC)
+	mkdir -p $(FAST_SRC)
+	cp -a $(ECO2_SRC)/. $(FAST_SRC)/
+	rm $(FAST_SRC)/.patched
+	patch -s -p1 -d $(FAST_SRC) < eco/fast_tb.patch
+	touch $@
+
+# The cases of the grade's twelve runs, drawn by ECO 2's unchanged model at the grade's period
+fast-cases: $(ECO2_SRC)/.patched
+	rm -rf tests/cases/fast
+	python3 scripts/cases_at_period.py --model $(ECO2_SRC)/model --period-ps $(FAST_PERIOD_PS) \
+		--out tests/cases/fast $(FAST_RUNS) > /dev/null
+	git diff --exit-code --stat tests/cases/fast
+	test -z "$$(git status --porcelain tests/cases/fast)"
 
 fast-synth: $(FAST)/synth.v
 fast-floorplan: $(FAST)/1_floorplan.odb
@@ -860,7 +885,8 @@ $(BUILD)/1_floorplan.def: $(BUILD)/1_floorplan.odb ;
 # FAST GRADE CHECKS
 FAST_VIEWS := $(FAST)/views
 .PHONY: fast-own-checks fast-equiv fast-check-routed fast-signoff fast-views fast-read-views fast-abstract-diff \
-	fast-at-693 fast-paths fast-map fast-bench-at-period ci-fast-early ci-fast-layout
+	fast-at-693 fast-paths fast-map fast-src fast-cases fast-bench fast-case-summary fast-case-summary-fault ci-fast-early ci-fast-layout \
+	ci-fast-function
 
 # The routed flow gate and the outline check, on the grade's layout
 fast-check-routed: $(FAST_LAYOUT)/7_eco.odb
@@ -884,17 +910,17 @@ fast-equiv: $(FAST_LAYOUT)/7_eco.odb $(ECO2_SRC)/.patched
 	$(FAST_ENV) NETLIST=$(FAST_ABS)/layout/eco.v SYNTH_NETLIST=$(FAST_ABS)/synth.v EQUIV_DIR=$(FAST_ABS)/equiv \
 		THREADS=$(THREADS) $(ECO2_SRC)/tools/equiv.sh
 
-# Release 1.3's own checks against the same targets. The activity runs are ECO 2's workload, empty and
-# onejet runs at the grade's period, on the cases that the model draws at that period.
-fast-own-checks: $(FAST_LAYOUT)/7_eco.odb $(ECO2_SRC)/.patched
+# Release 1.3's own checks against the same targets. The activity runs are the grade's workload, empty
+# and onejet runs at its period, on the committed cases in tests/cases/fast.
+fast-own-checks: $(FAST_LAYOUT)/7_eco.odb $(ECO2_SRC)/.patched $(FAST_SRC)/.patched
 	@status=0; \
 	$(FAST_ENV) DEF=$(FAST_LAYOUT)/eco.def SPEF=$(FAST_LAYOUT)/eco_slow.spef $(OPENROAD) -no_init -exit \
 		scripts/clock_insertion.tcl || status=1; \
 	python3 scripts/gated_share.py $(FAST_LAYOUT)/eco.v || status=1; \
 	python3 scripts/slvt_share.py $(FAST_LAYOUT)/eco.v || status=1; \
-	$(MAKE) fast-bench-at-period || status=1; \
-	{ PERIOD_PS=$(FAST_PERIOD_PS) RUN_DIR=$(FAST_ABS)/bench NETLIST=$(FAST_ABS)/layout/eco.v \
-		ACTIVITY_DIR=$(FAST_ABS)/activity VERILATE="$(SIM_VERILATE)" $(ECO2_SRC)/scripts/activity.sh && \
+	$(MAKE) fast-bench || status=1; \
+	{ PERIOD_PS=$(FAST_PERIOD_PS) RUN_DIR=$(CURDIR) CASES=tests/cases/fast NETLIST=$(FAST_ABS)/layout/eco.v \
+		ACTIVITY_DIR=$(FAST_ABS)/activity VERILATE="$(SIM_VERILATE)" $(FAST_SRC)/scripts/activity.sh && \
 	  $(FAST_ENV) DEF=$(FAST_LAYOUT)/eco.def SPEF=$(FAST_LAYOUT)/eco_slow.spef ACTIVITY_DIR=$(FAST)/activity \
 		$(OPENROAD) -no_init -exit scripts/power_ratio.tcl; } || status=1; \
 	BUILD=$(FAST_ABS)/xcheck $(ECO2_SRC)/tools/xcheck.sh || status=1; \
@@ -910,10 +936,30 @@ fast-own-checks: $(FAST_LAYOUT)/7_eco.odb $(ECO2_SRC)/.patched
 	if [ $$status -ne 0 ]; then echo "fast-own-checks: a check failed, see above"; fi; \
 	exit $$status
 
-# ECO 2's locked bench on ECO 2's RTL at the grade's period, on cases that the unchanged model draws at
-# that period. It stands in for sign-off's bench, whose cases of ECO 2 are drawn at 693 ps (signoff/pending).
-fast-bench-at-period: $(ECO2_SRC)/.patched
-	PERIOD_PS=$(FAST_PERIOD_PS) SRC=$(ECO2_SRC) WORK=$(FAST)/bench scripts/bench_at_period.sh
+# The grade's bench on ECO 2's RTL at the grade's period, on the committed cases of tests/cases/fast
+fast-bench: $(FAST_SRC)/.patched
+	PERIOD_PS=$(FAST_PERIOD_PS) SRC=$(FAST_SRC) CASES=tests/cases/fast WORK=$(FAST)/bench \
+		RUNS="$(FAST_RUNS)" scripts/bench_at_period.sh
+
+# What each run's cases test, at 693 ps and at the grade's period (doc/verification.rst)
+fast-case-summary: $(ECO2_SRC)/.patched
+	python3 scripts/case_summary.py --model $(ECO2_SRC)/model --period-ps 693 --out $(FAST)/cases_693.json \
+		$(FAST_RUNS)
+	python3 scripts/case_summary.py --model $(ECO2_SRC)/model --period-ps $(FAST_PERIOD_PS) \
+		--out $(FAST)/cases_$(FAST_PERIOD_PS).json $(FAST_RUNS)
+	python3 scripts/case_summary.py --compare $(FAST)/cases_693.json $(FAST)/cases_$(FAST_PERIOD_PS).json \
+		> $(FAST)/case_summary.txt; status=$$?; cat $(FAST)/case_summary.txt; exit $$status
+
+# The comparison on a planted summary at the grade's period: reload's weights no longer change within
+# a stream, ringreset's first reset moves before the traffic. It passes when the comparison fails.
+fast-case-summary-fault: fast-case-summary
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+		[s.update(in_stream=False) for s in d["reload"]["switches"]]; d["ringreset"]["resets"][0]["inside"] = False; \
+		json.dump(d, open(sys.argv[2], "w"))' $(FAST)/cases_$(FAST_PERIOD_PS).json $(FAST)/cases_planted.json
+	python3 scripts/case_summary.py --compare $(FAST)/cases_693.json $(FAST)/cases_planted.json \
+		> $(FAST)/case_summary_planted.txt; status=$$?; grep -E 'MISS|case-summary' $(FAST)/case_summary_planted.txt; \
+		if [ $$status -eq 0 ]; then echo "fast-case-summary-fault: FAIL the planted summary passed"; exit 1; fi
+	@echo "fast-case-summary-fault: the planted summary fails, as it should"
 
 # The grade's routed layout timed at release 1.3's 693 ps, on sign-off's extracted parasitics at SS
 FAST_SIGNOFF_SPEF ?= build/signoff/bzura_fast/parasitics/SS.spef
@@ -935,7 +981,7 @@ fast-map: $(FAST_LAYOUT)/7_eco.odb
 	python3 scripts/spares.py map $(FAST_LAYOUT)/eco.def doc/spare_map_fast.txt
 
 # SIGN-OFF
-fast-signoff: $(FAST)/final.gds $(ECO2_SRC)/.patched
+fast-signoff: $(FAST)/final.gds $(ECO2_SRC)/.patched $(FAST_SRC)/.patched
 	@status=0; \
 	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) $(FAST_SIGNOFF_FLAGS) --out build/signoff/bzura_fast || status=1; \
 	$(MAKE) -k fast-own-checks || status=1; \
@@ -970,7 +1016,13 @@ fast-abstract-diff:
 ci-fast-early: $(FAST)/2_place.odb
 	$(SIGNOFF) run $(FAST_CONFIG) --early $(FAST)/2_place.def --out build/signoff/ci-fast-early
 
-ci-fast-layout: fast-period-check ci-fast-early fast-check-routed fast-equiv fast-bench-at-period
+ci-fast-layout: fast-period-check ci-fast-early fast-check-routed fast-equiv
+
+# Sign-off's function checks on the grade's design description: its bench, coverage and mutants at
+# the grade's period on tests/cases/fast
+ci-fast-function: $(ECO2_SRC)/.patched $(FAST_SRC)/.patched
+	$(SIGNOFF) run $(FAST_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out build/signoff/ci-fast-function
 
 # RELEASE HASHES
 # Releases 1.0 to 1.3 rebuild to the netlists and DEFs of their release builds (runs/17_release13.rst)

@@ -60,27 +60,27 @@
   "bench": {
     "top": "bzura_tb",
     "files": [
-      "build/eco2/src/tb/bzura_tb.sv"
+      "build/fast/src/tb/bzura_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases/eco2"
+      "tests/cases/fast"
     ],
     "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=empty",
-      "+test=onejet",
-      "+test=collide",
-      "+test=protocol",
-      "+test=reload",
-      "+test=ringreset",
-      "+test=corereset",
-      "+test=fiforeset",
-      "+test=random",
-      "+test=framing",
-      "+test=edges"
+      "+test=workload +cases=tests/cases/fast",
+      "+test=empty +cases=tests/cases/fast",
+      "+test=onejet +cases=tests/cases/fast",
+      "+test=collide +cases=tests/cases/fast",
+      "+test=protocol +cases=tests/cases/fast",
+      "+test=reload +cases=tests/cases/fast",
+      "+test=ringreset +cases=tests/cases/fast",
+      "+test=corereset +cases=tests/cases/fast",
+      "+test=fiforeset +cases=tests/cases/fast",
+      "+test=random +cases=tests/cases/fast",
+      "+test=framing +cases=tests/cases/fast",
+      "+test=edges +cases=tests/cases/fast"
     ]
   },
   "spec": "doc/spec.rst",

@@ -10,6 +10,7 @@ bench=${BENCH:-tb/bzura_tb.sv}
 runs=${RUNS:-workload empty onejet}
 period_ps=${PERIOD_PS:-693}                     # the core period: 693 ps, or the fast grade's
 run_dir=${RUN_DIR:-.}                           # where the bench finds tests/cases
+cases=${CASES:-}                                # a case folder for +cases=, for the fast grade's bench
 verilate=${VERILATE:-verilator}                 # the simulator's Verilator-compatible front end
 
 if [ ! -f "$netlist" ]; then
@@ -46,9 +47,11 @@ fi
 # WINDOW
 # From the first constituent word of the workload run, which all runs share.
 # The rising edge of core cycle c is at (2 c + 1) half periods (0.3465 ns at 693 ps).
-first=$(grep -v '^//' tests/cases/workload/core.hex | awk '{ bit = substr($1, 9, 1); if (index("13579bdfBDF", bit)) { print substr($1, 1, 8); exit } }')
+# The grade's cases, drawn at its period, start their traffic on another cycle.
+workload_core=${cases:-tests/cases}/workload/core.hex
+first=$(grep -v '^//' "$workload_core" | awk '{ bit = substr($1, 9, 1); if (index("13579bdfBDF", bit)) { print substr($1, 1, 8); exit } }')
 if [ -z "$first" ]; then
-  echo "FAIL no constituent word in tests/cases/workload/core.hex"
+  echo "FAIL no constituent word in $workload_core"
   exit 1
 fi
 from_ns=$(( ( (2 * 16#$first + 1) * period_ps * 5 ) / 10000 ))
@@ -60,7 +63,7 @@ out=$(realpath "$out")
 for name in $runs; do
   rm -f "$out/$name.saif"
   ( cd "$run_dir" && "$out/obj/bench" +test="$name" +period_ns=$(printf "0.%03d" "$period_ps") +activity="$out/$name.saif" \
-    +activity_from_ns=$from_ns +verilator+rand+reset+2 ) > "$out/$name.log" 2>&1
+    +activity_from_ns=$from_ns +verilator+rand+reset+2 ${cases:+"+cases=$cases"} ) > "$out/$name.log" 2>&1
   code=$?
   last=$(grep -v '^- ' "$out/$name.log" | tail -n 1)
   echo "$name: $last"
