@@ -1025,10 +1025,14 @@ ci-fast-function: $(ECO2_SRC)/.patched $(FAST_SRC)/.patched
 		--out build/signoff/ci-fast-function
 
 # RELEASE HASHES
-# Releases 1.0 to 1.3 rebuild to the netlists and DEFs of their release builds (runs/17_release13.rst)
+# Releases 1.0 to 1.3 rebuild to the netlists and DEFs of their release builds (runs/17_release13.rst),
+# release 2.0 to its synthesized and routed netlists, DEF and GDS (runs/20_release20.rst). The GDS is
+# compared without the dates that the writer stamps in it.
 .PHONY: release-hashes
-release-hashes: $(BUILD)/eco/7_eco.odb $(ECO1_LAYOUT)/7_eco.odb $(SPARE_LAYOUT)/7_eco.odb $(ECO2_LAYOUT)/7_eco.odb
+release-hashes: $(BUILD)/eco/7_eco.odb $(ECO1_LAYOUT)/7_eco.odb $(SPARE_LAYOUT)/7_eco.odb $(ECO2_LAYOUT)/7_eco.odb \
+		$(FAST)/final.gds
 	md5sum -c tests/cases/release_hashes.md5
+	python3 scripts/gds_digest.py --check tests/cases/release_gds.txt
 
 # The grade's period, as the Makefile gives it, against the sign-off configuration's and the limits'
 .PHONY: fast-period-check
