@@ -885,7 +885,7 @@ $(BUILD)/1_floorplan.def: $(BUILD)/1_floorplan.odb ;
 # FAST GRADE CHECKS
 FAST_VIEWS := $(FAST)/views
 .PHONY: fast-own-checks fast-equiv fast-check-routed fast-signoff fast-views fast-read-views fast-abstract-diff \
-	fast-at-693 fast-paths fast-map fast-src fast-cases fast-bench fast-case-summary fast-case-summary-fault ci-fast-early ci-fast-layout \
+	fast-at-693 fast-paths fast-map fast-src fast-cases fast-bench fast-case-summary fast-case-summary-fault fast-bench-reversed ci-fast-early ci-fast-layout \
 	ci-fast-function
 
 # The routed flow gate and the outline check, on the grade's layout
@@ -940,6 +940,16 @@ fast-own-checks: $(FAST_LAYOUT)/7_eco.odb $(ECO2_SRC)/.patched $(FAST_SRC)/.patc
 fast-bench: $(FAST_SRC)/.patched
 	PERIOD_PS=$(FAST_PERIOD_PS) SRC=$(FAST_SRC) CASES=tests/cases/fast WORK=$(FAST)/bench \
 		RUNS="$(FAST_RUNS)" scripts/bench_at_period.sh
+
+# The grade's bench on a copy with ECO 2's RTL change reversed. It passes when the bench fails.
+fast-bench-reversed: $(FAST_SRC)/.patched
+	rm -rf $(FAST)/reversed
+	cp -a $(FAST_SRC) $(FAST)/reversed
+	patch -s -R -p1 -d $(FAST)/reversed < eco/eco2_rtl.patch
+	PERIOD_PS=$(FAST_PERIOD_PS) SRC=$(FAST)/reversed CASES=tests/cases/fast WORK=$(FAST)/reversed_bench \
+		RUNS="$(FAST_RUNS)" scripts/bench_at_period.sh; \
+	if [ $$? -eq 0 ]; then echo "fast-bench-reversed: FAIL the bench passes without ECO 2's change"; exit 1; fi
+	@echo "fast-bench-reversed: the bench fails without ECO 2's change, as it should"
 
 # What each run's cases test, at 693 ps and at the grade's period (doc/verification.rst)
 fast-case-summary: $(ECO2_SRC)/.patched

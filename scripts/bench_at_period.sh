@@ -16,6 +16,7 @@ command -v verilator > /dev/null || { echo "bench-at-period: FAIL verilator not 
 # BUILD
 rm -rf "$work"
 mkdir -p "$work"
+work=$(realpath "$work")
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module bzura_tb --Mdir "$work/obj" -o bzura_tb -j 0 \
     "$src"/rtl/bzura*.sv "$src"/rtl/models/*.sv "$src"/tb/models/*.v "$src"/tb/bzura_tb.sv \
@@ -29,7 +30,7 @@ fi
 status=0
 period_ns=$(printf "0.%03d" "$period_ps")
 for name in $runs; do
-  ./"$work"/obj/bzura_tb +test="$name" +period_ns="$period_ns" +cases="$cases" > "$work/$name.log" 2>&1
+  "$work"/obj/bzura_tb +test="$name" +period_ns="$period_ns" +cases="$cases" > "$work/$name.log" 2>&1
   code=$?
   last=$(grep -v -e '^- ' -e '%Error' -e '^Aborting' "$work/$name.log" | tail -n 1)
   printf '%-12s %s\n' "$name" "$last"
