@@ -44,7 +44,8 @@ bzura_eco2,setup_slack_ns,0.009474
 bzura_eco2,synth_cells,79075
 bzura_eco2,timed_endpoints,68328
 bzura_eco2,wire_length_um,577421
-bzura_fast,bench_traffic_start_ns,2845
+bzura_fast,bench_jet_interval_cycles,216
+bzura_fast,bench_traffic_start_ns,14914
 bzura_fast,cell_area_um2,13884.4
 bzura_fast,core_area_um2,34376.1
 bzura_fast,die_area_um2,36100.5
@@ -53,6 +54,7 @@ bzura_fast,exceptions,10
 bzura_fast,hold_slack_ns,0.009444
 bzura_fast,max_delays_ns,0.656
 bzura_fast,period_ns,0.656
+bzura_fast,power_mw,46.4427
 bzura_fast,setup_slack_ns,0.021047
 bzura_fast,synth_cells,79868
 bzura_fast,timed_endpoints,68324

@@ -101,7 +101,7 @@ input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=fast"
 from_ns = "traffic_start_ns"
 # Bump sites on every third M9 strap of each net, about 35 um apart (doc/integration.rst),
 # written by scripts/bump_sources.py from the final DEF.
