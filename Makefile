@@ -133,7 +133,7 @@ ci-early: $(BUILD)/2_place.odb
 # sign-off's function checks. The spare base has ECO 1's function, so ECO 1's function checks stand
 # for it; the fast grade has ECO 2's RTL and its own function checks at its period.
 CI_SIGNOFF_JOBS ?= 4
-ci: cases eco1-cases eco2-cases fast-cases
+ci: cases eco1-cases eco2-cases fast-cases fast-case-summary-fault
 	$(MAKE) -j 4 -O SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) ci-function ci-eco1-function ci-eco2-function ci-layouts \
 		ci-fast-layout ci-fast-function
 
@@ -961,14 +961,18 @@ fast-case-summary: $(ECO2_SRC)/.patched
 		> $(FAST)/case_summary.txt; status=$$?; cat $(FAST)/case_summary.txt; exit $$status
 
 # The comparison on a planted summary at the grade's period: reload's weights no longer change within
-# a stream, ringreset's first reset moves before the traffic. It passes when the comparison fails.
+# a stream, a reset of ringreset and of fiforeset falls outside the traffic, collide loses its -512
+# fields. It passes when the comparison fails on each.
 fast-case-summary-fault: fast-case-summary
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 		[s.update(in_stream=False) for s in d["reload"]["switches"]]; d["ringreset"]["resets"][0]["inside"] = False; \
+		d["fiforeset"]["resets"][1]["inside"] = False; d["collide"]["raw_low_words"] = 0; \
 		json.dump(d, open(sys.argv[2], "w"))' $(FAST)/cases_$(FAST_PERIOD_PS).json $(FAST)/cases_planted.json
 	python3 scripts/case_summary.py --compare $(FAST)/cases_693.json $(FAST)/cases_planted.json \
 		> $(FAST)/case_summary_planted.txt; status=$$?; grep -E 'MISS|case-summary' $(FAST)/case_summary_planted.txt; \
-		if [ $$status -eq 0 ]; then echo "fast-case-summary-fault: FAIL the planted summary passed"; exit 1; fi
+		if [ $$status -eq 0 ]; then echo "fast-case-summary-fault: FAIL the planted summary passed"; exit 1; fi; \
+		for run in reload ringreset fiforeset collide; do grep -q "^MISS $$run:" $(FAST)/case_summary_planted.txt || \
+			{ echo "fast-case-summary-fault: FAIL no miss for $$run"; exit 1; }; done
 	@echo "fast-case-summary-fault: the planted summary fails, as it should"
 
 # The grade's routed layout timed at release 1.3's 693 ps, on sign-off's extracted parasitics at SS
@@ -1048,4 +1052,4 @@ release-hashes: $(BUILD)/eco/7_eco.odb $(ECO1_LAYOUT)/7_eco.odb $(SPARE_LAYOUT)/
 .PHONY: fast-period-check
 fast-period-check:
 	python3 scripts/period_check.py --period-ps $(FAST_PERIOD_PS) --config $(FAST_CONFIG) \
-		--limits signoff/bzura_fast.limits.toml --design eco/fast.json
+		--limits signoff/bzura_fast.limits.toml --design eco/fast.json --cases tests/cases/fast

@@ -552,3 +552,94 @@ its settings had changed. The findings below were then applied.
        configuration's modes, the limits and the design description. It
        fails at 650 ps.
      - ``make fast-period-check``, in CI
+
+Release 2.1 (the fast grade's bench)
+------------------------------------
+
+The grade's bench patch, case generator, design description and case
+summaries were read against release 1.3's bench by a fresh reviewer, which
+also ran the generator, the bench on a missing and an empty folder, and the
+bench on a copy with ECO 2's change reversed. The review read the tree of
+``8b89627`` and the changes made while it ran. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 44
+     - The power workload named the run by its plusargs
+       (``test=workload +cases=tests/cases/fast``), which sign-off does not
+       take, so power and the drop did not run, while their pending rows
+       were already removed.
+     - high
+     - The workload names the run ``test=workload,cases=fast``. The rows
+       stay removed because power and the drop passed in a run of their own
+       and in the release build.
+     - sign-off's power and ir checks (run 31, run 32); the period check's
+       case folder rule (row 49)
+   * - 45
+     - The record held ``bench_traffic_start_ns`` 2845 from a bench run on
+       ECO 2's cases, and had no row for the jet interval.
+     - high
+     - Both rows and the power were written again from a ``--record`` run
+       of bench, power and ir on the grade's cases (14,914 ns, 216 cycles,
+       46.44 mW).
+     - sign-off's record check (run 31, run 32)
+   * - 46
+     - The summary judged -512 fields only in framing, edges and random,
+       though collide and reload reach them too and are two of the four
+       runs that fail without ECO 2's change. The planted summary tried only
+       the reload and ringreset rules.
+     - medium
+     - Collide and reload are judged as well. The planted summary also
+       plants a fiforeset reset outside the traffic and a collide run
+       without -512 fields, and the target fails unless each plant gives a
+       miss.
+     - ``make fast-case-summary-fault``, in CI
+   * - 47
+     - A reset counted as inside the traffic when it came after the first
+       word with a jet scored after it, so a reset in ringreset's gap of
+       6,243 cycles without words would have passed.
+     - medium
+     - A reset counts only with a jet in flight (between its first slot
+       cycle and its score edge) when it starts. Every reset of ringreset
+       and fiforeset still passes at both periods.
+     - ``make fast-case-summary``, in CI
+   * - 48
+     - The random run reaches no -512 field at 693 ps or at 656 ps, so it
+       never tested ECO 2's change, against what the release expected of it.
+     - medium
+     - Written down as a limit of release 1.3's random run. Its draw is
+       unchanged, because at 656 ps it tests what it tested at 693 ps.
+       Collide, reload, framing and edges carry the -512 cases.
+     - ``make fast-case-summary`` (a NOTE), ``make fast-bench-reversed``
+   * - 49
+     - Without ``+cases`` the bench reads ECO 2's cases, on which six runs
+       still pass at 656 ps, and the case files do not state their period.
+       A run entry without the plusarg would go unnoticed.
+     - medium
+     - The period check also requires ``+cases=tests/cases/fast`` in every
+       bench run of ``eco/fast.json``, that folder as the bench's data, and
+       a power workload on it. It fails on an entry without the plusarg and
+       on a workload named ``test=workload``.
+     - ``make fast-period-check``, in CI; sign-off fault
+       ``fast_run_without_cases``
+   * - 50
+     - The case summary ran only by hand, so a later change of the model or
+       its builders could lose a run's intent unnoticed.
+     - medium
+     - ``make ci`` runs the summary and its planted failure.
+     - ``make ci``
+   * - 51
+     - The specification and the verification notes still named the
+       removed ``make fast-bench-at-period``, and cited a run record that
+       did not exist yet.
+     - low
+     - Both documents describe the grade's bench, and the record is
+       ``runs/21_release21.rst``.
+     - this document set

@@ -392,8 +392,8 @@ spares from ``doc/spare_map_eco2.txt``, which marks the 16 used. Near the
 score post units the nearest free ``NOR2``, ``AND2``, ``AOI22`` and
 ``OAI21`` are then 26 to 33 um away, beyond the base's reach of 22 um.
 
-Release 2.0 (the fast grade)
-----------------------------
+Releases 2.0 and 2.1 (the fast grade)
+-------------------------------------
 
 Release 2.0 has release 1.3's function at a core clock of 656 ps
 (1.524 GHz) instead of 693 ps. It is implemented afresh from synthesis and
@@ -406,7 +406,7 @@ cycles). The ring clock and shift mode are unchanged.
    :header-rows: 1
 
    * - Item
-     - Release 2.0 against release 1.3
+     - Releases 2.0 and 2.1 against release 1.3
    * - core clock
      - 656 ps (693 ps). Port budgets keep their absolute values: inputs
        arrive by 280 ps and outputs are taken 350 ps before the next edge.
@@ -427,20 +427,18 @@ cycles). The ring clock and shift mode are unchanged.
        setup at 693 ps (``make fast-at-693``), against release 1.3's +9.5 ps
    * - clock insertion delay at SS
      - 365.9 ps (361.1 ps)
-   * - standard-cell power at TT, workload run
-     - 24.77 mW over the run's window (26.73 mW). The window holds 10,108
-       core cycles against 8,925 at 693 ps, because the ring-timed part of
-       the run lasts more core cycles, so the energy of the window (164 nJ
-       against 165 nJ) is the better comparison. Over release 1.3's 8,925
-       cycles the grade would draw about 28.0 mW.
+   * - block power at TT, workload run (sign-off, release 2.1)
+     - 46.44 mW (44.33 mW), of which 18.60 mW is SRAM power estimated from
+       the limits, and 1.580 mW leakage. Standard cells alone draw 28.03 mW
+       in the project's own run (26.73 mW).
    * - SRAM power
      - 1.585, 1.057 and 0.529 mW a macro of each size (the limits' figures
        scaled by the clock ratio, estimates)
-   * - static drop, worst rail
-     - not measured by sign-off (its workload run fails on ECO 2's cases
-       at 656 ps). Scaled from release 1.3's (0.91% on VDD, 1.29% on VSS at
-       44.33 mW) by the power over the same cycles (about 46.7 mW), about
-       0.96% on VDD and 1.36% on VSS (estimate)
+   * - static drop, worst rail (sign-off, release 2.1)
+     - 0.96% on VDD (6.74 mV) and 1.33% on VSS (9.31 mV), against 0.91% and
+       1.29% for release 1.3, with the same bump sites. Release 2.0 gave
+       only an estimate (0.96% and 1.36%), because its sign-off could not
+       run the workload.
    * - spare cells
      - 42 new groups of the same 15 cells at release 1.2's places, every
        kind within 22 um (``doc/spare_map_fast.txt``); none used
@@ -448,6 +446,11 @@ cycles). The ring clock and shift mode are unchanged.
 Scan, resets, weight loading and the configuration ring work as before.
 The scan chains are restitched on the new placement, so their order
 differs from release 1.3's, with the same 16 chains and ports.
+
+Release 2.1 is release 2.0's layout, signed off with the grade's own bench
+at 656 ps. The netlists, DEF and GDS are release 2.0's, and no hand-off
+view depends on the bench's runs, so every view of 2.1 equals 2.0's
+(``runs/21_release21.rst``). Only the power and drop figures above are new.
 
 Estimates and open items
 ------------------------

@@ -755,19 +755,20 @@ Checks of the grade
 ~~~~~~~~~~~~~~~~~~~
 
 * Sign-off: ``signoff/bzura_fast.toml``, with the release run.
-* The locked bench of ECO 2 reads ECO 2's cases, which the model drew for a
-  693 ps core clock. Weight sets and resets that arrive over the ring take
-  effect by time, so at 656 ps they land on other core cycles, and six of
-  the twelve runs mismatch on release 1.3's unchanged RTL. The bench and
-  every check that needs its runs (coverage, mutants, gate-level runs,
-  power, drop and the jet-interval goal) stand in ``signoff/pending``.
-  ``make fast-bench-at-period`` stands in: the same bench at 656 ps on
-  cases that the unchanged model draws at 656 ps (``scripts/cases_at_period.py``).
+* The grade's bench (release 2.1) is ECO 2's locked bench with
+  ``eco/fast_tb.patch``, which takes the case folder from ``+cases=FOLDER``.
+  It runs ECO 2's twelve runs at 656 ps on ``tests/cases/fast``, which ECO
+  2's unchanged model draws at ``FAST_PERIOD_PS`` (``make fast-cases``). In
+  release 2.0 the locked bench read ECO 2's cases, drawn for a 693 ps core
+  clock, on which six of the twelve runs mismatch at 656 ps, and the bench
+  with the checks that need its runs stood in ``signoff/pending``.
+  ``make fast-case-summary`` shows that each run tests at 656 ps what it
+  tests at 693 ps (``doc/verification.rst``).
 * Own checks (``make fast-own-checks``): insertion delay at most 380 ps,
   gated flops at least 92%, SLVT at most 32%, standard-cell power with
-  empty events at most 15% and with one jet at most 40% of full load (ECO
-  2's workload, empty and onejet runs at 656 ps, on the cases drawn at
-  656 ps, power at TT), the four-state reset check on the RTL and the routed
+  empty events at most 15% and with one jet at most 40% of full load (the
+  grade's workload, empty and onejet runs at 656 ps on
+  ``tests/cases/fast``, power at TT), the four-state reset check on the RTL and the routed
   netlist, the proof of the routed netlist against the twice-patched RTL,
   the shift through all 16 chains, the floorplan and utilization check, the
   reach of the spares (22 um), the bench at 656 ps and the timing at 693 ps.

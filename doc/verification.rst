@@ -227,30 +227,170 @@ ps and their benches stay as they are, so this is a miss of those releases:
 their bench and activity runs, ``traffic_start_ns`` among them, were taken at
 694 ps.
 
-Release 2.0 (the fast grade)
-----------------------------
+The fast grade (releases 2.0 and 2.1)
+-------------------------------------
 
-The grade has release 1.3's RTL and is judged by ECO 2's locked bench with
-``+period_ns=0.656``. That bench reads ECO 2's committed cases, which the
-model drew for a 693 ps core clock. The model times the weight sets and
-resets that arrive over the ring by time (``commit_window``,
-``apply_times``), so at 656 ps they reach the core on other cycles than the
-cases expect. Six of the twelve runs (workload, onejet, reload, fiforeset,
-framing, edges) then mismatch on the RTL itself, the first at cycle 21,913
-of the workload run, and the other six pass. This is a limit of the cases,
-not a fault of the grade: the model is unchanged, and the same bench passes
-all twelve runs at 656 ps on cases that the model draws at 656 ps
-(``make fast-bench-at-period``, ``scripts/cases_at_period.py``). That check
-fails framing and edges on a copy with ECO 2's RTL change reversed.
+The grade has release 1.3's RTL and model. In release 2.0 it was judged by
+ECO 2's locked bench with ``+period_ns=0.656`` on ECO 2's committed cases,
+which the model drew for a 693 ps core clock. The model times the weight
+sets and resets that arrive over the ring by time (``commit_window``,
+``apply_times``), so at 656 ps they reach the core on other cycles than
+those cases expect, and six of the twelve runs (workload, onejet, reload,
+fiforeset, framing, edges) mismatched on the unchanged RTL. The bench and
+the checks that need its runs stood in ``signoff/pending``.
 
-Sign-off's bench, coverage, mutant and gate-level checks therefore stand in
-``signoff/pending`` for the grade, with power, drop and the jet-interval
-goal, which take their activity or figure from the workload run. The RTL
-and the bench are release 1.3's, and their coverage and mutant checks pass
-at 693 ps in CI (``make ci-eco2-function``). The grade's routed netlist is
-proved equal to the RTL by sign-off's equivalence check and by
-``make fast-equiv``. The activity runs of the grade's own power checks use
-the cases drawn at 656 ps.
+Release 2.1 gives the grade a bench of its own. ``eco/fast_tb.patch`` is
+applied after ``eco/eco2_tb.patch`` to a copy in ``build/fast/src``
+(``make fast-src``). Its one change is that the case folder comes from
+``+cases=FOLDER``, and without the plusarg the folder stays
+``tests/cases/eco2``, so release 1.3's bench is unchanged. The grade's
+design description, ``eco/fast.json``, runs this copy on
+``tests/cases/fast`` with ``+cases=tests/cases/fast`` in each of ECO 2's
+twelve runs. ECO 2's unchanged model writes those cases at
+``FAST_PERIOD_PS`` (``make fast-cases``, ``scripts/cases_at_period.py``),
+every file names its generator in its first line, and CI draws them again
+and compares them with the committed ones.
+
+A run whose case folder is missing or empty ends in BENCH FAIL, because the
+bench cannot read ``run.hex`` (a missing folder, an empty one and an empty
+plusarg were each run once, see ``runs/21_release21.rst``). Without the
+plusarg, the patched bench passes ECO 2's reload run at 693 ps and fails it
+at 656 ps, as release 1.3's bench does.
+
+What each run tests
+~~~~~~~~~~~~~~~~~~~
+
+``make fast-case-summary`` (``scripts/case_summary.py``) draws the twelve
+runs at 693 ps and at 656 ps from the same model and compares what they
+exercise. For reload it follows the weight contents that the model assigns
+to each sent jet. For every reset after the first one it finds the jets in
+flight (between a jet's first slot cycle and its score edge) and the jets
+scored after it. In every run it counts the score fields that dense2 takes
+to -512 before ECO 2's range rule. The comparison fails if reload has fewer
+changes of weight contents between jets of one stream, if a reset of
+ringreset or fiforeset starts with no jet in flight or no jet scored after
+it, or if collide, reload, framing, edges or random has fewer words with a
+-512 field than at 693 ps. It fails on a planted summary with one such loss
+in each of reload, ringreset, fiforeset and collide (``make
+fast-case-summary-fault``), and CI runs both. The summary of run 31:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles, 693 / 656 ps
+     - Sent jets
+     - Weight changes within a stream
+     - Resets inside traffic
+     - Words with a -512 field
+   * - workload
+     - 30,401 / 31,612
+     - 40 / 40
+     - 0 / 0
+     - none
+     - 0 / 0
+   * - empty
+     - 30,443 / 31,654
+     - 0 / 0
+     - 0 / 0
+     - none
+     - 0 / 0
+   * - onejet
+     - 30,401 / 31,612
+     - 27 / 27
+     - 0 / 0
+     - none
+     - 0 / 0
+   * - collide
+     - 8,895 / 9,137
+     - 20 / 20
+     - 0 / 0
+     - none
+     - 9 / 9
+   * - protocol
+     - 14,079 / 14,321
+     - 38 / 38
+     - 0 / 0
+     - 1 of 1 / 1 of 1
+     - 0 / 0
+   * - reload
+     - 77,921 / 82,588
+     - 260 / 276
+     - 15 / 15 (16 weight contents)
+     - none
+     - 1 / 1
+   * - ringreset
+     - 16,671 / 16,913
+     - 28 / 28
+     - 0 / 0
+     - 15 of 15 / 15 of 15
+     - 0 / 0
+   * - corereset
+     - 11,487 / 11,729
+     - 26 / 26
+     - 0 / 0
+     - 2 of 2 / 2 of 2
+     - 0 / 0
+   * - fiforeset
+     - 23,698 / 24,811
+     - 60 / 60
+     - 0 / 0
+     - 4 of 4 / 4 of 4
+     - 0 / 0
+   * - random
+     - 20,127 / 20,369
+     - 50 / 50
+     - 0 / 0
+     - none
+     - 0 / 0
+   * - framing
+     - 54,863 / 56,448
+     - 128 / 128
+     - 20 / 20
+     - 3 of 10 / 3 of 10
+     - 10 / 10
+   * - edges
+     - 103,069 / 103,553
+     - 116 / 116
+     - 0 / 0
+     - 27 of 30 / 27 of 30
+     - 38 / 38
+
+Each run tests at 656 ps what it tested at 693 ps, so no case's draw was
+changed. The reload run writes set 1 and the fourteen shift variants over
+the ring while traffic runs, and the weight contents change fifteen times
+between two jets of one stream at both periods. At 656 ps the ring takes
+more core cycles, so the run grows by 16 jets, and 14 jets instead of 15
+fall into a commit window where either set is accepted. The fifteen ring
+resets of ringreset and the two core and two ring resets of fiforeset land
+inside traffic at both periods, with one or two jets in flight. Read from
+the two summaries, the number of jets scored before and after each reset
+differs by one jet at most between the periods (the script does not judge
+this). Framing, edges, collide and reload reach the
+-512 score fields that ECO 2 changes, and the grade's bench fails exactly
+these four runs on a copy with ECO 2's RTL change reversed (``make
+fast-bench-reversed``). The random run has no -512 field at either period,
+so it never tested ECO 2's change, at 693 ps either. The edge cases that
+rest on exact cycles (core resets and re-lock words near a score edge) are
+placed in core cycles and do not move with the period. The resets of
+framing and edges that count as outside the traffic are the core resets
+between their gathered cases, placed after every word of the case before,
+and the last reset of edges.
+
+Sign-off's bench, coverage, mutant and gate-level checks run on the grade's
+design description. The mutant check draws the same 51 mutants from the
+same RTL as release 1.3's run at 693 ps, with the same verdicts: 43 caught,
+one set aside and the same seven survivors (below). Only the name of the
+first run that catches a mutant differs, because the runs finish in another
+order. No mutant that release 1.3's run catches survives the grade's.
+
+The grade's own power checks took their activity window from release 1.0's
+workload cases in release 2.0 (core cycle 21,523), while the grade's
+workload traffic starts at cycle 22,734 at 656 ps. The window of 10,108
+cycles therefore held 1,211 idle cycles ahead of the traffic, which lowered
+release 2.0's own figures (24.77 mW, empty 4.4%, one jet 28.4%). This is a
+miss of release 2.0. From release 2.1 the window starts at the first
+constituent word of the grade's own workload cases.
 
 Mutants
 -------

@@ -9,12 +9,12 @@
 The checks, for the runs of ECO 2's bench that the grade's period could move (doc/verification.rst):
   reload               the weight contents change between two sent jets of one stream (no event
                        missing between them), and as often as in A with as many contents
-  ringreset, fiforeset every ring and core reset after the first lands inside traffic: after the
-                       first constituent word, with a sent jet scoring after it; the same resets
-                       land inside traffic in A and B
-  framing, edges,      score fields that dense2 takes to -512 before ECO 2's range rule, in as many
-  random               words as in A (and in at least one word, where A has one); a run with none
-                       in A is printed as a NOTE
+  ringreset, fiforeset every ring and core reset after the first lands inside traffic: a jet is in
+                       flight (between its first slot cycle and its score edge) when it starts, and
+                       a sent jet scores after it; the same resets land inside traffic in A and B
+  collide, reload,     score fields that dense2 takes to -512 before ECO 2's range rule, in as many
+  framing, edges,      words as in A (and in at least one word, where A has one); a run with none
+  random               in A is printed as a NOTE
 Every run of A must stand in B and draw without an ambiguous expectation. Any other difference is
 printed and not judged.
 """
@@ -28,7 +28,7 @@ import tempfile
 
 STREAM_RUNS = ("reload",)
 RESET_RUNS = ("ringreset", "fiforeset")
-LOW_RUNS = ("framing", "edges", "random")
+LOW_RUNS = ("collide", "reload", "framing", "edges", "random")
 
 
 def draw(model_dir, period_ps, names):
@@ -90,9 +90,9 @@ def describe(model, run, summary, result):
 
     # RESETS
     # Core time of each reset after the first (the first is the start of the run), and whether it lands
-    # inside traffic: after the first constituent word, with a sent jet scoring after it
+    # inside traffic: with a jet in flight, and a sent jet scoring after it
     edges = [model.core_time(jet['score_edge']) for jet in sent]
-    traffic = model.core_time(first_word) if first_word >= 0 else None
+    flights = [(model.core_time(jet['slot']), model.core_time(jet['score_edge'])) for jet in result['jets']]
     resets = []
     for kind, intervals, to_time in (
             ('core', result['core_resets'], model.core_time),
@@ -101,10 +101,11 @@ def describe(model, run, summary, result):
             start, end = to_time(first), to_time(last)
             before = sum(1 for time in edges if time < start)
             after = sum(1 for time in edges if time > end)
+            flying = sum(1 for first_time, last_time in flights if first_time <= start <= last_time)
             resets.append({'kind': kind, 'first': first, 'last': last,
                            'core_cycle': (start // model.CORE_PERIOD_PS - 1) // 2,
-                           'jets_before': before, 'jets_after': after,
-                           'inside': traffic is not None and traffic < start and after > 0})
+                           'jets_before': before, 'jets_after': after, 'in_flight': flying,
+                           'inside': flying > 0 and after > 0})
     entry['resets'] = resets
     return entry
 

@@ -1,4 +1,9 @@
-"""Holds the fast grade's core period, given once in the Makefile, to the copies that sign-off reads."""
+"""Holds the fast grade's core period, given once in the Makefile, to the copies that sign-off reads.
+
+With --cases, every bench run of the design description and the power workload of the configuration
+must read that case folder, because a run without +cases falls back to ECO 2's cases, drawn at 693 ps.
+"""
+import os
 import argparse
 import json
 import sys
@@ -11,6 +16,7 @@ def main():
     parser.add_argument('--config', required=True)
     parser.add_argument('--limits', required=True)
     parser.add_argument('--design', required=True)
+    parser.add_argument('--cases', help='the case folder that every bench run must read')
     args = parser.parse_args()
 
     found = []
@@ -46,6 +52,28 @@ def main():
     if wrong:
         print(f'period-check: FAIL {len(wrong)} of {len(found)} differ from FAST_PERIOD_PS = {args.period_ps} ps')
         return 1
+
+    # CASE FOLDER
+    if args.cases:
+        misses = []
+        bench = design['bench']
+        if bench.get('data') != [args.cases]:
+            misses.append(f"{args.design} bench data is {bench.get('data')}, not [{args.cases}]")
+        plusarg = f'+cases={args.cases}'
+        for entry in bench.get('plusargs', []):
+            if plusarg not in entry.split():
+                misses.append(f'{args.design} run "{entry}" has no {plusarg}')
+        if not bench.get('plusargs'):
+            misses.append(f'{args.design} lists no bench run')
+        workload = config.get('power', {}).get('workload', '')
+        if f'cases={os.path.basename(args.cases)}' not in workload.replace(' +', ',').split(','):
+            misses.append(f'{args.config} power workload "{workload}" is not a run on {args.cases}')
+        for miss in misses:
+            print(f'period-check: MISS {miss}')
+        if misses:
+            print(f'period-check: FAIL {len(misses)} bench entries do not read {args.cases}')
+            return 1
+        print(f"period-check: ok   {len(bench['plusargs'])} bench runs and the power workload read {args.cases}")
     print(f'period-check: PASS {len(found)} copies equal FAST_PERIOD_PS = {args.period_ps} ps')
     return 0
 

@@ -115,3 +115,10 @@ name = "fast_period_moved"
 build = "sed -i 's/^FAST_PERIOD_PS := 656$/FAST_PERIOD_PS := 650/' Makefile"
 command = "make fast-period-check"
 says = "period-check: FAIL"
+
+# A bench run without the grade's case folder, which would fall back to ECO 2's cases drawn at 693 ps
+[[fault]]
+name = "fast_run_without_cases"
+build = "sed -i 's|\"+test=edges +cases=tests/cases/fast\"|\"+test=edges\"|' eco/fast.json"
+command = "make fast-period-check"
+says = "period-check: FAIL"
