@@ -168,7 +168,8 @@ own-checks: check-clock check-gating check-slvt check-power xcheck equiv scan-sh
 
 # SIGN-OFF
 # Every release from the clean build to GDS, then the sign-off run of each configuration with its own
-# checks: release 1.0 (bzura), 1.1 (bzura_eco1), 1.2 (bzura_spare), 1.3 (bzura_eco2) and 2.0 (bzura_fast).
+# checks: release 1.0 (bzura), 1.1 (bzura_eco1), 1.2 (bzura_spare), 1.3 (bzura_eco2) and 2.1 (bzura_fast,
+# release 2.0's layout with the grade's own bench).
 # The runs go one at a time, because two whole runs at eight jobs each were killed by the kernel for
 # memory, and each release's own checks go beside the next run. The newest configuration runs with the
 # release bars. A failing run or check is written down and the rest go on, and the target fails at the end.
@@ -221,7 +222,7 @@ signoff-checks-eco2: | signoff-run-eco2
 	$(MAKE) -k eco2-own-checks $(call signoff_mark,release 1.3 own checks)
 
 signoff-checks-fast: | signoff-run-fast
-	$(MAKE) -k fast-own-checks $(call signoff_mark,release 2.0 own checks)
+	$(MAKE) -k fast-own-checks $(call signoff_mark,release 2.1 own checks)
 
 release10-signoff: $(BUILD)/final.gds
 	@status=0; \
