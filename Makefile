@@ -954,6 +954,7 @@ fast-bench-reversed: $(FAST_SRC)/.patched
 
 # What each run's cases test, at 693 ps and at the grade's period (doc/verification.rst)
 fast-case-summary: $(ECO2_SRC)/.patched
+	mkdir -p $(FAST)
 	python3 scripts/case_summary.py --model $(ECO2_SRC)/model --period-ps 693 --out $(FAST)/cases_693.json \
 		$(FAST_RUNS)
 	python3 scripts/case_summary.py --model $(ECO2_SRC)/model --period-ps $(FAST_PERIOD_PS) \
