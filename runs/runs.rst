@@ -368,6 +368,30 @@ on the RTL of the first integration, before the ring forwarding fix.
      - 13,990
      - 63.0%
 
+   * - 31, release 2.1 sign-off in the working tree (``21_release21.rst``)
+     - ``ba64682``
+     - whole sign-off runs of release 2.0's layout with the grade's bench
+     - +21.0 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     -
+     - 0
+     - 91,995
+     - 13,990
+     - 63.0%
+
+   * - 32, release 2.1 build from a fresh clone (``21_release21.rst``)
+     - ``7fd5182``
+     - five whole sign-off runs, the grade's with ``--release``
+     -
+     - 0
+     -
+     -
+     - 0
+     - 91,995
+     - 13,990
+     - 63.0%
+
 The power ratios of the frozen design are in ``06_power_ratio.rst``, the
 hand-off views and their read-back in ``07_views.rst``, the outline change
 in ``08_outline.rst``, the two-level clock plan with its power ratios in
@@ -376,6 +400,7 @@ in ``08_outline.rst``, the two-level clock plan with its power ratios in
 release 1.2 with its trial fix in ``14_spare.rst``, release 1.2 in
 ``15_release12.rst``, ECO 2 in ``16_eco2.rst``, release 1.3 in ``17_release13.rst``, the fast
 grade's first run and plan in ``18_fast_plan.rst``, its closure in
-``19_fast_closure.rst`` and release 2.0 in ``20_release20.rst``. Run 29
+``19_fast_closure.rst``, release 2.0 in ``20_release20.rst`` and release
+2.1 in ``21_release21.rst``. Run 29
 still counted 38 ``VIA12`` landings under ECO 2's ``layer/M1``, so that
 pending row stays.
