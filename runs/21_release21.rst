@@ -134,9 +134,112 @@ The ratios at 656 ps now equal release 1.3's within 0.1 point.
 Run 32, the release build
 -------------------------
 
-The release build of ``7fd5182`` runs ``make signoff`` in a fresh clone
-beside the lock, with an empty build folder. Its results are not yet in
-this record.
+Commit ``7fd5182`` was cloned to a fresh folder beside the lock, with an
+empty build folder (a link to a new folder under ``/var/cache``), so that
+sign-off's lock check applied. ``make signoff`` built the five releases to
+GDS in about 9 min and ran the five configurations one at a time, each
+release's own checks beside the next run:
+
+.. code-block:: text
+
+   SIGNOFF PASS bzura: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS bzura_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS bzura_spare: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF OPEN bzura_eco2 (not signed off): 30 passed; open: frozen; not applicable: antenna, rebuilt, levels
+           fail layer/M1: 38 changes: _000214_ (VIA12 new at 194.157 83.241), ...
+
+Lock passed in all five runs and record passed 17 of 17 in the first four.
+ECO 2's ``tool:`` row was tried again with sign-off 1.6d and still counts
+the 38 ``VIA12`` landings, so it stays pending.
+
+The machine's disk then filled up, 2 h 3 min into the target (exit after
+7,375 s), while release 1.3's own checks ran beside the grade's release
+run. The grade's run crashed in its rtl and drc checks ("ABC left no
+answer", a traceback from writing a DRC window), and release 1.3's activity
+runs, four-state checks and scan shift could not write their files.
+Because the stamp of release 1.0's synthesis was written empty, and ECO 2's
+source copy was half rewritten, the two were redone by ``make`` (48 s, the
+synthesized netlist equal to the working build's, MD5 ``127db0a0...``).
+Nothing else was rebuilt. Old build folders of earlier sessions were
+removed to free 59 GB. ``make release-hashes`` then passed on the release
+build: the netlists and DEFs of releases 1.0 to 2.0 and release 2.0's GDS
+equal their release builds.
+
+The grade's release run and the own checks of releases 1.3 and 2.1 were
+then repeated on the same build, with the commands that ``make signoff``
+runs:
+
+.. code-block:: text
+
+   signoff run signoff/bzura_fast.toml -j 8 --release --out build/signoff/bzura_fast     (23 min 31 s)
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 113 s
+   PASS  coverage     3 of 3 items passed, 327 s
+   PASS  slack        36 of 36 items passed, 390 s
+   PASS  power        4 of 4 items passed, 1054 s
+   PASS  gatesim      24 of 24 items passed, 1262 s
+   PASS  rtl          7 of 7 items passed, 1275 s
+   PASS  drc          3 of 3 items passed, 1328 s
+   PASS  mutants      2 of 2 items passed, 1390 s
+   PASS  faults       2 of 2 items passed, 3 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bzura_fast: 31 passed; not applicable: antenna, rebuilt, levels
+
+   make -k eco2-own-checks     (18 min, every judged check passing)
+   make -k fast-own-checks     (19 min 34 s, every check passing)
+   bench-at-period: PASS 12 runs at 656 ps on tests/cases/fast
+   PASS empty over full load 3.9%, limit 15%
+   PASS onejet over full load 28.0%, limit 40%
+   slack_at_period: setup 58.0 ps at SS with clk at 693 ps (SS.spef)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Release
+     - Verdict in the release build
+   * - ``bzura``
+     - 1.0
+     - SIGNOFF PASS, 30 checks, record 17 of 17
+   * - ``bzura_eco1``
+     - 1.1
+     - SIGNOFF PASS, 31 checks, record 17 of 17
+   * - ``bzura_spare``
+     - 1.2
+     - SIGNOFF PASS, 31 checks, record 17 of 17
+   * - ``bzura_eco2``
+     - 1.3
+     - SIGNOFF OPEN on the ``tool:`` row of ``frozen`` ``layer/M1``, 30
+       checks pass
+   * - ``bzura_fast``, ``--release``
+     - 2.1
+     - SIGNOFF PASS, 31 checks, record 17 of 17 (repeated run)
+
+In the repeated run the grade's figures equal run 31's: setup +21.0 ps at
+SS and hold +9.4 ps at FF, bench 12 of 12, coverage 99.8% of lines and
+99.7% of branches, mutants 28 of 30 and 15 of 20, gate-level runs 24 of 24,
+power 46.44 mW at TT (SRAMs 18.60 mW, estimate), drop 0.962% on VDD and
+1.331% on VSS, jet interval 216 cycles.
+
+The wall time of ``make signoff`` is therefore not one figure. The run that
+failed took 2 h 2 min 55 s, of which the four configurations before the
+grade took 1 h 50 min with the build. The repeated grade's run and own
+checks took 43 min 5 s, so the five configurations took about 2 h 33 min
+in all.
+
+Views
+-----
+
+``make fast-views fast-read-views views fast-abstract-diff`` in the release
+build wrote the grade's views and read each back (the timing models within
+0.9 ps of the netlist at every port at SS and FF), and the grade's
+``bzura.lef`` equals release 1.0's. Every view equals release 2.0's release
+build: ``bzura.lef``, ``bzura.v``, ``bzura_pg.v``, both SPEF files, both
+timing models and the four SDCs byte for byte, and ``bzura.gds`` with the
+writer's dates zeroed (``scripts/gds_digest.py``). No view depends on the
+bench's runs. The timing models, SDCs and SPEF come from the layout and the
+constraints alone, and the power and drop figures that the bench's
+workload now gives stand only in the documents.
 
 CI
 --

@@ -382,10 +382,11 @@ on the RTL of the first integration, before the ring forwarding fix.
 
    * - 32, release 2.1 build from a fresh clone (``21_release21.rst``)
      - ``7fd5182``
-     - five whole sign-off runs, the grade's with ``--release``
-     -
+     - five whole sign-off runs, the grade's with ``--release`` (repeated
+       after a full disk)
+     - +21.0 (sign-off)
      - 0
-     -
+     - +9.4 (sign-off)
      -
      - 0
      - 91,995
