@@ -248,3 +248,5 @@ CI
 release build, with sign-off's function checks of the grade at 656 ps, the
 regeneration of ``tests/cases/fast`` and the case summary with its planted
 failure.
+At ``83c9d55`` (this record's first version, documents only since
+``7fd5182``) it passed in 16 min 50 s on an idle machine.
