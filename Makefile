@@ -129,13 +129,14 @@ ci-function:
 ci-early: $(BUILD)/2_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/2_place.def --out build/signoff/ci-early
 
-# Release 1.0, ECO 1, the spare base, ECO 2 and the fast grade are built through routing beside
-# sign-off's function checks. The spare base has ECO 1's function, so ECO 1's function checks stand
-# for it; the fast grade has ECO 2's RTL and its own function checks at its period.
+# Release 1.0, ECO 1, the spare base, ECO 2, the fast grade and the low-power part are built through
+# routing beside sign-off's function checks. The spare base has ECO 1's function, so ECO 1's function
+# checks stand for it; the fast grade has ECO 2's RTL and its own function checks at its period, and
+# the low-power part ECO 2's RTL and bench under its own configuration.
 CI_SIGNOFF_JOBS ?= 4
 ci: cases eco1-cases eco2-cases fast-cases fast-case-summary-fault
 	$(MAKE) -j 4 -O SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) ci-function ci-eco1-function ci-eco2-function ci-layouts \
-		ci-fast-layout ci-fast-function
+		ci-fast-layout ci-fast-function ci-lp-layout ci-lp-function
 
 ci-layouts: check-floorplan ci-early check-routed equiv eco1-check-routed spare-check-routed ci-spare-frozen \
 	eco2-check-routed ci-eco2-frozen eco2-equiv eco2-layer-diff
@@ -168,23 +169,25 @@ own-checks: check-clock check-gating check-slvt check-power xcheck equiv scan-sh
 
 # SIGN-OFF
 # Every release from the clean build to GDS, then the sign-off run of each configuration with its own
-# checks: release 1.0 (bzura), 1.1 (bzura_eco1), 1.2 (bzura_spare), 1.3 (bzura_eco2) and 2.1 (bzura_fast,
-# release 2.0's layout with the grade's own bench).
+# checks: release 1.0 (bzura), 1.1 (bzura_eco1), 1.2 (bzura_spare), 1.3 (bzura_eco2), 2.1 (bzura_fast,
+# release 2.0's layout with the grade's own bench) and 3.0 (bzura_lp, the low-power part).
 # The runs go one at a time, because two whole runs at eight jobs each were killed by the kernel for
 # memory, and each release's own checks go beside the next run. The newest configuration runs with the
 # release bars. A failing run or check is written down and the rest go on, and the target fails at the end.
 SIGNOFF_RELEASE ?= --release
 SIGNOFF_STATUS := build/signoff/status
 
-.PHONY: signoff-run-bzura signoff-run-eco1 signoff-run-spare signoff-run-eco2 signoff-run-fast \
-	signoff-checks-bzura signoff-checks-eco1 signoff-checks-spare signoff-checks-eco2 signoff-checks-fast
+.PHONY: signoff-run-bzura signoff-run-eco1 signoff-run-spare signoff-run-eco2 signoff-run-fast signoff-run-lp \
+	signoff-checks-bzura signoff-checks-eco1 signoff-checks-spare signoff-checks-eco2 signoff-checks-fast \
+	signoff-checks-lp
 
 signoff:
-	$(MAKE) $(BUILD)/final.gds eco1-cases eco1-gds eco1-synth spare-gds eco2-cases eco2-gds eco2-synth fast-gds fast-cases fast-src
+	$(MAKE) $(BUILD)/final.gds eco1-cases eco1-gds eco1-synth spare-gds eco2-cases eco2-gds eco2-synth fast-gds fast-cases fast-src \
+		lp-gds
 	rm -rf $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) -j 2 -O signoff-checks-bzura signoff-checks-eco1 signoff-checks-spare signoff-checks-eco2 \
-		signoff-checks-fast
+		signoff-checks-fast signoff-checks-lp
 	@failed=$$(cat $(SIGNOFF_STATUS)/*.failed 2>/dev/null); \
 	if [ -n "$$failed" ]; then echo "signoff: failed:"; echo "$$failed"; exit 1; fi; \
 	echo "signoff: every sign-off run and own check passed"
@@ -206,8 +209,12 @@ signoff-run-eco2: | signoff-run-spare
 		$(call signoff_mark,bzura_eco2 sign-off run)
 
 signoff-run-fast: | signoff-run-eco2
-	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) --out build/signoff/bzura_fast \
-		$(call signoff_mark,bzura_fast sign-off run $(SIGNOFF_RELEASE))
+	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/bzura_fast \
+		$(call signoff_mark,bzura_fast sign-off run)
+
+signoff-run-lp: | signoff-run-fast
+	$(SIGNOFF) run $(LP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) --out build/signoff/bzura_lp \
+		$(call signoff_mark,bzura_lp sign-off run $(SIGNOFF_RELEASE))
 
 signoff-checks-bzura: | signoff-run-bzura
 	$(MAKE) -k own-checks $(call signoff_mark,release 1.0 own checks)
@@ -223,6 +230,9 @@ signoff-checks-eco2: | signoff-run-eco2
 
 signoff-checks-fast: | signoff-run-fast
 	$(MAKE) -k fast-own-checks $(call signoff_mark,release 2.1 own checks)
+
+signoff-checks-lp: | signoff-run-lp
+	$(MAKE) -k lp-own-checks $(call signoff_mark,release 3.0 own checks)
 
 release10-signoff: $(BUILD)/final.gds
 	@status=0; \
@@ -1043,15 +1053,206 @@ ci-fast-function: $(ECO2_SRC)/.patched $(FAST_SRC)/.patched
 # RELEASE HASHES
 # Releases 1.0 to 1.3 rebuild to the netlists and DEFs of their release builds (runs/17_release13.rst),
 # release 2.0 to its synthesized and routed netlists, DEF and GDS (runs/20_release20.rst). The GDS is
-# compared without the dates that the writer stamps in it.
+# compared without the dates that the writer stamps in it. Release 2.1 is release 2.0's layout with the
+# grade's patched bench, whose file is hashed too, and its cases, which make fast-cases draws again and
+# compares with the committed ones (runs/21_release21.rst).
 .PHONY: release-hashes
 release-hashes: $(BUILD)/eco/7_eco.odb $(ECO1_LAYOUT)/7_eco.odb $(SPARE_LAYOUT)/7_eco.odb $(ECO2_LAYOUT)/7_eco.odb \
-		$(FAST)/final.gds
+		$(FAST)/final.gds $(FAST_SRC)/.patched
 	md5sum -c tests/cases/release_hashes.md5
 	python3 scripts/gds_digest.py --check tests/cases/release_gds.txt
+	$(MAKE) fast-cases
 
 # The grade's period, as the Makefile gives it, against the sign-off configuration's and the limits'
 .PHONY: fast-period-check
 fast-period-check:
 	python3 scripts/period_check.py --period-ps $(FAST_PERIOD_PS) --config $(FAST_CONFIG) \
 		--limits signoff/bzura_fast.limits.toml --design eco/fast.json --cases tests/cases/fast
+
+# LOW-POWER PART (RELEASE 3.0)
+# Release 1.3's function (ECO 2's patched RTL) implemented afresh from synthesis at 693 ps in release
+# 1.0's die, with its pins, for power (doc/spec.rst, Release 3.0). Its stages are release 1.0's flow
+# scripts in a build folder of their own, with the settings that differ in flow/settings_lp.tcl, read
+# when BZURA_GRADE is lp. The clock tree's register gates are handled by flow/cts_register_gates.tcl.
+LP := build/lp
+LP_ABS := $(abspath $(LP))
+LP_ENV := BZURA_GRADE=lp
+LP_FLOW := $(FLOW_BACK) flow/settings_lp.tcl
+LP_LAYOUT := $(LP)/layout
+LP_CONFIG := signoff/bzura_lp.toml
+LP_VIEWS := $(LP)/views
+
+.PHONY: lp lp-synth lp-floorplan lp-place lp-cts lp-groute lp-route lp-final lp-eco lp-layout lp-gds
+
+# $(call lp_stamp,NAME,FILES,SETTINGS)
+define lp_stamp
+$(LP)/stamps/$(1).md5: $(2) FORCE
+	@mkdir -p $$(@D)
+	@new=$$$$(mktemp $$@.XXXXXX); { md5sum $(2); echo '$(3)'; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
+endef
+
+# $(call lp_pnr,SCRIPT)
+lp_pnr = $(LP_ENV) $(call pnr_run_in,$(LP),$(1))
+
+$(eval $(call lp_stamp,synth,$(ECO2_SRC)/.patched $(RTL) $(filter %_rtl.patch,$(ECO2_PATCHES)) tools/synth.tcl constraints/bzura_func.sdc tools/tools.mk,$(LP_ENV) $(call synth_in,$(LP_ABS))))
+$(eval $(call lp_stamp,floorplan,$(LP)/synth.v $(BUILD)/1_floorplan.def flow/floorplan.tcl flow/scan_swap.tcl $(LP_FLOW),$(call lp_pnr,flow/floorplan.tcl)))
+$(eval $(call lp_stamp,place,$(LP)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/layout_image.tcl $(LP_FLOW),$(call lp_pnr,flow/place.tcl)))
+$(eval $(call lp_stamp,cts,$(LP)/2_place.odb flow/cts.tcl flow/cts_register_gates.tcl $(LP_FLOW),$(call lp_pnr,flow/cts.tcl)))
+$(eval $(call lp_stamp,groute,$(LP)/3_cts.odb flow/groute.tcl $(LP_FLOW),$(call lp_pnr,flow/groute.tcl)))
+$(eval $(call lp_stamp,route,$(LP)/4_groute.odb flow/route.tcl $(LP_FLOW),$(call lp_pnr,flow/route.tcl)))
+$(eval $(call lp_stamp,final,$(LP)/5_route.odb flow/final.tcl $(LP_FLOW),$(call lp_pnr,flow/final.tcl)))
+$(eval $(call lp_stamp,eco,$(LP)/6_final.odb flow/eco.tcl $(LP_FLOW),$(call lp_pnr,flow/eco.tcl)))
+$(eval $(call lp_stamp,layout,$(LP)/eco/7_eco.odb flow/spare.tcl $(LP_FLOW),$(call lp_pnr,flow/spare.tcl)))
+
+lp-synth: $(LP)/synth.v
+lp-floorplan: $(LP)/1_floorplan.odb
+lp-place: $(LP)/2_place.odb
+lp-cts: $(LP)/3_cts.odb
+lp-groute: $(LP)/4_groute.odb
+lp-route: $(LP)/5_route.odb
+lp-final: $(LP)/6_final.odb
+lp-eco: $(LP)/eco/7_eco.odb
+lp-layout: $(LP_LAYOUT)/7_eco.odb
+lp-gds: $(LP)/final.gds
+
+# $(call lp_logged,LOG,COMMAND)
+lp_logged = mkdir -p $(LP)/logs && ( $(2) ) > $(LP)/logs/$(1).log 2>&1 \
+	|| { tail -n 40 $(LP)/logs/$(1).log; exit 1; }
+
+$(LP)/synth.v: $(LP)/stamps/synth.md5
+	$(call lp_logged,synth,cd $(ECO2_SRC) && $(LP_ENV) $(call synth_in,$(LP_ABS)))
+
+$(LP)/1_floorplan.odb: $(LP)/stamps/floorplan.md5
+	$(call lp_logged,1_floorplan,$(call lp_pnr,flow/floorplan.tcl))
+
+$(LP)/2_place.odb: $(LP)/stamps/place.md5
+	$(call lp_logged,2_place,$(call lp_pnr,flow/place.tcl))
+	$(call lp_logged,2_place_image,DEF=$(LP)/2_place.def IMAGE=$(LP)/reports/2_place.png \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/layout_image.tcl)
+
+$(LP)/3_cts.odb: $(LP)/stamps/cts.md5
+	$(call lp_logged,3_cts,$(call lp_pnr,flow/cts.tcl))
+
+$(LP)/4_groute.odb: $(LP)/stamps/groute.md5
+	$(call lp_logged,4_groute,$(call lp_pnr,flow/groute.tcl))
+
+$(LP)/5_route.odb: $(LP)/stamps/route.md5
+	$(call lp_logged,5_route,$(call lp_pnr,flow/route.tcl))
+
+$(LP)/6_final.odb: $(LP)/stamps/final.md5
+	$(call lp_logged,6_final,$(call lp_pnr,flow/final.tcl))
+
+$(LP)/eco/7_eco.odb: $(LP)/stamps/eco.md5
+	$(call lp_logged,7_eco,$(call lp_pnr,flow/eco.tcl))
+	cp $(LP)/reports/scan_chains.txt $(LP)/eco/scan_chains.txt
+
+# The spare cells of release 1.2, placed by the spare stage on the part's routed database
+$(LP_LAYOUT)/7_eco.odb: $(LP)/stamps/layout.md5
+	$(call lp_logged,spare_layout,START_DIR=$(LP)/eco SPARE_DIR=$(LP_LAYOUT) $(call lp_pnr,flow/spare.tcl))
+
+$(LP)/final.gds: $(LP_LAYOUT)/7_eco.odb flow/gds.py
+	$(call lp_logged,gds,$(PYTHON_EXE) flow/gds.py --def $(LP_LAYOUT)/eco.def --out $@ \
+		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)))
+
+# LOW-POWER PART CHECKS
+.PHONY: lp-own-checks lp-equiv lp-check-routed lp-power lp-signoff lp-views lp-read-views lp-abstract-diff \
+	ci-lp-early ci-lp-layout ci-lp-function
+
+# The routed flow gate and the outline check, on the part's layout
+lp-check-routed: $(LP_LAYOUT)/7_eco.odb
+	mkdir -p $(LP)/reports
+	$(LP_ENV) BUILD_DIR=$(LP) THREADS=$(THREADS) DEF=$(LP_LAYOUT)/eco.def SPEF_SLOW=$(LP_LAYOUT)/eco_slow.spef \
+		SPEF_FAST=$(LP_LAYOUT)/eco_fast.spef ECO_DRC=$(LP_LAYOUT)/spare_drc.rpt \
+		$(OPENROAD) -no_init -exit scripts/check_routed.tcl > $(LP)/reports/check_routed.log 2>&1; \
+		grep -E '^(ok|KNOWN|MISS|check_routed):' $(LP)/reports/check_routed.log > $(LP)/reports/check_routed.rpt; \
+		cat $(LP)/reports/check_routed.rpt; grep -q '^check_routed: PASS' $(LP)/reports/check_routed.rpt
+	$(LP_ENV) STAGE=floorplan DEF=$(LP)/1_floorplan.def $(OPENROAD) -exit flow/check_floorplan.tcl \
+		> $(LP)/reports/check_floorplan.log 2>&1 || { grep -E 'MISS|Error' $(LP)/reports/check_floorplan.log; exit 1; }
+	$(LP_ENV) STAGE=place DEF=$(LP)/2_place.def $(OPENROAD) -exit flow/check_floorplan.tcl \
+		> $(LP)/reports/check_place.log 2>&1 || { grep -E 'MISS|Error' $(LP)/reports/check_place.log; exit 1; }
+	$(LP_ENV) STAGE=routed DEF=$(LP_LAYOUT)/eco.def $(OPENROAD) -exit flow/check_floorplan.tcl \
+		> $(LP)/reports/check_routed_outline.log 2>&1 || { grep -E 'MISS|Error' $(LP)/reports/check_routed_outline.log; exit 1; }
+	@grep -h '^ok\|^chain\|check:' $(LP)/reports/check_floorplan.log $(LP)/reports/check_place.log \
+		$(LP)/reports/check_routed_outline.log
+
+# The part's routed netlist against the twice-patched RTL, with the stages of its synthesis
+lp-equiv: $(LP_LAYOUT)/7_eco.odb $(ECO2_SRC)/.patched
+	NETLIST=$(LP_ABS)/layout/eco.v SYNTH_NETLIST=$(LP_ABS)/synth.v EQUIV_DIR=$(LP_ABS)/equiv \
+		THREADS=$(THREADS) $(ECO2_SRC)/tools/equiv.sh
+
+# The project's own power run on the routed part: ECO 2's workload, empty and onejet runs at 693 ps
+# on tests/cases/eco2, the power of each group (scripts/power_breakdown.py) and the ratios
+lp-power: $(LP_LAYOUT)/7_eco.odb $(ECO2_SRC)/.patched
+	NETLIST=$(LP_LAYOUT)/eco.v DEF=$(LP_LAYOUT)/eco.def SPEF=$(LP_LAYOUT)/eco_slow.spef OUT=$(LP)/activity \
+		LABEL="release 3.0" VERILATE="$(SIM_VERILATE)" SRC=$(ECO2_SRC) scripts/power_run.sh > $(LP)/power_run.log 2>&1 \
+		|| { tail -n 20 $(LP)/power_run.log; exit 1; }
+	grep -h 'standard cells\|clock network' $(LP)/activity/*_breakdown.txt
+	DEF=$(LP_LAYOUT)/eco.def SPEF=$(LP_LAYOUT)/eco_slow.spef ACTIVITY_DIR=$(LP)/activity \
+		$(OPENROAD) -no_init -exit scripts/power_ratio.tcl
+
+# Release 1.3's own checks against the same targets, on the part's layout
+lp-own-checks: $(LP_LAYOUT)/7_eco.odb $(ECO2_SRC)/.patched
+	@status=0; \
+	DEF=$(LP_LAYOUT)/eco.def SPEF=$(LP_LAYOUT)/eco_slow.spef $(OPENROAD) -no_init -exit \
+		scripts/clock_insertion.tcl || status=1; \
+	python3 scripts/gated_share.py $(LP_LAYOUT)/eco.v || status=1; \
+	python3 scripts/slvt_share.py $(LP_LAYOUT)/eco.v || status=1; \
+	$(MAKE) lp-power || status=1; \
+	BUILD=$(LP_ABS)/xcheck $(ECO2_SRC)/tools/xcheck.sh || status=1; \
+	NETLIST=$(LP_ABS)/layout/eco.v BUILD=$(LP_ABS)/xcheck_netlist $(ECO2_SRC)/tools/xcheck.sh || status=1; \
+	$(MAKE) lp-equiv || status=1; \
+	NETLIST=$(LP_ABS)/layout/eco.v CHAINS=$(LP_ABS)/layout/scan_chains.txt SCAN_DIR=$(LP_ABS)/scan_shift \
+		$(ECO2_SRC)/tools/scan_shift.sh || status=1; \
+	$(LP_ENV) STAGE=routed DEF=$(LP_LAYOUT)/eco.def $(OPENROAD) -exit flow/check_floorplan.tcl \
+		> $(LP)/check_routed_outline.log 2>&1 || status=1; \
+	grep -h '^ok\|check:\|MISS' $(LP)/check_routed_outline.log; \
+	python3 scripts/spares.py reach $(LP_LAYOUT)/eco.def || status=1; \
+	if [ $$status -ne 0 ]; then echo "lp-own-checks: a check failed, see above"; fi; \
+	exit $$status
+
+# SIGN-OFF
+LP_SIGNOFF_FLAGS ?=
+lp-signoff: $(LP)/final.gds $(ECO2_SRC)/.patched $(ECO2_LAYOUT)/7_eco.odb
+	@status=0; \
+	$(SIGNOFF) run $(LP_CONFIG) -j $(SIGNOFF_JOBS) $(LP_SIGNOFF_FLAGS) --out build/signoff/bzura_lp || status=1; \
+	$(MAKE) -k lp-own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "lp-signoff: the sign-off run or an own check failed, see above"; fi; \
+	exit $$status
+
+# VIEWS
+lp-views: $(LP)/final.gds
+	rm -rf $(LP_VIEWS)
+	$(call lp_logged,views_lef,ECO_DIR=$(LP_LAYOUT) $(call lp_pnr,flow/views.tcl))
+	$(call lp_logged,views_ss,ECO_DIR=$(LP_LAYOUT) CORNER=slow $(call lp_pnr,flow/views_timing.tcl))
+	$(call lp_logged,views_ff,ECO_DIR=$(LP_LAYOUT) CORNER=fast $(call lp_pnr,flow/views_timing.tcl))
+	$(call lp_logged,views_sdc_func_ss,ECO_DIR=$(LP_LAYOUT) CORNER=slow MODE=func $(call lp_pnr,flow/views_sdc.tcl))
+	$(call lp_logged,views_sdc_shift_ss,ECO_DIR=$(LP_LAYOUT) CORNER=slow MODE=shift $(call lp_pnr,flow/views_sdc.tcl))
+	$(call lp_logged,views_sdc_func_ff,ECO_DIR=$(LP_LAYOUT) CORNER=fast MODE=func $(call lp_pnr,flow/views_sdc.tcl))
+	$(call lp_logged,views_sdc_shift_ff,ECO_DIR=$(LP_LAYOUT) CORNER=fast MODE=shift $(call lp_pnr,flow/views_sdc.tcl))
+	cp $(LP_LAYOUT)/eco_slow.spef $(LP_VIEWS)/bzura_ss.spef
+	cp $(LP_LAYOUT)/eco_fast.spef $(LP_VIEWS)/bzura_ff.spef
+	cp $(LP)/final.gds $(LP_VIEWS)/bzura.gds
+
+lp-read-views:
+	$(LP_ENV) $(MAKE) read-views VIEWS=$(LP_VIEWS) READBACK=$(LP)/readback
+
+# The abstract must be release 1.0's file
+lp-abstract-diff:
+	diff $(VIEWS)/bzura.lef $(LP_VIEWS)/bzura.lef > $(LP)/abstract.diff; status=$$?; \
+	cat $(LP)/abstract.diff; \
+	if [ $$status -eq 0 ]; then echo "lp-abstract-diff: bzura.lef equals release 1.0's"; \
+	else echo "lp-abstract-diff: FAIL bzura.lef differs from release 1.0's"; exit 1; fi
+
+# CONTINUOUS INTEGRATION
+# The part from synthesis through detailed routing (and the ECO and spare stages), sign-off's early
+# check on its placement, the routed flow gate, its equivalence with the RTL, and sign-off's function
+# checks of its configuration
+ci-lp-early: $(LP)/2_place.odb
+	$(SIGNOFF) run $(LP_CONFIG) --early $(LP)/2_place.def --out build/signoff/ci-lp-early
+
+ci-lp-layout: ci-lp-early lp-check-routed lp-equiv
+
+ci-lp-function: $(ECO2_SRC)/.patched
+	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out build/signoff/ci-lp-function

@@ -780,6 +780,172 @@ Checks of the grade
   period of the ``Makefile`` to the sign-off configuration, its limits and
   the design description.
 
+Release 3.0: the low-power part
+-------------------------------
+
+Release 3.0 is release 1.3's function at release 1.3's clock (693 ps,
+1.443 GHz), implemented afresh from synthesis with every choice made for
+power. The RTL of release 1.0 with ECO 1's and ECO 2's patches
+(``build/eco2/src``) is synthesized at 693 ps and built through release 1.0's
+stages, the spare stage of release 1.2 and the GDS in ``build/lp``, with the
+settings that differ in ``flow/settings_lp.tcl`` (read when ``BZURA_GRADE``
+is ``lp``). Sign-off judges it with ``signoff/bzura_lp.toml``: the locked
+limits of ``signoff/bzura_lp.limits.toml`` (release 1.0's limits and one more
+goal, ``cell_power_mw = power_mw - macro_power_mw`` at most 24.0 mW), ECO 2's
+patched bench on ``tests/cases/eco2`` at 693 ps, whose workload run gives the
+power, and ``[frozen]`` on release 1.3's outline, ports, pins and pin order.
+
+What stays release 1.3's
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The function (ECO 2's RTL, unchanged: no enable patch, see below), the die
+(269.568 x 133.920 um) and core, the ports, the signal pins box by box and
+their order (copied from release 1.0's floorplan, as release 2.0 does), the
+abstract (``bzura.lef`` must equal release 1.0's), the scan ports, the 16
+chains with one on ``ring_clk``, the two clock domains, the spare plan of 42
+groups of 15 cells, and the cap of 380 ps on the clock insertion delay.
+
+The baseline
+~~~~~~~~~~~~
+
+Release 1.3 draws 26.65 mW of standard-cell power on the workload at TT
+(sign-off: 44.33 mW, of which 17.68 mW is the SRAM estimate). Run 33
+(``runs/22_lp_baseline.rst``) breaks it down by group, from sign-off's table
+and from the project's own power run on the same netlist (26.81 mW, +0.6%):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Group (mW, sign-off's table)
+     - workload
+     - empty (own)
+     - one jet (own)
+   * - clock trunk, H-tree and root buffers
+     - 0.71
+     - 0.71
+     - 0.71
+   * - buffers between unit gates and register gates
+     - 3.50
+     - 0.00
+     - 0.89
+   * - register gates (1,188) and unit and SRAM gates
+     - 1.54
+     - 0.05
+     - 0.46
+   * - leaf buffers behind register gates (1,381)
+     - 6.30
+     - 0.01
+     - 1.60
+   * - register clock pins (split by the own run)
+     - 6.63
+     - 0.06
+     - 1.71
+   * - registers' data power, MAC array
+     - 2.72
+     - 0.02
+     - 0.73
+   * - logic, MAC array
+     - 1.92
+     - 0.07
+     - 0.53
+   * - weight-word and activation broadcast repeaters
+     - 0.18
+     - 0.00
+     - 0.05
+   * - all other registers and logic
+     - 3.15
+     - 0.13
+     - 0.88
+   * - standard cells
+     - 26.65
+     - 1.05
+     - 7.56
+
+Standard-cell leakage at TT is 0.16 mW (SLVT 0.12, LVT 0.03, RVT 0.01).
+
+Measures
+~~~~~~~~
+
+Each measure names the group of the table that it works on, its expected
+saving and its cost. Each was judged with the project's own power run after
+the tree (wires estimated from the placement), read against the own run's
+26.81 mW on release 1.3, and the one kept was judged again routed
+(``runs/23_lp_closure.rst``, runs 34 to 38).
+
+* **F, a fresh implementation at 693 ps.** Release 2.0's stages and repair
+  settings (repair aims +15 ps after the tree and at global route, the ECO
+  stage swaps thresholds only up to +15 ps) on release 1.0's die and pins,
+  at 693 ps. Expected: release 1.3 carries release 1.0's closure, whose tree
+  was built before its last repair rounds; a fresh tree at the same period
+  should need fewer leaf buffers. Run 34: 25.04 mW after the tree (-1.77 mW
+  against release 1.3's own 26.81), mostly in the leaf buffers (6.37 to
+  5.41 mW). Cost: none in area (21,126 um2 of cells after the tree,
+  61%).
+* **C1, register gates drive their registers (kept).** The tree builder
+  hangs a leaf buffer under nearly every register gate, mostly a BUFx12 that
+  drives the gate's 13 registers on average. The measure takes every buffer
+  behind a register gate out once the tree stands, moves the gate to the
+  middle of its registers, and gives it the smallest size of ICGx2, x3, x4,
+  x5 (all with ICGx2's clock input) and, for the 25 widest, ICGx5p33DC to
+  ICGx8DC, whose output slew at SS stays within 60 ps (about 40 ps at TT,
+  against sign-off's 60 ps; the RVT registers' clock-pin energy is flat in
+  slew there). Expected: the leaf buffers' 3.2 mW of internal power and the
+  switching of their inputs, less what the larger gates draw: about 2.5 mW.
+  Cost: one level less in the tree (insertion down by a buffer delay), about
+  200 um2 less area, and more skew between gates of different loads, which
+  the repair after the tree absorbs. Run 35: 22.29 mW after the tree
+  (-2.75 mW against F), 22.42 mW routed.
+* **R1, recovery after closure (dropped).** ``repair_timing -recover_power
+  100`` at global route after the repair, then hold again. Expected: smaller
+  cells on paths with room; the table leaves at most the logic's 3 to 4 mW to
+  work on. Run 36: the repair found no move that saved area without costing
+  slack and took itself back; the hold repair after it padded 483 more
+  endpoints (+44 um2). Saves nothing; not kept.
+* **C2, smaller buffers in the tree above the register gates (dropped).**
+  The buffers between unit gates and register gates draw 3.28 mW after C1.
+  The builder's buffer list without BUFx12 (BUFx8, BUFx6f, BUFx4). Expected:
+  less internal power a buffer. Run 37: 539 buffers in place of 351 and
+  22.64 mW after the tree, +0.36 mW against C1. Not kept.
+* **Threshold swaps (not run).** Leakage is 0.16 mW in all at TT, and the
+  registers' clock pins differ by about 4% (LVT) and 17% (SLVT) from RVT at
+  the same slew: swapping every LVT and SLVT register to RVT would save about
+  0.15 mW and cost setup on the MAC lanes, where those registers sit. Not
+  worth a run against the goal's margin.
+* **Placement for the broadcast nets (not run).** The broadcast repeaters and
+  their sources' switching draw 0.24 mW together: shorter nets can save a
+  fraction of that only.
+* **RTL (no change).** The largest register groups are the MAC lanes. Their
+  registers are clocked in about 88% of the workload's cycles, against the
+  array's 176 of 216 cycles a jet by the architecture's step counts and the
+  pipeline's fill; the other units together draw 0.8 mW of register data
+  power. No unit is clocked while idle by enough to pay for an RTL change, so
+  ``eco/`` gets no enable patch and the function is release 1.3's, checked
+  by the proof of the routed netlist against ECO 2's RTL.
+
+The slack floor
+~~~~~~~~~~~~~~~
+
+Recovery stops at setup +10 ps at SS and hold 0 ps at FF, in both modes,
+at sign-off. The flow aims +15 ps, as release 2.0's, so that the offset
+between the flow's extraction and sign-off (up to 3.5 ps in release 2.0)
+stays above the floor. C1 keeps the repair's margins as they are; no measure
+takes slack below them.
+
+Checks of the part
+~~~~~~~~~~~~~~~~~~
+
+* Sign-off: ``signoff/bzura_lp.toml``, with the release run.
+* Own checks (``make lp-own-checks``): the own power run by group on the
+  routed part (``make lp-power``: ECO 2's workload, empty and onejet runs at
+  693 ps on ``tests/cases/eco2``) with the ratios of empty and one-jet
+  against full load (at most 15% and 40%), insertion delay at most 380 ps,
+  gated flops at least 92%, SLVT at most 32%, utilization of 62 +/- 1% in
+  release 1.0's die, the shift through all 16 chains, the four-state reset
+  check on the RTL and the routed netlist, the proof of the routed netlist
+  against the twice-patched RTL, and the reach of the spares.
+* The abstract equals release 1.0's ``bzura.lef`` (``make lp-abstract-diff``).
+
 Clocks, resets and modes
 ------------------------
 

@@ -240,7 +240,17 @@ foreach net $trunk_nets {
 # The builder runs from each clock's source and keeps the hand-placed buffers, because only then does it
 # balance the branches behind the clock gates against each other. Given the tap nets alone (-clk_nets),
 # it builds each gated branch on its own, and their arrivals spread by over 100 ps.
+# The low-power part's register gates drive their registers without leaf buffers
+# (flow/cts_register_gates.tcl)
+set direct_gates [expr {[info exists direct_register_gates] && $direct_register_gates}]
+if {$direct_gates} {
+  source flow/cts_register_gates.tcl
+  place_register_gates
+}
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $clock_max_skew
+if {$direct_gates} {
+  strip_register_gates
+}
 
 # SRAM GATES ON THE REGISTER TREE
 # A leaf buffer drives clock gates. Each SRAM gate joins the nearest net that feeds leaf buffers, one

@@ -71,8 +71,12 @@ set top_signal_layer M7
 set layer_adjustment 0.25
 
 # GRADE
-# The fast grade (release 2.0) runs these stages in a build folder of its own, with BZURA_GRADE set
-# to fast, and changes only the settings in flow/settings_fast.tcl.
+# The fast grade (release 2.0) and the low-power part (release 3.0) run these stages in build folders
+# of their own, with BZURA_GRADE set to fast or lp, and change only the settings in
+# flow/settings_fast.tcl or flow/settings_lp.tcl.
 if {[info exists ::env(BZURA_GRADE)] && $::env(BZURA_GRADE) eq "fast"} {
   source flow/settings_fast.tcl
+}
+if {[info exists ::env(BZURA_GRADE)] && $::env(BZURA_GRADE) eq "lp"} {
+  source flow/settings_lp.tcl
 }

@@ -38,3 +38,6 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 if {[info exists ::env(BZURA_GRADE)] && $::env(BZURA_GRADE) eq "fast"} {
   source flow/settings_fast.tcl
 }
+if {[info exists ::env(BZURA_GRADE)] && $::env(BZURA_GRADE) eq "lp"} {
+  source flow/settings_lp.tcl
+}
