@@ -825,16 +825,16 @@ and from the project's own power run on the same netlist (26.81 mW, +0.6%):
      - 0.71
      - 0.71
      - 0.71
-   * - buffers between unit gates and register gates
-     - 3.50
+   * - buffers between unit gates and register gates (402)
+     - 3.51
      - 0.00
      - 0.89
-   * - register gates (1,188) and unit and SRAM gates
+   * - register gates (1,185), unit gates (13) and SRAM gates (11)
      - 1.54
      - 0.05
      - 0.46
-   * - leaf buffers behind register gates (1,381)
-     - 6.30
+   * - leaf buffers behind register gates (1,362)
+     - 6.29
      - 0.01
      - 1.60
    * - register clock pins (split by the own run)
@@ -845,18 +845,18 @@ and from the project's own power run on the same netlist (26.81 mW, +0.6%):
      - 2.72
      - 0.02
      - 0.73
-   * - logic, MAC array
-     - 1.92
+   * - logic, MAC array (with its gates' enables)
+     - 2.00
      - 0.07
-     - 0.53
+     - 0.56
    * - weight-word and activation broadcast repeaters
      - 0.18
      - 0.00
      - 0.05
    * - all other registers and logic
-     - 3.15
-     - 0.13
-     - 0.88
+     - 3.07
+     - 0.12
+     - 0.86
    * - standard cells
      - 26.65
      - 1.05

@@ -245,7 +245,6 @@ foreach net $trunk_nets {
 set direct_gates [expr {[info exists direct_register_gates] && $direct_register_gates}]
 if {$direct_gates} {
   source flow/cts_register_gates.tcl
-  place_register_gates
 }
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $clock_max_skew
 if {$direct_gates} {

@@ -82,26 +82,10 @@ proc gate_of {register} {
   return ""
 }
 
-# Before the tree, each register gate moves to the middle of its registers, unless that lies between
-# macros, so that the builder reaches the gates where they stay
-proc place_register_gates {} {
-  set moved 0
-  set kept 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match $::register_gate_pattern [[$inst getMaster] getName]]} continue
-    set sinks [load_pins [[$inst findITerm GCLK] getNet]]
-    if {![llength $sinks]} continue
-    if {[catch {place_at_loads $inst $sinks}]} {
-      incr kept
-    } else {
-      incr moved
-    }
-  }
-  puts "cts: $moved register gates moved to their registers, $kept kept in place"
-  detailed_placement
-}
-
-# Once the tree stands, the buffers behind the register gates go and the gates are sized
+# Once the tree stands, the buffers behind the register gates go and the gates are sized. The gates stay
+# where placement put them: moved to the middle of their registers before the tree, they lengthened the
+# tree above them and drew 0.37 mW more (run 39); moved after it, they left the builder's wires to the old
+# places, and a spare flop hung on one reached 59.3 ps of clock slew at TT (run 38).
 proc strip_register_gates {} {
   set block [ord::get_db_block]
   set port_gates [dict create]

@@ -26,7 +26,7 @@ How it was made
 - ``scripts/power_breakdown.py`` groups both tables. The clock network is
   walked from ``clk`` and ``ring_clk``: buffers above every gate (the trunk,
   the H-tree taps and the builder's root buffers), unit gates (gates with
-  other gates below them), buffers between unit gates and register gates,
+  other gates or more than 32 registers below them), buffers between unit gates and register gates,
   register gates, buffers behind register gates (the leaf buffers), and the
   SRAM gates. Registers and logic count by unit, logic to the unit of the
   nearest register or SRAM that it drives. The broadcast repeaters are the
@@ -45,10 +45,10 @@ left out; their leakage in the kit's tables is 1.418 mW.
 group                                              1.3 sign-off   1.3 own workload   1.3 own empty   1.3 own onejet
 ================================================ ============== ================== =============== ================
 clock trunk, H-tree and root buffers                      0.709              0.712           0.712            0.712
-unit clock gates                                          0.134              0.134           0.011            0.044
-clock buffers behind unit gates                           3.502              3.539           0.001            0.886
-register clock gates                                      1.372              1.383           0.033            0.399
-clock buffers behind register gates                       6.296              6.372           0.009            1.600
+unit clock gates                                          0.139              0.138           0.013            0.047
+clock buffers behind unit gates                           3.510              3.548           0.004            0.890
+register clock gates                                      1.367              1.378           0.031            0.396
+clock buffers behind register gates                       6.287              6.363           0.007            1.596
 clock gates of the SRAMs                                  0.037              0.037           0.008            0.015
 register clock pins                                       6.630              6.630           0.057            1.710
 registers: CNN sequencer                                  0.067              0.068           0.001            0.019
@@ -63,19 +63,19 @@ registers: post-processing and dense head                 0.216              0.2
 registers: ring                                           0.005              0.006           0.006            0.006
 registers: spares                                         0.009              0.009           0.000            0.003
 registers: weight store and feed                          0.151              0.150           0.001            0.041
-weight-word and activation broadcast repeaters            0.181              0.188           0.002            0.048
-logic: CNN sequencer                                      0.083              0.085           0.001            0.022
-logic: MAC array                                          1.924              1.961           0.065            0.535
-logic: axis                                               0.112              0.114           0.018            0.039
-logic: binning                                            0.303              0.306           0.010            0.083
-logic: input, scheduler, constants                        0.040              0.041           0.000            0.015
-logic: line buffers and activation feed                   0.276              0.278           0.012            0.078
+weight-word and activation broadcast repeaters            0.182              0.188           0.002            0.048
+logic: CNN sequencer                                      0.092              0.094           0.001            0.024
+logic: MAC array                                          2.004              2.043           0.070            0.558
+logic: axis                                               0.113              0.114           0.018            0.039
+logic: binning                                            0.320              0.323           0.010            0.087
+logic: input, scheduler, constants                        0.042              0.043           0.000            0.016
+logic: line buffers and activation feed                   0.281              0.283           0.013            0.080
 logic: moment                                             0.386              0.391           0.016            0.104
-logic: other                                              0.236              0.241           0.009            0.067
+logic: other                                              0.097              0.098           0.002            0.026
 logic: output                                             0.002              0.002           0.000            0.001
-logic: post-processing and dense head                     0.589              0.564           0.026            0.158
+logic: post-processing and dense head                     0.596              0.571           0.026            0.160
 logic: ring                                               0.001              0.001           0.000            0.000
-logic: weight store and feed                              0.101              0.077           0.001            0.020
+logic: weight store and feed                              0.120              0.096           0.001            0.025
 tie and physical cells                                    0.000              0.000           0.000            0.000
 ------------------------------------------------ -------------- ------------------ --------------- ----------------
 clock network (buffers and gates)                        12.049             12.176           0.775            3.656
@@ -91,24 +91,35 @@ What the table says
 - Own against sign-off on the same netlist: 26.814 against 26.653 mW
   (+0.6%), the clock network 12.176 against 12.049 mW (+1.1%). No group
   differs by more than 0.03 mW. The own run's figures before routing can be
-  read against sign-off's with this offset; before routing the wires are
-  estimated from the placement (runs 34 and 35 put the routed and the
-  estimated own runs of one layout side by side).
+  read against sign-off's with this offset, which was measured on this
+  netlist only. Before routing the wires are estimated from the placement,
+  so a figure after the tree is compared with another after the tree, and a
+  routed one with release 1.3's routed figure (run 39 gives both on one
+  layout).
 - The clock network is 45% of the standard-cell power, and the registers'
   clock pins another 25%: the clock reaches 6.6 mW of register clock pins
   through 12.0 mW of buffers and gates.
-- The largest single group is the leaf buffers: 1,381 buffers behind the
-  1,188 register gates draw 6.30 mW (3.20 internal, 3.09 switching). Almost
+- The largest single group is the leaf buffers: 1,362 buffers behind the
+  1,185 register gates draw 6.29 mW (3.20 internal, 3.08 switching). Almost
   every register gate drives one leaf buffer (most are BUFx12), which then
   drives the gate's registers alone; the gate's own output sees one buffer
   input.
-- The buffers between the unit gates and the register gates draw 3.50 mW, the
-  trunk and the H-tree 0.71 mW (this part runs in the empty run too).
+- The buffers between the 13 unit gates and the register gates draw
+  3.51 mW, the trunk and the H-tree 0.71 mW (this part runs in the empty run
+  too). A unit gate is one with other gates or more than 32 registers below
+  it, the rule of the flow's tree stage.
 - Registers' data and logic by unit: the MAC array leads with 2.72 mW of
-  register data power and 1.92 mW of logic. Its lane registers are clocked in
-  about 88% of the workload's cycles (clock-pin power of 1.02 uW a RVT register
-  against 1.17 uW for a register clocked every cycle); the architecture's step
-  counts give the array 176 of a jet's 216 cycles.
+  register data power and 2.00 mW of logic (with the enables of its clock
+  gates; each gate takes the unit of most of its registers). Its lane
+  product, activation and weight registers draw 1.02 to 1.06 uW of clock-pin
+  power each (RVT x1 product registers: 1.03 uW on average), against 1.17 uW
+  for a RVT register of the sequencer that is clocked in every cycle, so
+  they are clocked in about 88% of the workload's cycles. The architecture's
+  step counts give the array 176 of a jet's 216 cycles (81%). The other
+  seven points, about 14 cycles a jet, are clocked without a MAC step.
+  Stopping the lanes' clocks in them would save an estimated 0.4 to 0.6 mW
+  (7% of the lanes' 5.2 mW of clock-pin power and their share of gates and
+  leaf buffers, not run).
 - The weight-word and activation broadcast repeaters draw 0.18 mW, and the
   sources' switching 0.06 mW: placement that shortens those nets can save
   little.
@@ -119,6 +130,8 @@ What the table says
   larger effect of a swap.
 - The empty run draws 1.046 mW (0.775 mW of it clock network, mostly trunk
   and H-tree), the one-jet run 7.558 mW: 3.9% and 28.2% of full load.
+- The logic that drives no register or SRAM (0.10 mW, "other") feeds the
+  output ports.
 
 Files: ``build/lp/power/r13/`` (own runs), ``build/lp/power/r13_signoff.txt``
 (sign-off's table grouped); the tables above by ``scripts/power_compare.py``.

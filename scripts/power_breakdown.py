@@ -147,8 +147,10 @@ def main():
                 if gated:
                     walk(gated, above | {"register"})
 
-    # A unit gate has other gates below it, through buffers; a register gate only registers
-    def reaches_gate(net, seen):
+    # A unit gate has other gates or more than 32 registers below it, through buffers, as the flow's
+    # tree stage decides; a register gate has only registers
+    def reaches_gate(net, seen, registers=None):
+        registers = [0] if registers is None else registers
         for name, pin in loads.get(net, []):
             if name in seen:
                 continue
@@ -156,9 +158,11 @@ def main():
             kind = kind_of(clean[name][0])
             if kind == "gate" and pin == "CLK":
                 return True
-            if kind == "repeater" and reaches_gate(output_net(name), seen):
+            if kind == "flop":
+                registers[0] += 1
+            if kind == "repeater" and reaches_gate(output_net(name), seen, registers):
                 return True
-        return False
+        return registers[0] > 32
 
     for port in ("clk", "ring_clk"):
         walk(port, frozenset())
@@ -166,16 +170,34 @@ def main():
     # UNITS OF LOGIC
     # Each cell takes the unit of the nearest register or SRAM that it drives, found backward from
     # their inputs in one breadth-first pass
+    # A clock gate takes the unit of most of the registers below it, since synthesis names gates by number
+    def gate_unit(name):
+        units = collections.Counter()
+        seen = set()
+        nets = [clean[name][1].get("GCLK")]
+        while nets:
+            net = nets.pop()
+            for load, pin in loads.get(net, []):
+                if load in seen:
+                    continue
+                seen.add(load)
+                kind = kind_of(clean[load][0])
+                if kind == "repeater" or (kind == "gate" and pin == "CLK"):
+                    nets.append(output_net(load))
+                elif kind in ("flop", "sram"):
+                    units[unit_of(load) or "other"] += 1
+        return units.most_common(1)[0][0] if units else "other"
+
     label = {}
     lane = {}
     queue = collections.deque()
     for name, (master, pins) in clean.items():
-        if kind_of(master) in ("flop", "sram", "gate") or unit_of(name):
-            if kind_of(master) in ("flop", "sram", "gate"):
-                label[name] = unit_of(name) or "other"
-                match = LANE.match(name)
-                lane[name] = match.groups() if match else None
-                queue.append(name)
+        kind = kind_of(master)
+        if kind in ("flop", "sram", "gate"):
+            label[name] = unit_of(name) or (gate_unit(name) if kind == "gate" else "other")
+            match = LANE.match(name)
+            lane[name] = match.groups() if match else None
+            queue.append(name)
     while queue:
         name = queue.popleft()
         for pin, net in clean[name][1].items():
