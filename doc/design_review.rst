@@ -643,3 +643,105 @@ bench on a copy with ECO 2's change reversed. The review read the tree of
      - Both documents describe the grade's bench, and the record is
        ``runs/21_release21.rst``.
      - this document set
+
+Release 3.0 (the low-power part)
+--------------------------------
+
+The baseline breakdown (``runs/22_lp_baseline.rst``), the plan (doc/spec.rst,
+Release 3.0), the breakdown scripts and the first version of the kept
+measure were read against the requirements by a fresh reviewer, which also
+timed the routed part of that time on the flow's extraction at SS and TT and
+recounted the breakdown's groups. The review read the tree as it stood
+before ``25e904c`` and the changes made while it ran. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 52
+     - The measure's figures came from scratch copies and from two versions
+       of the script (the tree-stage and routed figures of run 35 are of two
+       layouts), and the kept measure changed while the review ran, so no
+       figure could be rebuilt from the working tree.
+     - high
+     - The record names each run's folder and version. The kept measure is
+       committed, ``make lp-gds`` builds it in ``build/lp`` to the scratch
+       layout's DEF, and its own power runs after the tree and routed and
+       its sign-off run are on that layout.
+     - run 40 (``runs/23_lp_closure.rst``), ``make lp-power``, the release
+       build
+   * - 53
+     - F's saving compared a figure after the tree (estimated wires) with
+       release 1.3's routed figure, and F was never routed.
+     - medium
+     - F was routed, and the record compares tree-stage figures only with
+       each other and routed ones with release 1.3's routed run (F: 25.08
+       against 26.81 mW).
+     - run 34
+   * - 54
+     - Clock slew at TT came near or over 60 ps on the routed part: 59.4 ps
+       on two spare flops and up to 68.1 ps at the clock inputs of SRAM and
+       unit gates, and the plan did not name it.
+     - medium
+     - The gates are no longer moved after the tree, which left the
+       builder's wires to their old places and the spare flops' nets long.
+       Register clock pins now reach 48.2 ps at TT (flow) and sign-off
+       checks them against 60 ps. Gate clock inputs reach 74.0 ps at the FM0
+       SRAM's gate, which hangs on the centre buffer as in release 1.0's tree
+       (release 1.3: 60.0 ps, F: 72.7 ps), and are written down in the record.
+     - sign-off's clocks check (slew/func/TT), run 40
+   * - 55
+     - The breakdown took a unit gate to be one with gates below it, while
+       the flow also counts a gate with more than 32 registers, so three
+       unit gates and their subtrees counted as register gates and leaf
+       buffers.
+     - low
+     - The breakdown takes the flow's rule, and run 33's tables were made
+       again (1,362 leaf buffers behind 1,185 register gates, 6.29 mW).
+     - ``scripts/power_breakdown.py``, run 33
+   * - 56
+     - Synthesis names clock gates by number, so their enable logic fell in
+       "other" (0.14 of its 0.24 mW).
+     - low
+     - Each gate takes the unit of most of the registers below it, and so
+       does its enable logic. "Other" is now 0.10 mW of logic before output
+       ports.
+     - run 33
+   * - 57
+     - The decision against an RTL enable change gave no figure. The lanes
+       are clocked in 88% of the cycles against 81% of MAC steps, and an
+       enable saves clock power, about 0.4 to 0.6 mW by estimate.
+     - medium
+     - The figure is given in the plan and the baseline record as an
+       estimate, not run. No enable patch is made, because C1 meets the
+       goal with more margin than that.
+     - doc/spec.rst (RTL), not covered by a run
+   * - 58
+     - The plan named no cost of C1 for the SRAM clocks' lead, hold cells,
+       area or port-register skew, and the exemption of port gates had no
+       run.
+     - medium
+     - The plan lists them. The SRAM paths are left to sign-off's slack
+       check, hold cells and area are counted against F, and the port gates'
+       exemption is in runs 39 and 40 with its power after the tree.
+     - sign-off's slack and clocks checks (port_skew), runs 39 and 40
+   * - 59
+     - None of the part's own checks had run: power ratios, proof,
+       scan shift, four-state reset, and the LEF comparison, which needs the
+       views.
+     - high
+     - ``make lp-own-checks`` on run 40's layout, and ``make lp-views
+       lp-read-views lp-abstract-diff`` in the release build.
+     - run 40's own checks, the release build
+   * - 60
+     - Record faults: the run range named a run that did not exist, two
+       counts for R1 disagreed, the script's header had stale figures, and
+       the runs table lacked the new runs.
+     - low
+     - Corrected; ``runs/runs.rst`` lists runs 33 to 40.
+     - this document set

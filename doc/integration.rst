@@ -452,6 +452,52 @@ at 656 ps. The netlists, DEF and GDS are release 2.0's, and no hand-off
 view depends on the bench's runs, so every view of 2.1 equals 2.0's
 (``runs/21_release21.rst``). Only the power and drop figures above are new.
 
+Release 3.0 (the low-power part)
+--------------------------------
+
+Release 3.0 has release 1.3's function at release 1.3's clock (693 ps),
+implemented afresh from synthesis for power. It replaces release 1.3 in the
+same place: the outline, pins, pin order and abstract are the same, and so
+are the clocks, the port budgets, the scan ports and the cycle timing at
+every port. Take it for a 1.443 GHz part with release 1.3's function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 3.0 against release 1.3
+   * - ``bzura.lef``
+     - the same file as releases 1.0 to 1.3 (``make lp-abstract-diff``)
+   * - ``bzura.gds``, ``bzura.v``, ``bzura_pg.v``, SPEF
+     - new, from a new synthesis, placement, tree and routing
+       (``make lp-views``, ``build/lp/views``, the same file names)
+   * - ``bzura_ss.lib``, ``bzura_ff.lib``, SDCs of each mode and corner
+     - new timing models and resolved port delays (``make lp-read-views``)
+   * - setup at SS, hold at FF (sign-off)
+     - +22.3 ps and +9.8 ps (release 1.3: +9.5 ps and +9.7 ps)
+   * - clock insertion delay at SS
+     - LP_INSERTION (361.1 ps)
+   * - clock slew at TT, register clock pins (sign-off)
+     - 48.3 ps (42.7 ps)
+   * - block power at TT, workload run (sign-off)
+     - 39.96 mW (44.33 mW), of which 17.69 mW is SRAM power estimated from the
+       limits, and 1.571 mW leakage; standard cells 22.27 mW (26.65 mW)
+   * - static drop, worst rail (sign-off, the same bump sites)
+     - 1.05% on VDD (7.36 mV) and 1.19% on VSS (8.31 mV), against 0.91% and
+       1.29%
+   * - scan chains
+     - 16 chains as before, restitched on the new placement: chains 0 to
+       14 on ``clk`` with 953 flops each, 954 in chains 2, 4, 7, 9, 12 and
+       14, and chain 15 on ``ring_clk`` with 1,417
+   * - spare cells
+     - 42 new groups of the same 15 cells at release 1.2's places, every
+       kind within 22 um; none used
+
+The clock tree differs inside: most register gates drive their registers
+without a leaf buffer, at sizes from ICGx2 to ICGx8DC, and the gates of the
+230 port registers keep the builder's buffers. The SRAM clocks still join
+the tree one level above the register gates' feeders.
+
 Estimates and open items
 ------------------------
 

@@ -869,59 +869,73 @@ Measures
 
 Each measure names the group of the table that it works on, its expected
 saving and its cost. Each was judged with the project's own power run after
-the tree (wires estimated from the placement), read against the own run's
-26.81 mW on release 1.3, and the one kept was judged again routed
-(``runs/23_lp_closure.rst``, runs 34 to 38).
+the tree (wires estimated from the placement) against the other measures
+after the tree, and routed against release 1.3's own routed run of 26.81 mW
+(``runs/23_lp_closure.rst``, runs 34 to 40).
 
-* **F, a fresh implementation at 693 ps.** Release 2.0's stages and repair
-  settings (repair aims +15 ps after the tree and at global route, the ECO
-  stage swaps thresholds only up to +15 ps) on release 1.0's die and pins,
-  at 693 ps. Expected: release 1.3 carries release 1.0's closure, whose tree
-  was built before its last repair rounds; a fresh tree at the same period
-  should need fewer leaf buffers. Run 34: 25.04 mW after the tree (-1.77 mW
-  against release 1.3's own 26.81), mostly in the leaf buffers (6.37 to
-  5.41 mW). Cost: none in area (21,126 um2 of cells after the tree,
-  61%).
+* **F, a fresh implementation at 693 ps (kept).** Release 2.0's stages and
+  repair settings (repair aims +15 ps after the tree and at global route,
+  the ECO stage swaps thresholds only up to +15 ps) on release 1.0's die and
+  pins, at 693 ps. Expected: release 1.3 carries release 1.0's tree, built
+  before its last repair rounds, and a fresh tree should need fewer leaf
+  buffers. Run 34: 25.08 mW routed (-1.74 mW), 5.24 mW of leaf buffers
+  against 6.36 mW. Cost: none in area (21,338 um2 of cells routed).
 * **C1, register gates drive their registers (kept).** The tree builder
   hangs a leaf buffer under nearly every register gate, mostly a BUFx12 that
-  drives the gate's 13 registers on average. The measure takes every buffer
-  behind a register gate out once the tree stands, moves the gate to the
-  middle of its registers, and gives it the smallest size of ICGx2, x3, x4,
-  x5 (all with ICGx2's clock input) and, for the 25 widest, ICGx5p33DC to
-  ICGx8DC, whose output slew at SS stays within 60 ps (about 40 ps at TT,
-  against sign-off's 60 ps; the RVT registers' clock-pin energy is flat in
-  slew there). Expected: the leaf buffers' 3.2 mW of internal power and the
-  switching of their inputs, less what the larger gates draw: about 2.5 mW.
-  Cost: one level less in the tree (insertion down by a buffer delay), about
-  200 um2 less area, and more skew between gates of different loads, which
-  the repair after the tree absorbs. Run 35: 22.29 mW after the tree
-  (-2.75 mW against F), 22.42 mW routed.
+  drives the gate's 13 registers on average. Once the tree stands, every
+  buffer behind a register gate is taken out, and the gate takes the
+  smallest of ICGx2, x3, x4 and x5 (all with ICGx2's clock input) and, for
+  the widest few, ICGx5p33DC to ICGx8DC, whose output slew at SS stays within
+  60 ps (about 40 ps at TT, against sign-off's 60 ps on register clock pins;
+  the RVT registers' clock-pin energy is flat in slew there). Expected: the
+  leaf buffers' 3.2 mW of internal power and the switching of their inputs,
+  less what the larger gates draw, about 2.5 mW. Costs:
+
+  - The registers on port paths must stay within 5% of the period of their
+    mean arrival, and the builder balanced them with their buffers. Without
+    them the last register of a scan chain came 38 ps early (run 38), so the
+    30 gates that clock the 230 port registers keep their buffers and sizes
+    (0.19 mW after the tree).
+  - Gates stay where placement put them. Moved to their registers after the
+    tree, they left the builder's wires to their old places, and a spare
+    flop on such a net reached 59.3 ps of clock slew at TT (run 38). Moved
+    before the tree, they lengthened the tree above them by 0.37 mW (run 39).
+  - One buffer level less between the clock and most registers, so the SRAM
+    clocks, which join one level above the register gates' feeders, lead the
+    registers by one buffer delay less. Setup and hold of the SRAM paths are
+    left to sign-off's slack check at every corner.
+  - More hold cells (5,681 against 5,062 for F) and 1,104 fewer clock
+    buffers, 178 um2 less cell area in all (run 40 against run 34).
+
+  Run 40: 22.46 mW after the tree, against 25.04 mW for F after the tree.
 * **R1, recovery after closure (dropped).** ``repair_timing -recover_power
   100`` at global route after the repair, then hold again. Expected: smaller
   cells on paths with room; the table leaves at most the logic's 3 to 4 mW to
   work on. Run 36: the repair found no move that saved area without costing
-  slack and took itself back; the hold repair after it padded 483 more
-  endpoints (+44 um2). Saves nothing; not kept.
+  slack and took its trial back, and the hold repair after it added 483
+  buffers (+44 um2). Saves nothing; not kept.
 * **C2, smaller buffers in the tree above the register gates (dropped).**
-  The buffers between unit gates and register gates draw 3.28 mW after C1.
+  The buffers between unit gates and register gates draw 3.3 mW after C1.
   The builder's buffer list without BUFx12 (BUFx8, BUFx6f, BUFx4). Expected:
-  less internal power a buffer. Run 37: 539 buffers in place of 351 and
-  22.64 mW after the tree, +0.36 mW against C1. Not kept.
+  less internal power a buffer. Run 37: 23.25 mW after the tree against
+  22.82 mW on the same version of C1; the tree got more buffers and drew
+  more. Not kept.
 * **Threshold swaps (not run).** Leakage is 0.16 mW in all at TT, and the
   registers' clock pins differ by about 4% (LVT) and 17% (SLVT) from RVT at
-  the same slew: swapping every LVT and SLVT register to RVT would save about
-  0.15 mW and cost setup on the MAC lanes, where those registers sit. Not
-  worth a run against the goal's margin.
+  the same slew in the kit's tables: swapping every LVT and SLVT register to
+  RVT would save about 0.15 mW and cost setup on the MAC lanes, where those
+  registers sit.
 * **Placement for the broadcast nets (not run).** The broadcast repeaters and
   their sources' switching draw 0.24 mW together: shorter nets can save a
   fraction of that only.
-* **RTL (no change).** The largest register groups are the MAC lanes. Their
-  registers are clocked in about 88% of the workload's cycles, against the
-  array's 176 of 216 cycles a jet by the architecture's step counts and the
-  pipeline's fill; the other units together draw 0.8 mW of register data
-  power. No unit is clocked while idle by enough to pay for an RTL change, so
-  ``eco/`` gets no enable patch and the function is release 1.3's, checked
-  by the proof of the routed netlist against ECO 2's RTL.
+* **RTL (no change).** The lanes' product, activation and weight registers
+  are clocked in about 88% of the workload's cycles, against the array's
+  176 of 216 cycles a jet (81%) by the architecture's step counts. An enable
+  that stopped them in the other seven points would save an estimated 0.4 to
+  0.6 mW (not run). It is not made, because C1 meets the goal with more
+  margin than that, and an enable patch would need its own proof, bench runs
+  and review. The function is release 1.3's, and the routed netlist is
+  proved against ECO 2's RTL.
 
 The slack floor
 ~~~~~~~~~~~~~~~

@@ -393,6 +393,103 @@ on the RTL of the first integration, before the ring forwarding fix.
      - 13,990
      - 63.0%
 
+   * - 33, release 1.3's power by group (``22_lp_baseline.rst``)
+     - ``42863a6``
+     - own power runs on release 1.3's layout; sign-off's table grouped
+     - +9.5 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     -
+     - 0
+     - 91,739
+     - 13,869
+     - 62.9%
+
+   * - 34, low-power part, F: release 2.0's flow at 693 ps
+       (``23_lp_closure.rst``)
+     - ``25e904c``
+     - spare stage (scratch copy)
+     - +25.4
+     - 0
+     - +10.1
+     - 0
+     -
+     - 89,529
+     -
+     - 62%
+
+   * - 35, F with C1's first version (gates moved after the tree)
+     - working tree before ``25e904c``
+     - spare stage
+     - +22.3
+     - 0
+     - +9.5
+     - 0
+     -
+     - 88,915
+     -
+     - 61.9%
+
+   * - 36, run 35 with R1 (power recovery at global route)
+     - working tree before ``25e904c``
+     - spare stage
+     - +22.3
+     - 0
+     - +9.5
+     - 0
+     -
+     -
+     -
+     -
+
+   * - 37, C2 (smaller tree buffers) on run 39's C1
+     - ``25e904c``
+     - tree (scratch copy)
+     - 0 at the margin
+     - 0
+     - +10.0
+     -
+     -
+     -
+     -
+     -
+
+   * - 38, sign-off of run 35
+     - working tree before ``25e904c``
+     - whole sign-off run (SIGNOFF FAIL, port skew)
+     - +26.9 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     -
+     - 0
+     - 88,915
+     - 13,508
+     - 61.9%
+
+   * - 39, C1 with gates moved before the tree, port gates as built
+     - ``25e904c``
+     - whole sign-off run (SIGNOFF PASS)
+     - +18.0 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     -
+     - 0
+     - 89,487
+     - 13,535
+     - 62.0%
+
+   * - 40, C1 with gates in place, port gates as built: the part
+     - ``921138a``
+     - whole sign-off run (SIGNOFF PASS)
+     - +22.3 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     -
+     - 0
+     - 89,062
+     - 13,502
+     - 61.9%
+
 The power ratios of the frozen design are in ``06_power_ratio.rst``, the
 hand-off views and their read-back in ``07_views.rst``, the outline change
 in ``08_outline.rst``, the two-level clock plan with its power ratios in
@@ -402,6 +499,7 @@ release 1.2 with its trial fix in ``14_spare.rst``, release 1.2 in
 ``15_release12.rst``, ECO 2 in ``16_eco2.rst``, release 1.3 in ``17_release13.rst``, the fast
 grade's first run and plan in ``18_fast_plan.rst``, its closure in
 ``19_fast_closure.rst``, release 2.0 in ``20_release20.rst`` and release
-2.1 in ``21_release21.rst``. Run 29
+2.1 in ``21_release21.rst``, the low-power part's baseline in
+``22_lp_baseline.rst`` and its measures in ``23_lp_closure.rst``. Run 29
 still counted 38 ``VIA12`` landings under ECO 2's ``layer/M1``, so that
 pending row stays.

@@ -59,6 +59,22 @@ bzura_fast,setup_slack_ns,0.021047
 bzura_fast,synth_cells,79868
 bzura_fast,timed_endpoints,68324
 bzura_fast,wire_length_um,581754
+bzura_lp,bench_jet_interval_cycles,216
+bzura_lp,bench_traffic_start_ns,14915
+bzura_lp,cell_area_um2,13502.2
+bzura_lp,cell_power_mw,22.2736
+bzura_lp,core_area_um2,34376.1
+bzura_lp,die_area_um2,36100.5
+bzura_lp,excepted_endpoints,1136
+bzura_lp,exceptions,10
+bzura_lp,hold_slack_ns,0.009753
+bzura_lp,max_delays_ns,0.693
+bzura_lp,period_ns,0.693
+bzura_lp,power_mw,39.9631
+bzura_lp,setup_slack_ns,0.022266
+bzura_lp,synth_cells,79075
+bzura_lp,timed_endpoints,68324
+bzura_lp,wire_length_um,556889
 bzura_spare,bench_jet_interval_cycles,216
 bzura_spare,bench_traffic_start_ns,14937
 bzura_spare,cell_area_um2,13868.5
