@@ -476,12 +476,15 @@ every port. Take it for a 1.443 GHz part with release 1.3's function.
    * - setup at SS, hold at FF (sign-off)
      - +22.3 ps and +9.8 ps (release 1.3: +9.5 ps and +9.7 ps)
    * - clock insertion delay at SS
-     - LP_INSERTION (361.1 ps)
+     - 360.8 ps (361.1 ps)
    * - clock slew at TT, register clock pins (sign-off)
      - 48.3 ps (42.7 ps)
    * - block power at TT, workload run (sign-off)
      - 39.96 mW (44.33 mW), of which 17.69 mW is SRAM power estimated from the
        limits, and 1.571 mW leakage; standard cells 22.27 mW (26.65 mW)
+   * - standard-cell power, empty events and one jet over full load (own run)
+     - 4.5% and 28.7% (3.9% and 28.2%). The trunk and H-tree draw 0.67 mW
+       whatever the load, which is a larger share of the lower full load.
    * - static drop, worst rail (sign-off, the same bump sites)
      - 1.05% on VDD (7.36 mV) and 1.19% on VSS (8.31 mV), against 0.91% and
        1.29%

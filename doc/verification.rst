@@ -392,6 +392,43 @@ release 2.0's own figures (24.77 mW, empty 4.4%, one jet 28.4%). This is a
 miss of release 2.0. From release 2.1 the window starts at the first
 constituent word of the grade's own workload cases.
 
+The low-power part (release 3.0)
+--------------------------------
+
+Release 3.0 has release 1.3's RTL, model, bench and cases, so its design
+description is ECO 2's (``eco/eco2.json``): the locked bench with ECO 2's
+patches runs the twelve runs on ``tests/cases/eco2`` at 693 ps, and the
+power workload is its workload run. No enable patch was made, so the RTL of
+the part is ECO 2's twice-patched copy in ``build/eco2/src``. Sign-off's run
+of ``signoff/bzura_lp.toml`` in the working tree (run 40) gave the same
+function figures as release 1.3's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.3
+     - Release 3.0 (run 40)
+   * - bench
+     - 12 of 12 runs
+     - 12 of 12 runs
+   * - lines, branches
+     - 99.8% (1,090 of 1,092), 99.7% (584 of 586)
+     - 99.8% (1,090 of 1,092), 99.7% (584 of 586)
+   * - mutants, all and control
+     - 28 of 30, 15 of 20, one set aside
+     - 28 of 30, 15 of 20, one set aside
+   * - gate-level runs
+     - 24 of 24
+     - 24 of 24
+
+The mutants are drawn from the RTL, which is the same, so the same
+mutants survive, and their list stands under Mutants below. The layout
+differs, so the gate-level runs, the proof of the routed netlist against the
+twice-patched RTL (``make lp-equiv``), the scan shift and the four-state
+check of the routed netlist were run again on the part (``make
+lp-own-checks``).
+
 Mutants
 -------
 

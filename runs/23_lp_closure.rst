@@ -72,7 +72,7 @@ Runs
      - C1 with every gate where placement put it, and the gates of port
        registers left as built
      - 22.46
-     - RUN40_OWN
+     - 22.45
      - 22.274, SIGNOFF PASS
      - yes
 
