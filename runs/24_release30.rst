@@ -144,5 +144,45 @@ Run 41, the release build
 
 The release build of ``d1b53ce`` started at 09:18 in a fresh clone beside
 the lock (``/work/release30``), with an empty build folder under
-``/var/cache`` and 70 GB free on the disk. Its results are not in this
-record yet.
+``/var/cache`` and 70 GB free on the disk (38 GB were left at the lowest,
+after the fourth configuration). ``make signoff`` built every release to GDS
+in 20 min and then ran the six configurations one at a time, with each
+release's own checks beside the next run, in one piece:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict (lock applied)
+     - Checks passed
+     - Ended
+   * - ``bzura`` (1.0)
+     - SIGNOFF PASS
+     - 30
+     - 09:49
+   * - ``bzura_eco1`` (1.1)
+     - SIGNOFF PASS
+     - 31
+     - 10:10
+   * - ``bzura_spare`` (1.2)
+     - SIGNOFF PASS
+     - 31
+     - 10:31
+   * - ``bzura_eco2`` (1.3)
+     - SIGNOFF OPEN, on its ``tool:`` row ``frozen`` ``layer/M1`` (still 38
+       ``VIA12`` landings counted by signoff 1.6d)
+     - 30
+     - 10:53
+   * - ``bzura_fast`` (2.1)
+     - SIGNOFF PASS
+     - 31
+     - 11:13
+   * - ``bzura_lp`` (3.0), ``--release``
+     - SIGNOFF PASS under the release bars, lock 3 of 3, record within 2%
+       of run 40's rows, goals 3 of 3 (``cell_power_mw`` 22.274 mW)
+     - 30
+     - 11:33
+
+The part's figures equal run 40's: ``power_mw`` 39.963 mW, setup +22.3 ps,
+hold +9.8 ps, drop 1.19%. The own checks, views and hash check of this build are
+given below as they ended.

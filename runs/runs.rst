@@ -490,6 +490,18 @@ on the RTL of the first integration, before the ring forwarding fix.
      - 13,502
      - 61.9%
 
+   * - 41, release 3.0 build from a fresh clone (``24_release30.rst``)
+     - ``d1b53ce``
+     - six whole sign-off runs, the part's with ``--release``
+     - +22.3 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     -
+     - 0
+     - 89,062
+     - 13,502
+     - 61.9%
+
 The power ratios of the frozen design are in ``06_power_ratio.rst``, the
 hand-off views and their read-back in ``07_views.rst``, the outline change
 in ``08_outline.rst``, the two-level clock plan with its power ratios in
@@ -500,6 +512,7 @@ release 1.2 with its trial fix in ``14_spare.rst``, release 1.2 in
 grade's first run and plan in ``18_fast_plan.rst``, its closure in
 ``19_fast_closure.rst``, release 2.0 in ``20_release20.rst`` and release
 2.1 in ``21_release21.rst``, the low-power part's baseline in
-``22_lp_baseline.rst`` and its measures in ``23_lp_closure.rst``. Run 29
+``22_lp_baseline.rst``, its measures in ``23_lp_closure.rst`` and release
+3.0 in ``24_release30.rst``. Run 29
 still counted 38 ``VIA12`` landings under ECO 2's ``layer/M1``, so that
 pending row stays.
