@@ -467,7 +467,8 @@ every port. Take it for a 1.443 GHz part with release 1.3's function.
    * - Item
      - Release 3.0 against release 1.3
    * - ``bzura.lef``
-     - the same file as releases 1.0 to 1.3 (``make lp-abstract-diff``)
+     - the same file as releases 1.0 to 1.3 (MD5 ``bfb81a6e...``,
+       ``make lp-abstract-diff``, run 41)
    * - ``bzura.gds``, ``bzura.v``, ``bzura_pg.v``, SPEF
      - new, from a new synthesis, placement, tree and routing
        (``make lp-views``, ``build/lp/views``, the same file names)

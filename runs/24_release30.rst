@@ -184,5 +184,20 @@ release's own checks beside the next run, in one piece:
      - 11:33
 
 The part's figures equal run 40's: ``power_mw`` 39.963 mW, setup +22.3 ps,
-hold +9.8 ps, drop 1.19%. The own checks, views and hash check of this build are
-given below as they ended.
+hold +9.8 ps, drop 1.19%. The own checks of every release passed beside the
+next run, those of 3.0 after its run (insertion delay 360.8 ps, gated flops
+99.6%, SLVT 11.5%, empty 4.5% and one jet 28.7% of full load, the
+four-state check on the RTL and the routed netlist, the proof, the shift
+through 16 chains of 15,718 flops, utilization 61.9%, the spares' reach).
+``make signoff`` ended with "every sign-off run and own check passed" after
+9,448 s (2 h 37 min 28 s).
+
+Then ``make lp-views lp-read-views views lp-abstract-diff`` passed in 72 s:
+the part's views read back, and its ``bzura.lef`` equals release 1.0's (MD5
+``bfb81a6e``). ``make release-hashes`` passed in 21 s: releases 1.0 to 2.0
+rebuilt to their netlists, DEFs and 2.0's GDS, release 2.1's patched bench to
+its MD5 and its cases to the committed ones. The part's own files equal the
+working build's (synthesized netlist ``ab985b34``, routed netlist
+``4c79da8d``, DEF ``da06f2c9``, GDS ``256fe274`` with the dates zeroed), and
+they were added to ``make release-hashes`` after this build.
+
