@@ -1059,7 +1059,7 @@ ci-fast-function: $(ECO2_SRC)/.patched $(FAST_SRC)/.patched
 # routed netlists, DEF and GDS (runs/24_release30.rst).
 .PHONY: release-hashes
 release-hashes: $(BUILD)/eco/7_eco.odb $(ECO1_LAYOUT)/7_eco.odb $(SPARE_LAYOUT)/7_eco.odb $(ECO2_LAYOUT)/7_eco.odb \
-		$(FAST)/final.gds $(FAST_SRC)/.patched $(LP)/final.gds
+		$(FAST)/final.gds $(FAST_SRC)/.patched build/lp/final.gds
 	md5sum -c tests/cases/release_hashes.md5
 	python3 scripts/gds_digest.py --check tests/cases/release_gds.txt
 	$(MAKE) fast-cases
