@@ -129,14 +129,16 @@ ci-function:
 ci-early: $(BUILD)/2_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/2_place.def --out build/signoff/ci-early
 
-# Release 1.0, ECO 1, the spare base, ECO 2, the fast grade and the low-power part are built through
-# routing beside sign-off's function checks. The spare base has ECO 1's function, so ECO 1's function
-# checks stand for it; the fast grade has ECO 2's RTL and its own function checks at its period, and
-# the low-power part ECO 2's RTL and bench under its own configuration.
+# Release 1.0, ECO 1, the spare base, ECO 2, the fast grade, the low-power part and the north-south
+# outline are built through routing beside sign-off's function checks. The spare base has ECO 1's
+# function, so ECO 1's function checks stand for it; the fast grade has ECO 2's RTL and its own function
+# checks at its period, and the low-power part ECO 2's RTL and bench under its own configuration. The
+# north-south outline has the low-power part's RTL, bench and synthesis, so the low-power part's
+# function checks stand for it.
 CI_SIGNOFF_JOBS ?= 4
 ci: cases eco1-cases eco2-cases fast-cases fast-case-summary-fault
 	$(MAKE) -j 4 -O SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) ci-function ci-eco1-function ci-eco2-function ci-layouts \
-		ci-fast-layout ci-fast-function ci-lp-layout ci-lp-function
+		ci-fast-layout ci-fast-function ci-lp-layout ci-lp-function ci-ns-layout
 
 ci-layouts: check-floorplan ci-early check-routed equiv eco1-check-routed spare-check-routed ci-spare-frozen \
 	eco2-check-routed ci-eco2-frozen eco2-equiv eco2-layer-diff
@@ -170,7 +172,8 @@ own-checks: check-clock check-gating check-slvt check-power xcheck equiv scan-sh
 # SIGN-OFF
 # Every release from the clean build to GDS, then the sign-off run of each configuration with its own
 # checks: release 1.0 (bzura), 1.1 (bzura_eco1), 1.2 (bzura_spare), 1.3 (bzura_eco2), 2.1 (bzura_fast,
-# release 2.0's layout with the grade's own bench) and 3.0 (bzura_lp, the low-power part).
+# release 2.0's layout with the grade's own bench), 3.0 (bzura_lp, the low-power part) and 4.0 (bzura_ns,
+# the north-south outline).
 # The runs go one at a time, because two whole runs at eight jobs each were killed by the kernel for
 # memory, and each release's own checks go beside the next run. The newest configuration runs with the
 # release bars. A failing run or check is written down and the rest go on, and the target fails at the end.
@@ -178,16 +181,16 @@ SIGNOFF_RELEASE ?= --release
 SIGNOFF_STATUS := build/signoff/status
 
 .PHONY: signoff-run-bzura signoff-run-eco1 signoff-run-spare signoff-run-eco2 signoff-run-fast signoff-run-lp \
-	signoff-checks-bzura signoff-checks-eco1 signoff-checks-spare signoff-checks-eco2 signoff-checks-fast \
-	signoff-checks-lp
+	signoff-run-ns signoff-checks-bzura signoff-checks-eco1 signoff-checks-spare signoff-checks-eco2 \
+	signoff-checks-fast signoff-checks-lp signoff-checks-ns
 
 signoff:
 	$(MAKE) $(BUILD)/final.gds eco1-cases eco1-gds eco1-synth spare-gds eco2-cases eco2-gds eco2-synth fast-gds fast-cases fast-src \
-		lp-gds
+		lp-gds ns-gds
 	rm -rf $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) -j 2 -O signoff-checks-bzura signoff-checks-eco1 signoff-checks-spare signoff-checks-eco2 \
-		signoff-checks-fast signoff-checks-lp
+		signoff-checks-fast signoff-checks-lp signoff-checks-ns
 	@failed=$$(cat $(SIGNOFF_STATUS)/*.failed 2>/dev/null); \
 	if [ -n "$$failed" ]; then echo "signoff: failed:"; echo "$$failed"; exit 1; fi; \
 	echo "signoff: every sign-off run and own check passed"
@@ -213,8 +216,12 @@ signoff-run-fast: | signoff-run-eco2
 		$(call signoff_mark,bzura_fast sign-off run)
 
 signoff-run-lp: | signoff-run-fast
-	$(SIGNOFF) run $(LP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) --out build/signoff/bzura_lp \
-		$(call signoff_mark,bzura_lp sign-off run $(SIGNOFF_RELEASE))
+	$(SIGNOFF) run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/bzura_lp \
+		$(call signoff_mark,bzura_lp sign-off run)
+
+signoff-run-ns: | signoff-run-lp
+	$(SIGNOFF) run $(NS_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) --out build/signoff/bzura_ns \
+		$(call signoff_mark,bzura_ns sign-off run $(SIGNOFF_RELEASE))
 
 signoff-checks-bzura: | signoff-run-bzura
 	$(MAKE) -k own-checks $(call signoff_mark,release 1.0 own checks)
@@ -233,6 +240,9 @@ signoff-checks-fast: | signoff-run-fast
 
 signoff-checks-lp: | signoff-run-lp
 	$(MAKE) -k lp-own-checks $(call signoff_mark,release 3.0 own checks)
+
+signoff-checks-ns: | signoff-run-ns
+	$(MAKE) -k ns-own-checks $(call signoff_mark,release 4.0 own checks)
 
 release10-signoff: $(BUILD)/final.gds
 	@status=0; \
@@ -1257,3 +1267,199 @@ ci-lp-layout: ci-lp-early lp-check-routed lp-equiv
 ci-lp-function: $(ECO2_SRC)/.patched
 	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 		--out build/signoff/ci-lp-function
+
+# NORTH-SOUTH OUTLINE (RELEASE 4.0)
+# Release 3.0's part implemented afresh in an outline long north to south, 1:2 (doc/spec.rst, Release
+# 4.0): ECO 2's patched RTL at 693 ps, release 3.0's power measures, and a floorplan, pins, clock entry,
+# scan chains and spare grid of its own. Its stages are release 1.0's flow scripts in a build folder of
+# their own, with the settings that differ in flow/settings_ns.tcl, read after flow/settings_lp.tcl
+# when BZURA_GRADE is ns.
+NS := build/ns
+NS_ABS := $(abspath $(NS))
+NS_ENV := BZURA_GRADE=ns
+NS_FLOW := $(FLOW_BACK) flow/settings_lp.tcl flow/settings_ns.tcl constraints/bzura_ns.sdc
+NS_LAYOUT := $(NS)/layout
+NS_CONFIG := signoff/bzura_ns.toml
+NS_VIEWS := $(NS)/views
+
+.PHONY: ns ns-synth ns-floorplan ns-place ns-cts ns-groute ns-route ns-final ns-eco ns-layout ns-gds
+
+# $(call ns_stamp,NAME,FILES,SETTINGS)
+define ns_stamp
+$(NS)/stamps/$(1).md5: $(2) FORCE
+	@mkdir -p $$(@D)
+	@new=$$$$(mktemp $$@.XXXXXX); { md5sum $(2); echo '$(3)'; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
+endef
+
+# $(call ns_pnr,SCRIPT)
+ns_pnr = $(NS_ENV) $(call pnr_run_in,$(NS),$(1))
+
+$(eval $(call ns_stamp,synth,$(ECO2_SRC)/.patched $(RTL) $(filter %_rtl.patch,$(ECO2_PATCHES)) tools/synth.tcl constraints/bzura_func.sdc tools/tools.mk,$(NS_ENV) $(call synth_in,$(NS_ABS))))
+$(eval $(call ns_stamp,floorplan,$(NS)/synth.v flow/floorplan.tcl flow/floorplan_ns.tcl flow/scan_swap.tcl $(NS_FLOW),$(call ns_pnr,flow/floorplan.tcl)))
+$(eval $(call ns_stamp,place,$(NS)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/layout_image.tcl $(NS_FLOW),$(call ns_pnr,flow/place.tcl)))
+$(eval $(call ns_stamp,cts,$(NS)/2_place.odb flow/cts.tcl flow/cts_register_gates.tcl $(NS_FLOW),$(call ns_pnr,flow/cts.tcl)))
+$(eval $(call ns_stamp,groute,$(NS)/3_cts.odb flow/groute.tcl $(NS_FLOW),$(call ns_pnr,flow/groute.tcl)))
+$(eval $(call ns_stamp,route,$(NS)/4_groute.odb flow/route.tcl $(NS_FLOW),$(call ns_pnr,flow/route.tcl)))
+$(eval $(call ns_stamp,final,$(NS)/5_route.odb flow/final.tcl $(NS_FLOW),$(call ns_pnr,flow/final.tcl)))
+$(eval $(call ns_stamp,eco,$(NS)/6_final.odb flow/eco.tcl $(NS_FLOW),$(call ns_pnr,flow/eco.tcl)))
+$(eval $(call ns_stamp,layout,$(NS)/eco/7_eco.odb flow/spare.tcl $(NS_FLOW),$(call ns_pnr,flow/spare.tcl)))
+
+ns-synth: $(NS)/synth.v
+ns-floorplan: $(NS)/1_floorplan.odb
+ns-place: $(NS)/2_place.odb
+ns-cts: $(NS)/3_cts.odb
+ns-groute: $(NS)/4_groute.odb
+ns-route: $(NS)/5_route.odb
+ns-final: $(NS)/6_final.odb
+ns-eco: $(NS)/eco/7_eco.odb
+ns-layout: $(NS_LAYOUT)/7_eco.odb
+ns-gds: $(NS)/final.gds
+
+# $(call ns_logged,LOG,COMMAND)
+ns_logged = mkdir -p $(NS)/logs && ( $(2) ) > $(NS)/logs/$(1).log 2>&1 \
+	|| { tail -n 40 $(NS)/logs/$(1).log; exit 1; }
+
+$(NS)/synth.v: $(NS)/stamps/synth.md5
+	$(call ns_logged,synth,cd $(ECO2_SRC) && $(NS_ENV) $(call synth_in,$(NS_ABS)))
+
+$(NS)/1_floorplan.odb: $(NS)/stamps/floorplan.md5
+	$(call ns_logged,1_floorplan,$(call ns_pnr,flow/floorplan.tcl))
+
+$(NS)/2_place.odb: $(NS)/stamps/place.md5
+	$(call ns_logged,2_place,$(call ns_pnr,flow/place.tcl))
+	$(call ns_logged,2_place_image,DEF=$(NS)/2_place.def IMAGE=$(NS)/reports/2_place.png \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/layout_image.tcl)
+
+$(NS)/3_cts.odb: $(NS)/stamps/cts.md5
+	$(call ns_logged,3_cts,$(call ns_pnr,flow/cts.tcl))
+
+$(NS)/4_groute.odb: $(NS)/stamps/groute.md5
+	$(call ns_logged,4_groute,$(call ns_pnr,flow/groute.tcl))
+
+$(NS)/5_route.odb: $(NS)/stamps/route.md5
+	$(call ns_logged,5_route,$(call ns_pnr,flow/route.tcl))
+
+$(NS)/6_final.odb: $(NS)/stamps/final.md5
+	$(call ns_logged,6_final,$(call ns_pnr,flow/final.tcl))
+
+$(NS)/eco/7_eco.odb: $(NS)/stamps/eco.md5
+	$(call ns_logged,7_eco,$(call ns_pnr,flow/eco.tcl))
+	cp $(NS)/reports/scan_chains.txt $(NS)/eco/scan_chains.txt
+
+# The spare cells of release 1.2's plan, on a grid of this outline
+$(NS_LAYOUT)/7_eco.odb: $(NS)/stamps/layout.md5
+	$(call ns_logged,spare_layout,START_DIR=$(NS)/eco SPARE_DIR=$(NS_LAYOUT) $(call ns_pnr,flow/spare.tcl))
+
+$(NS)/final.gds: $(NS_LAYOUT)/7_eco.odb flow/gds.py
+	$(call ns_logged,gds,$(PYTHON_EXE) flow/gds.py --def $(NS_LAYOUT)/eco.def --out $@ \
+		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)))
+
+# NORTH-SOUTH OUTLINE CHECKS
+.PHONY: ns-own-checks ns-equiv ns-check-routed ns-floorplan-fault ns-power ns-clock-checks ns-signoff ns-views \
+	ns-read-views ci-ns-early ci-ns-layout ci-ns-function
+
+# The routed flow gate and the floorplan check at each stage, on the derivative's layout
+ns-check-routed: $(NS_LAYOUT)/7_eco.odb
+	mkdir -p $(NS)/reports
+	$(NS_ENV) BUILD_DIR=$(NS) THREADS=$(THREADS) DEF=$(NS_LAYOUT)/eco.def SPEF_SLOW=$(NS_LAYOUT)/eco_slow.spef \
+		SPEF_FAST=$(NS_LAYOUT)/eco_fast.spef ECO_DRC=$(NS_LAYOUT)/spare_drc.rpt \
+		$(OPENROAD) -no_init -exit scripts/check_routed.tcl > $(NS)/reports/check_routed.log 2>&1; \
+		grep -E '^(ok|KNOWN|MISS|check_routed):' $(NS)/reports/check_routed.log > $(NS)/reports/check_routed.rpt; \
+		cat $(NS)/reports/check_routed.rpt; grep -q '^check_routed: PASS' $(NS)/reports/check_routed.rpt
+	$(NS_ENV) STAGE=floorplan DEF=$(NS)/1_floorplan.def $(OPENROAD) -exit flow/check_floorplan.tcl \
+		> $(NS)/reports/check_floorplan.log 2>&1 || { grep -E 'MISS|Error' $(NS)/reports/check_floorplan.log; exit 1; }
+	$(NS_ENV) STAGE=place DEF=$(NS)/2_place.def $(OPENROAD) -exit flow/check_floorplan.tcl \
+		> $(NS)/reports/check_place.log 2>&1 || { grep -E 'MISS|Error' $(NS)/reports/check_place.log; exit 1; }
+	$(NS_ENV) STAGE=routed DEF=$(NS_LAYOUT)/eco.def $(OPENROAD) -exit flow/check_floorplan.tcl \
+		> $(NS)/reports/check_routed_outline.log 2>&1 || { grep -E 'MISS|Error' $(NS)/reports/check_routed_outline.log; exit 1; }
+	@grep -h '^ok\|^chain\|check:' $(NS)/reports/check_floorplan.log $(NS)/reports/check_place.log \
+		$(NS)/reports/check_routed_outline.log
+
+# The floorplan check must fail on the derivative's floorplan with the input pins moved to the south edge
+ns-floorplan-fault: $(NS)/1_floorplan.odb
+	mkdir -p $(NS)/fault
+	python3 scripts/def_pin_fault.py --pins 'in_*' --edge south $(NS)/1_floorplan.def > $(NS)/fault/pins_south.def
+	@if $(NS_ENV) STAGE=floorplan DEF=$(NS)/fault/pins_south.def $(OPENROAD) -exit flow/check_floorplan.tcl \
+		> $(NS)/fault/check_floorplan.log 2>&1; then \
+		echo "ns-floorplan-fault: FAIL the floorplan check passed the input pins on the south edge"; exit 1; fi
+	@grep -q 'MISS: pin in_valid on the south edge, planned north' $(NS)/fault/check_floorplan.log \
+		|| { echo "ns-floorplan-fault: FAIL the check failed without naming in_valid's edge"; exit 1; }
+	@echo "ns-floorplan-fault: the floorplan check fails on input pins at the south edge, as it must"
+
+# The derivative's routed netlist against the twice-patched RTL, with the stages of its synthesis
+ns-equiv: $(NS_LAYOUT)/7_eco.odb $(ECO2_SRC)/.patched
+	NETLIST=$(NS_ABS)/layout/eco.v SYNTH_NETLIST=$(NS_ABS)/synth.v EQUIV_DIR=$(NS_ABS)/equiv \
+		THREADS=$(THREADS) $(ECO2_SRC)/tools/equiv.sh
+
+# The own power run on the routed derivative: ECO 2's workload, empty and onejet runs at 693 ps
+ns-power: $(NS_LAYOUT)/7_eco.odb $(ECO2_SRC)/.patched
+	NETLIST=$(NS_LAYOUT)/eco.v DEF=$(NS_LAYOUT)/eco.def SPEF=$(NS_LAYOUT)/eco_slow.spef OUT=$(NS)/activity \
+		LABEL="release 4.0" VERILATE="$(SIM_VERILATE)" SRC=$(ECO2_SRC) scripts/power_run.sh > $(NS)/power_run.log 2>&1 \
+		|| { tail -n 20 $(NS)/power_run.log; exit 1; }
+	grep -h 'standard cells\|clock network' $(NS)/activity/*_breakdown.txt
+	$(NS_ENV) DEF=$(NS_LAYOUT)/eco.def SPEF=$(NS_LAYOUT)/eco_slow.spef ACTIVITY_DIR=$(NS)/activity \
+		$(OPENROAD) -no_init -exit scripts/power_ratio.tcl
+
+# Release 3.0's own checks at the derivative's figures, with the floorplan check, port-register skew
+# and the slew on every clock pin
+ns-own-checks: $(NS_LAYOUT)/7_eco.odb $(ECO2_SRC)/.patched
+	@status=0; \
+	$(NS_ENV) DEF=$(NS_LAYOUT)/eco.def SPEF=$(NS_LAYOUT)/eco_slow.spef $(OPENROAD) -no_init -exit \
+		scripts/clock_insertion.tcl || status=1; \
+	python3 scripts/gated_share.py $(NS_LAYOUT)/eco.v || status=1; \
+	python3 scripts/slvt_share.py $(NS_LAYOUT)/eco.v || status=1; \
+	$(MAKE) ns-power || status=1; \
+	BUILD=$(NS_ABS)/xcheck $(ECO2_SRC)/tools/xcheck.sh || status=1; \
+	NETLIST=$(NS_ABS)/layout/eco.v BUILD=$(NS_ABS)/xcheck_netlist $(ECO2_SRC)/tools/xcheck.sh || status=1; \
+	$(MAKE) ns-equiv || status=1; \
+	NETLIST=$(NS_ABS)/layout/eco.v CHAINS=$(NS_ABS)/layout/scan_chains.txt SCAN_DIR=$(NS_ABS)/scan_shift \
+		$(ECO2_SRC)/tools/scan_shift.sh || status=1; \
+	$(NS_ENV) STAGE=routed DEF=$(NS_LAYOUT)/eco.def $(OPENROAD) -exit flow/check_floorplan.tcl \
+		> $(NS)/check_routed_outline.log 2>&1 || status=1; \
+	grep -h '^ok\|check:\|MISS' $(NS)/check_routed_outline.log; \
+	python3 scripts/spares.py reach $(NS_LAYOUT)/eco.def || status=1; \
+	$(MAKE) ns-clock-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "ns-own-checks: a check failed, see above"; fi; \
+	exit $$status
+
+# SIGN-OFF
+# The frozen start is release 3.0's routed DEF, whose ports the derivative keeps
+NS_SIGNOFF_FLAGS ?=
+ns-signoff: $(NS)/final.gds $(ECO2_SRC)/.patched $(LP_LAYOUT)/7_eco.odb
+	@status=0; \
+	$(SIGNOFF) run $(NS_CONFIG) -j $(SIGNOFF_JOBS) $(NS_SIGNOFF_FLAGS) --out build/signoff/bzura_ns || status=1; \
+	$(MAKE) -k ns-own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "ns-signoff: the sign-off run or an own check failed, see above"; fi; \
+	exit $$status
+
+# VIEWS
+# The derivative has an abstract of its own: its outline and pins differ from every earlier release's
+ns-views: $(NS)/final.gds
+	rm -rf $(NS_VIEWS)
+	$(call ns_logged,views_lef,ECO_DIR=$(NS_LAYOUT) $(call ns_pnr,flow/views.tcl))
+	$(call ns_logged,views_ss,ECO_DIR=$(NS_LAYOUT) CORNER=slow $(call ns_pnr,flow/views_timing.tcl))
+	$(call ns_logged,views_ff,ECO_DIR=$(NS_LAYOUT) CORNER=fast $(call ns_pnr,flow/views_timing.tcl))
+	$(call ns_logged,views_sdc_func_ss,ECO_DIR=$(NS_LAYOUT) CORNER=slow MODE=func $(call ns_pnr,flow/views_sdc.tcl))
+	$(call ns_logged,views_sdc_shift_ss,ECO_DIR=$(NS_LAYOUT) CORNER=slow MODE=shift $(call ns_pnr,flow/views_sdc.tcl))
+	$(call ns_logged,views_sdc_func_ff,ECO_DIR=$(NS_LAYOUT) CORNER=fast MODE=func $(call ns_pnr,flow/views_sdc.tcl))
+	$(call ns_logged,views_sdc_shift_ff,ECO_DIR=$(NS_LAYOUT) CORNER=fast MODE=shift $(call ns_pnr,flow/views_sdc.tcl))
+	cp $(NS_LAYOUT)/eco_slow.spef $(NS_VIEWS)/bzura_ss.spef
+	cp $(NS_LAYOUT)/eco_fast.spef $(NS_VIEWS)/bzura_ff.spef
+	cp $(NS)/final.gds $(NS_VIEWS)/bzura.gds
+
+ns-read-views:
+	$(NS_ENV) $(MAKE) read-views VIEWS=$(NS_VIEWS) READBACK=$(NS)/readback
+
+# CONTINUOUS INTEGRATION
+# The derivative from synthesis through detailed routing (and the ECO and spare stages), sign-off's early
+# check on its placement, the routed flow gate with the floorplan check and its fault, its equivalence
+# with the RTL, and sign-off's function checks of its configuration
+ci-ns-early: $(NS)/2_place.odb
+	$(SIGNOFF) run $(NS_CONFIG) --early $(NS)/2_place.def --out build/signoff/ci-ns-early
+
+ci-ns-layout: ci-ns-early ns-check-routed ns-floorplan-fault ns-equiv
+
+ci-ns-function: $(ECO2_SRC)/.patched
+	$(SIGNOFF) run $(NS_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out build/signoff/ci-ns-function

@@ -52,22 +52,33 @@ set_output_delay {*}$ring_clock -max 11000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
 # SCAN PORTS
-# Chains end near the south edge, so the idle scan ports are held to the stream budgets here.
-# Chains 0 to 14 run on clk and chain 15 on ring_clk.
+# Chains end near the ring and scan pins, so the idle scan ports are held to the stream budgets here.
+# Chain 15 runs on ring_clk and the others on clk. The north-south outline (release 4.0) runs two
+# chains on ring_clk and lists them in ::scan_ring_chains before this file is read.
+if {![info exists ::scan_ring_chains]} {
+  set ::scan_ring_chains {15}
+}
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 15} {incr chain} {
-  lappend core_scan_inputs scan_in[$chain]
-  lappend core_scan_outputs scan_out[$chain]
+set ring_scan_inputs {}
+set ring_scan_outputs {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  if {$chain in $::scan_ring_chains} {
+    lappend ring_scan_inputs scan_in[$chain]
+    lappend ring_scan_outputs scan_out[$chain]
+  } else {
+    lappend core_scan_inputs scan_in[$chain]
+    lappend core_scan_outputs scan_out[$chain]
+  }
 }
 set_input_delay {*}$core_clock -max 280 [get_ports $core_scan_inputs]
 set_input_delay {*}$core_clock -min 0 [get_ports $core_scan_inputs]
 set_output_delay {*}$core_clock -max 350 [get_ports $core_scan_outputs]
 set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_outputs]
-set_input_delay {*}$ring_clock -max 280 [get_ports {scan_in[15]}]
-set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$ring_clock -max 350 [get_ports {scan_out[15]}]
-set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[15]}]
+set_input_delay {*}$ring_clock -max 280 [get_ports $ring_scan_inputs]
+set_input_delay {*}$ring_clock -min 0 [get_ports $ring_scan_inputs]
+set_output_delay {*}$ring_clock -max 350 [get_ports $ring_scan_outputs]
+set_output_delay {*}$ring_clock -min 0 [get_ports $ring_scan_outputs]
 
 # CLOCK CROSSINGS
 # Core to ring: synchronized core reset, handshake and read pointer (Gray) into two-flop synchronizers.

@@ -34,20 +34,31 @@ source /opt/signoff/sdc.tcl
 # SCAN PORTS
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
+# Chain 15 runs on ring_clk, or the chains in ::scan_ring_chains (release 4.0)
+if {![info exists ::scan_ring_chains]} {
+  set ::scan_ring_chains {15}
+}
 set core_scan_inputs {scan_en}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 15} {incr chain} {
-  lappend core_scan_inputs scan_in[$chain]
-  lappend core_scan_outputs scan_out[$chain]
+set ring_scan_inputs {}
+set ring_scan_outputs {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  if {$chain in $::scan_ring_chains} {
+    lappend ring_scan_inputs scan_in[$chain]
+    lappend ring_scan_outputs scan_out[$chain]
+  } else {
+    lappend core_scan_inputs scan_in[$chain]
+    lappend core_scan_outputs scan_out[$chain]
+  }
 }
 set_input_delay {*}$core_clock -max 4500 [get_ports $core_scan_inputs]
 set_input_delay {*}$core_clock -min 0 [get_ports $core_scan_inputs]
 set_output_delay {*}$core_clock -max 4500 [get_ports $core_scan_outputs]
 set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_outputs]
-set_input_delay {*}$ring_clock -max 4500 [get_ports {scan_in[15]}]
-set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$ring_clock -max 4500 [get_ports {scan_out[15]}]
-set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[15]}]
+set_input_delay {*}$ring_clock -max 4500 [get_ports $ring_scan_inputs]
+set_input_delay {*}$ring_clock -min 0 [get_ports $ring_scan_inputs]
+set_output_delay {*}$ring_clock -max 4500 [get_ports $ring_scan_outputs]
+set_output_delay {*}$ring_clock -min 0 [get_ports $ring_scan_outputs]
 
 # STREAM AND RING PORTS
 # Idle during shift; they keep their functional budgets so that no endpoint goes unconstrained

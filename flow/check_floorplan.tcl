@@ -34,8 +34,8 @@ set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set aspect [expr {$die_width / $die_height}]
-if {abs($aspect - 2.0) > 0.04} {
-  miss [format "die aspect %.3f, planned 2:1" $aspect]
+if {abs($aspect / $die_aspect - 1) > 0.01} {
+  miss [format "die aspect %.3f, planned %.3f within 1%%" $aspect $die_aspect]
 } else {
   pass [format "die %.2f x %.2f um, aspect %.3f" $die_width $die_height $aspect]
 }
@@ -72,6 +72,14 @@ if {$stage ne "routed"} {
 set plan {
   u_cr0 {MY 0}  u_cr1 {MY 0}  u_img0 {MY 14}  u_img1 {MY 14}  u_img2 {MY 14}  u_img3 {MY 14}
   u_cw {R0 14}  u_fm0 {MY 30}  u_fm1 {R0 30}  u_dw0 {R0 16}  u_dw1 {R0 0}
+}
+# North-south outline: the west column in MY and the east column in R0, the FM and DW pairs facing each
+# other across the core less two macro widths
+if {$outline eq "north_south"} {
+  set pair_channel [format %.2f [expr {[um [$core dx]] - 2 * 33.25}]]
+  set plan [list u_cr0 {MY 0} u_cr1 {R0 0} u_img0 {MY 0} u_img1 {MY 0} u_img2 {MY 0} u_img3 {MY 0} \
+    u_cw {R0 0} u_fm0 [list MY $pair_channel] u_fm1 [list R0 $pair_channel] \
+    u_dw0 [list MY $pair_channel] u_dw1 [list R0 $pair_channel]]
 }
 set macros {}
 foreach inst [$block getInsts] {
@@ -186,11 +194,20 @@ set edge_misses 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
-  switch -glob $name {
-    clk - rst_n { set want north }
-    in_* { set want west }
-    out_* { set want east }
-    default { set want south }
+  if {$outline eq "north_south"} {
+    switch -glob $name {
+      clk - rst_n { set want east }
+      in_* { set want north }
+      out_* { set want south }
+      default { set want west }
+    }
+  } else {
+    switch -glob $name {
+      clk - rst_n { set want north }
+      in_* { set want west }
+      out_* { set want east }
+      default { set want south }
+    }
   }
   set edge [pin_edge $bterm]
   if {$edge ne $want} {
@@ -201,14 +218,29 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   set middle_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set middle_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {$want eq "north" && abs($middle_x - [$die_box xCenter]) > 0.05 * [$die_box dx]} {
-    miss "pin $name is off the north centre"
-  }
-  if {$want eq "west" && ($middle_y < [[macro_box u_cr1] yMax] || $middle_y > [[macro_box u_cr0] yMin])} {
-    miss "pin $name is not between CR1 and CR0"
-  }
-  if {$want eq "east" && ($middle_y < [[macro_box u_dw1] yMax] || $middle_y > [[macro_box u_dw0] yMin])} {
-    miss "pin $name is not between DW1 and DW0"
+  if {$outline eq "north_south"} {
+    if {$want eq "east" && abs($middle_y - [$die_box yCenter]) > 0.05 * [$die_box dy]} {
+      miss "pin $name is off the east centre"
+    }
+    if {$want eq "north" && ($middle_x < [[macro_box u_cr0] xMax] || $middle_x > [[macro_box u_cr1] xMin])} {
+      miss "pin $name is not between CR0 and CR1"
+    }
+    if {$want eq "south" && ($middle_x < [[macro_box u_dw0] xMax] || $middle_x > [[macro_box u_dw1] xMin])} {
+      miss "pin $name is not between DW0 and DW1"
+    }
+    if {$want eq "west" && ($middle_y < [[macro_box u_dw0] yMax] || $middle_y > [[macro_box u_fm0] yMin])} {
+      miss "pin $name is not in the band between DW0 and FM0"
+    }
+  } else {
+    if {$want eq "north" && abs($middle_x - [$die_box xCenter]) > 0.05 * [$die_box dx]} {
+      miss "pin $name is off the north centre"
+    }
+    if {$want eq "west" && ($middle_y < [[macro_box u_cr1] yMax] || $middle_y > [[macro_box u_cr0] yMin])} {
+      miss "pin $name is not between CR1 and CR0"
+    }
+    if {$want eq "east" && ($middle_y < [[macro_box u_dw1] yMax] || $middle_y > [[macro_box u_dw0] yMin])} {
+      miss "pin $name is not between DW1 and DW0"
+    }
   }
   foreach pin_box [[lindex [$bterm getBPins] 0] getBoxes] {
     if {[[$pin_box getTechLayer] getName] ni {M4 M5}} {
@@ -309,6 +341,7 @@ if {$stage eq "place"} {
   }
   set chained 0
   set chain_misses 0
+  set chain_lengths {}
   for {set chain 0} {$chain < 16} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     if {$bterm eq "NULL"} {
@@ -343,7 +376,8 @@ if {$stage eq "place"} {
       }
     }
     incr chained $length
-    set want [expr {$chain == $scan_ring_chain ? "ring_clk" : "clk"}]
+    dict lappend chain_lengths [expr {$chain in $scan_ring_chains ? "ring_clk" : "clk"}] $length
+    set want [expr {$chain in $scan_ring_chains ? "ring_clk" : "clk"}]
     if {$end ne "scan_out\[$chain\]"} {
       miss "chain $chain ends at '$end'"
       incr chain_misses
@@ -357,6 +391,14 @@ if {$stage eq "place"} {
       incr chain_misses
     }
     puts "chain $chain: $length flops on [dict keys $domains]"
+  }
+  dict for {domain lengths} $chain_lengths {
+    set longest [tcl::mathfunc::max {*}$lengths]
+    if {$longest - [tcl::mathfunc::min {*}$lengths] > 1} {
+      miss "chains on $domain are unbalanced: $lengths"
+    } else {
+      pass "[llength $lengths] chains on $domain, the longest $longest flops"
+    }
   }
   if {$chained != $scan_flops} {
     miss "chains hold $chained of $scan_flops scan flops"

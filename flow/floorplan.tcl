@@ -98,128 +98,133 @@ set core_right [expr {$core_margin + $core_width}]
 set core_bottom $core_margin
 set core_top [expr {$core_margin + $core_height}]
 
-# North row from the east corner: DW0, dense channel, FM1, feature channel, FM0 and CW back to back,
-# image channel, the IMG stack. CR0 holds the west corner and the front end takes what is left between.
-lassign [macro_size u_dw0] dense_width dense_height
-lassign [macro_size u_fm1] feature_width feature_height
-lassign [macro_size u_cw] weight_width weight_height
-lassign [macro_size u_img0] image_width image_height
-lassign [macro_size u_cr0] store_width store_height
-
-set dw0_x [expr {$core_right - $dense_width}]
-set fm1_x [expr {$dw0_x - $dense_channel - $feature_width}]
-set fm0_x [expr {$fm1_x - $feature_channel - $feature_width}]
-set cw_x [expr {$fm0_x - $weight_width}]
-set image_x [expr {$cw_x - $image_channel - $image_width}]
-set front_end_width [expr {$image_x - $core_left - $store_width}]
-if {$front_end_width < 20} {
-  error "floorplan: the north row leaves only $front_end_width um for the front end"
-}
-puts [format "front end width: %.2f um" $front_end_width]
-
-put_macro u_cr0 $core_left [expr {$core_top - $store_height}] MY
-for {set index 0} {$index < 4} {incr index} {
-  put_macro u_img$index $image_x [expr {$core_top - ($index + 1) * $image_height - $index * $image_gap}] MY
-}
-put_macro u_cw $cw_x [expr {$core_top - $weight_height}] R0
-put_macro u_fm0 $fm0_x [expr {$core_top - $feature_height}] MY
-put_macro u_fm1 $fm1_x [expr {$core_top - $feature_height}] R0
-put_macro u_dw0 $dw0_x [expr {$core_top - $dense_height}] R0
-
-# South corners
-put_macro u_cr1 $core_left $core_bottom MY
-put_macro u_dw1 [expr {$core_right - $dense_width}] $core_bottom R0
-
-# PINS
+# The north-south outline of release 4.0 places its macros and pins in flow/floorplan_ns.tcl
 proc port_names {pattern} {
   lmap port [get_ports $pattern] { get_name $port }
 }
 
-set centre_x [expr {$die_width / 2}]
-set centre_y [expr {$die_height / 2}]
-set west_low [expr {$core_bottom + $store_height + 2 * $macro_halo}]
-set west_high [expr {$core_top - $store_height - 2 * $macro_halo}]
-set east_low [expr {$core_bottom + $dense_height + 2 * $macro_halo}]
-set east_high [expr {$core_top - $dense_height - 2 * $macro_halo}]
-set south_low [expr {$core_left + $store_width + 2 * $macro_halo}]
-set south_high [expr {$core_right - $dense_width - 2 * $macro_halo}]
-
-# A grade on a fixed outline copies every signal pin from the floorplan of release 1.0, so that its
-# abstract keeps the same pins; the copy is compared with its source box by box.
-proc def_signal_pins {path} {
-  set handle [open $path]
-  set text [read $handle]
-  close $handle
-  set pins {}
-  set section [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
-  foreach entry [split $section ";"] {
-    if {[regexp {^\s*-\s+(\S+)\s+\+\s+NET\s.*\+\s+USE\s+SIGNAL\s.*\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+N\s*$} \
-           $entry -> name layer x1 y1 x2 y2 x y]} {
-      lappend pins [list $name $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
-    }
-  }
-  return $pins
-}
-
-if {[info exists pin_source_def]} {
-  set source_pins [def_signal_pins $pin_source_def]
-  if {[llength $source_pins] == 0} {
-    error "floorplan: no signal pin read from $pin_source_def"
-  }
-  foreach pin $source_pins {
-    lassign $pin name layer x1 y1 x2 y2
-    place_pin -pin_name $name -layer $layer \
-      -location [list [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]] \
-      -pin_size [list [expr {double($x2 - $x1) / $dbu}] [expr {double($y2 - $y1) / $dbu}]]
-  }
-  set copied 0
-  foreach pin $source_pins {
-    lassign $pin name layer x1 y1 x2 y2
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} {
-      error "floorplan: release 1.0's pin $name is not a port of this netlist"
-    }
-    set boxes [lmap bpin [$bterm getBPins] { lmap box [$bpin getBoxes] { list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] } }]
-    if {$boxes ne [list [list [list $layer $x1 $y1 $x2 $y2]]]} {
-      error "floorplan: pin $name is at $boxes, release 1.0 has $layer $x1 $y1 $x2 $y2"
-    }
-    incr copied
-  }
-  set signal_ports 0
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND}} {
-      incr signal_ports
-    }
-  }
-  if {$copied != $signal_ports} {
-    error "floorplan: $copied pins copied for $signal_ports signal ports"
-  }
-  puts "floorplan: $copied signal pins copied from $pin_source_def, each equal to its source"
+if {$outline eq "north_south"} {
+  source flow/floorplan_ns.tcl
 } else {
-  set_io_pin_constraint -pin_names {clk rst_n} -region top:[expr {$centre_x - 4}]-[expr {$centre_x + 4}]
-  set_io_pin_constraint -pin_names [concat in_valid [port_names {in_data[*]}]] \
-    -region left:[expr {max($west_low, $centre_y - 24)}]-[expr {min($west_high, $centre_y + 24)}]
-  set_io_pin_constraint -pin_names [concat out_valid [port_names {out_data[*]}]] \
-    -region right:$east_low-$east_high
-  set ring_ports [concat ring_clk ring_rst_n ring_in_valid ring_out_valid scan_en \
-    [port_names {ring_in_data[*]}] [port_names {ring_out_data[*]}]]
-  set_io_pin_constraint -pin_names $ring_ports -region bottom:[expr {$centre_x - 40}]-[expr {$centre_x + 40}]
+  # North row from the east corner: DW0, dense channel, FM1, feature channel, FM0 and CW back to back,
+  # image channel, the IMG stack. CR0 holds the west corner and the front end takes what is left between.
+  lassign [macro_size u_dw0] dense_width dense_height
+  lassign [macro_size u_fm1] feature_width feature_height
+  lassign [macro_size u_cw] weight_width weight_height
+  lassign [macro_size u_img0] image_width image_height
+  lassign [macro_size u_cr0] store_width store_height
 
-  # Chain i takes the i-th stripe from the west and enters and leaves it at the south edge, where
-  # its pins sit a quarter of the stripe in from either side. Chain 15 (ring_clk) sits by the ring pins.
-  set stripe [expr {($south_high - $south_low) / ($scan_chains - 1)}]
-  for {set chain 0} {$chain < $scan_chains - 1} {incr chain} {
-    set west [expr {$south_low + $chain * $stripe}]
-    place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_vertical \
-      -location [list [expr {$west + 0.25 * $stripe}] 0] -force_to_die_boundary
-    place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_vertical \
-      -location [list [expr {$west + 0.75 * $stripe}] 0] -force_to_die_boundary
+  set dw0_x [expr {$core_right - $dense_width}]
+  set fm1_x [expr {$dw0_x - $dense_channel - $feature_width}]
+  set fm0_x [expr {$fm1_x - $feature_channel - $feature_width}]
+  set cw_x [expr {$fm0_x - $weight_width}]
+  set image_x [expr {$cw_x - $image_channel - $image_width}]
+  set front_end_width [expr {$image_x - $core_left - $store_width}]
+  if {$front_end_width < 20} {
+    error "floorplan: the north row leaves only $front_end_width um for the front end"
   }
-  place_pin -pin_name "scan_in\[$scan_ring_chain\]" -layer $pin_layer_vertical \
-    -location [list [expr {$centre_x - 44}] 0] -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$scan_ring_chain\]" -layer $pin_layer_vertical \
-    -location [list [expr {$centre_x - 42}] 0] -force_to_die_boundary
-  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+  puts [format "front end width: %.2f um" $front_end_width]
+
+  put_macro u_cr0 $core_left [expr {$core_top - $store_height}] MY
+  for {set index 0} {$index < 4} {incr index} {
+    put_macro u_img$index $image_x [expr {$core_top - ($index + 1) * $image_height - $index * $image_gap}] MY
+  }
+  put_macro u_cw $cw_x [expr {$core_top - $weight_height}] R0
+  put_macro u_fm0 $fm0_x [expr {$core_top - $feature_height}] MY
+  put_macro u_fm1 $fm1_x [expr {$core_top - $feature_height}] R0
+  put_macro u_dw0 $dw0_x [expr {$core_top - $dense_height}] R0
+
+  # South corners
+  put_macro u_cr1 $core_left $core_bottom MY
+  put_macro u_dw1 [expr {$core_right - $dense_width}] $core_bottom R0
+
+  # PINS
+  set centre_x [expr {$die_width / 2}]
+  set centre_y [expr {$die_height / 2}]
+  set west_low [expr {$core_bottom + $store_height + 2 * $macro_halo}]
+  set west_high [expr {$core_top - $store_height - 2 * $macro_halo}]
+  set east_low [expr {$core_bottom + $dense_height + 2 * $macro_halo}]
+  set east_high [expr {$core_top - $dense_height - 2 * $macro_halo}]
+  set south_low [expr {$core_left + $store_width + 2 * $macro_halo}]
+  set south_high [expr {$core_right - $dense_width - 2 * $macro_halo}]
+
+  # A grade on a fixed outline copies every signal pin from the floorplan of release 1.0, so that its
+  # abstract keeps the same pins; the copy is compared with its source box by box.
+  proc def_signal_pins {path} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    set pins {}
+    set section [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
+    foreach entry [split $section ";"] {
+      if {[regexp {^\s*-\s+(\S+)\s+\+\s+NET\s.*\+\s+USE\s+SIGNAL\s.*\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+N\s*$} \
+             $entry -> name layer x1 y1 x2 y2 x y]} {
+        lappend pins [list $name $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+      }
+    }
+    return $pins
+  }
+
+  if {[info exists pin_source_def]} {
+    set source_pins [def_signal_pins $pin_source_def]
+    if {[llength $source_pins] == 0} {
+      error "floorplan: no signal pin read from $pin_source_def"
+    }
+    foreach pin $source_pins {
+      lassign $pin name layer x1 y1 x2 y2
+      place_pin -pin_name $name -layer $layer \
+        -location [list [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]] \
+        -pin_size [list [expr {double($x2 - $x1) / $dbu}] [expr {double($y2 - $y1) / $dbu}]]
+    }
+    set copied 0
+    foreach pin $source_pins {
+      lassign $pin name layer x1 y1 x2 y2
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "floorplan: release 1.0's pin $name is not a port of this netlist"
+      }
+      set boxes [lmap bpin [$bterm getBPins] { lmap box [$bpin getBoxes] { list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] } }]
+      if {$boxes ne [list [list [list $layer $x1 $y1 $x2 $y2]]]} {
+        error "floorplan: pin $name is at $boxes, release 1.0 has $layer $x1 $y1 $x2 $y2"
+      }
+      incr copied
+    }
+    set signal_ports 0
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] ni {POWER GROUND}} {
+        incr signal_ports
+      }
+    }
+    if {$copied != $signal_ports} {
+      error "floorplan: $copied pins copied for $signal_ports signal ports"
+    }
+    puts "floorplan: $copied signal pins copied from $pin_source_def, each equal to its source"
+  } else {
+    set_io_pin_constraint -pin_names {clk rst_n} -region top:[expr {$centre_x - 4}]-[expr {$centre_x + 4}]
+    set_io_pin_constraint -pin_names [concat in_valid [port_names {in_data[*]}]] \
+      -region left:[expr {max($west_low, $centre_y - 24)}]-[expr {min($west_high, $centre_y + 24)}]
+    set_io_pin_constraint -pin_names [concat out_valid [port_names {out_data[*]}]] \
+      -region right:$east_low-$east_high
+    set ring_ports [concat ring_clk ring_rst_n ring_in_valid ring_out_valid scan_en \
+      [port_names {ring_in_data[*]}] [port_names {ring_out_data[*]}]]
+    set_io_pin_constraint -pin_names $ring_ports -region bottom:[expr {$centre_x - 40}]-[expr {$centre_x + 40}]
+
+    # Chain i takes the i-th stripe from the west and enters and leaves it at the south edge, where
+    # its pins sit a quarter of the stripe in from either side. Chain 15 (ring_clk) sits by the ring pins.
+    set stripe [expr {($south_high - $south_low) / ($scan_chains - 1)}]
+    for {set chain 0} {$chain < $scan_chains - 1} {incr chain} {
+      set west [expr {$south_low + $chain * $stripe}]
+      place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_vertical \
+        -location [list [expr {$west + 0.25 * $stripe}] 0] -force_to_die_boundary
+      place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_vertical \
+        -location [list [expr {$west + 0.75 * $stripe}] 0] -force_to_die_boundary
+    }
+    place_pin -pin_name "scan_in\[[lindex $scan_ring_chains 0]\]" -layer $pin_layer_vertical \
+      -location [list [expr {$centre_x - 44}] 0] -force_to_die_boundary
+    place_pin -pin_name "scan_out\[[lindex $scan_ring_chains 0]\]" -layer $pin_layer_vertical \
+      -location [list [expr {$centre_x - 42}] 0] -force_to_die_boundary
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+  }
 }
 
 # TAPS

@@ -80,16 +80,69 @@ proc stripe_order {flops} {
   concat [snake [lrange $by_x 0 [expr {$half - 1}]] 1] [snake [lrange $by_x $half end] 0]
 }
 
-set chains {}
-set clock_chains [expr {$scan_chains - 1}]
-set by_x [lsort -real -index 1 $flops(clk)]
-set count [llength $by_x]
-for {set chain 0} {$chain < $clock_chains} {incr chain} {
-  set first [expr {$chain * $count / $clock_chains}]
-  set last [expr {($chain + 1) * $count / $clock_chains - 1}]
-  lappend chains [stripe_order [lrange $by_x $first $last]]
+# North-south outline: a chain runs east along the north half of its stripe and back west along the
+# south half, so both of its ends lie at the west edge next to its pins. Within columns of 2.16 um the
+# direction alternates. The stripes run from north to south, the clk chains' first and the two ring_clk
+# chains' apart.
+proc column_snake {flops east} {
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set column [expr {int(floor($x / 2.16))}]
+    if {!$east} {
+      set column [expr {-$column}]
+    }
+    set along [expr {$column % 2 ? -$y : $y}]
+    lappend keyed [list $column $along $flop]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }
 }
-lappend chains [stripe_order $flops(ring_clk)]
+
+proc band_order {flops} {
+  set by_y [lsort -real -decreasing -index 2 $flops]
+  set half [expr {[llength $by_y] / 2}]
+  concat [column_snake [lrange $by_y 0 [expr {$half - 1}]] 1] [column_snake [lrange $by_y $half end] 0]
+}
+
+# Flops cut into equal stripes along one axis: index 1 (x, west first) or 2 (y, north first)
+proc stripes {flops index count} {
+  set sorted [lsort -real -index $index $flops]
+  if {$index == 2} {
+    set sorted [lreverse $sorted]
+  }
+  set total [llength $sorted]
+  set result {}
+  for {set stripe 0} {$stripe < $count} {incr stripe} {
+    lappend result [lrange $sorted [expr {$stripe * $total / $count}] [expr {($stripe + 1) * $total / $count - 1}]]
+  }
+  return $result
+}
+
+set clock_chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  if {$chain ni $scan_ring_chains} {
+    lappend clock_chains $chain
+  }
+}
+if {$scan_pin_edge eq "west"} {
+  foreach chain $clock_chains stripe [stripes $flops(clk) 2 [llength $clock_chains]] {
+    set chain_order($chain) [band_order $stripe]
+  }
+  foreach chain $scan_ring_chains stripe [stripes $flops(ring_clk) 2 [llength $scan_ring_chains]] {
+    set chain_order($chain) [band_order $stripe]
+  }
+} else {
+  foreach chain $clock_chains stripe [stripes $flops(clk) 1 [llength $clock_chains]] {
+    set chain_order($chain) [stripe_order $stripe]
+  }
+  foreach chain $scan_ring_chains stripe [stripes $flops(ring_clk) 1 [llength $scan_ring_chains]] {
+    set chain_order($chain) [stripe_order $stripe]
+  }
+}
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend chains $chain_order($chain)
+}
 
 # A chain must not end on the first stage of a synchronizer, so such a flop moves one place back
 proc settle_end {order} {

@@ -14,6 +14,7 @@ set shift_sdc constraints/bzura_shift.sdc
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* SDFL*_ASAP7* DFFASRHQN*_ASAP7* ICG*_ASAP7*}
 
 # FLOORPLAN
+set outline east_west                          ;# north_south in release 4.0
 set core_utilization 0.62                      ;# cells and macros over the core
 set die_aspect 2.0                             ;# width over height
 # Growth of the scan netlist's cell area to the routed cells with taps, measured on the last routed
@@ -56,8 +57,12 @@ set m8_m9_cut_pitch 0.114
 # PLACEMENT
 set place_density 0.68
 set scan_chains 16
-set scan_ring_chain 15                         ;# the one chain on ring_clk
+set scan_ring_chains {15}                      ;# chains on ring_clk
+set scan_pin_edge south
 set scan_enable_fanout 24
+
+# SPARE CELLS
+set spare_grid {9 5}                           ;# columns, rows
 
 # CLOCK TREE
 set clock_layers M5-M7
@@ -71,12 +76,16 @@ set top_signal_layer M7
 set layer_adjustment 0.25
 
 # GRADE
-# The fast grade (release 2.0) and the low-power part (release 3.0) run these stages in build folders
-# of their own, with BZURA_GRADE set to fast or lp, and change only the settings in
-# flow/settings_fast.tcl or flow/settings_lp.tcl.
+# The fast grade (release 2.0), the low-power part (release 3.0) and the north-south outline (release
+# 4.0) run these stages in build folders of their own, with BZURA_GRADE set to fast, lp or ns, and
+# change only the settings in flow/settings_fast.tcl, flow/settings_lp.tcl or flow/settings_ns.tcl.
+# The north-south outline keeps the low-power part's measures, so it reads both files.
 if {[info exists ::env(BZURA_GRADE)] && $::env(BZURA_GRADE) eq "fast"} {
   source flow/settings_fast.tcl
 }
-if {[info exists ::env(BZURA_GRADE)] && $::env(BZURA_GRADE) eq "lp"} {
+if {[info exists ::env(BZURA_GRADE)] && $::env(BZURA_GRADE) in {lp ns}} {
   source flow/settings_lp.tcl
+}
+if {[info exists ::env(BZURA_GRADE)] && $::env(BZURA_GRADE) eq "ns"} {
+  source flow/settings_ns.tcl
 }

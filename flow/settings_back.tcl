@@ -38,6 +38,9 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 if {[info exists ::env(BZURA_GRADE)] && $::env(BZURA_GRADE) eq "fast"} {
   source flow/settings_fast.tcl
 }
-if {[info exists ::env(BZURA_GRADE)] && $::env(BZURA_GRADE) eq "lp"} {
+if {[info exists ::env(BZURA_GRADE)] && $::env(BZURA_GRADE) in {lp ns}} {
   source flow/settings_lp.tcl
+}
+if {[info exists ::env(BZURA_GRADE)] && $::env(BZURA_GRADE) eq "ns"} {
+  source flow/settings_ns.tcl
 }

@@ -11,8 +11,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # PLAN
-set grid_columns 9
-set grid_rows 5
+lassign $spare_grid grid_columns grid_rows
 set planned_groups 42
 # Kind, count and master of one group, widest first
 set group_mix {
@@ -115,6 +114,45 @@ for {set row 0} {$row < $grid_rows} {incr row} {
       puts "spare: no group at [expr {$x / 1000.0}] [expr {$y / 1000.0}], nearest filler [format %.1f [expr {$distance / 1000.0}]] um away"
     }
   }
+}
+
+# Where the grid leaves fewer groups than planned (four centres fall in SRAMs on the north-south
+# outline), each missing group goes to the point of the core farthest from every group, on a 2 um
+# lattice outside the SRAMs, so the added group shortens the worst reach.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+while {[llength $centres] < $planned_groups} {
+  set farthest {}
+  set farthest_distance -1
+  for {set x [expr {[$core xMin] + 1000}]} {$x < [$core xMax]} {incr x 2000} {
+    for {set y [expr {[$core yMin] + 1000}]} {$y < [$core yMax]} {incr y 2000} {
+      set clear 1
+      foreach box $macro_boxes {
+        lassign $box left bottom right top
+        if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+          set clear 0
+          break
+        }
+      }
+      if {!$clear} continue
+      set nearest inf
+      foreach centre $centres {
+        set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+      }
+      if {$nearest > $farthest_distance} {
+        set farthest [list $x $y]
+        set farthest_distance $nearest
+      }
+    }
+  }
+  lappend centres $farthest
+  puts [format "spare: group added at %.3f %.3f, %.1f um from the nearest group" \
+    [expr {[lindex $farthest 0] / 1000.0}] [expr {[lindex $farthest 1] / 1000.0}] [expr {$farthest_distance / 1000.0}]]
 }
 require {[llength $centres] == $planned_groups} "the grid gives [llength $centres] groups, the plan $planned_groups"
 

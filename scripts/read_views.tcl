@@ -180,6 +180,8 @@ switch $step {
     set width [expr {[$master getWidth] / double($dbu)}]
     set height [expr {[$master getHeight] / double($dbu)}]
     puts [format "read_views: %s is %.2f x %.2f um, class %s" $design_name $width $height [$master getType]]
+    result [expr {abs($width / $height / $die_aspect - 1) <= 0.01}] \
+      [format "outline %.3f wide over high, planned %.3f within 1%%" [expr {$width / $height}] $die_aspect]
     set sides {}
     foreach mterm [$master getMTerms] {
       set name [$mterm getName]
@@ -207,11 +209,20 @@ switch $step {
       } elseif {[$box xMax] >= [$master getWidth]} {
         set side east
       }
-      switch -glob $name {
-        clk - rst_n { set want north }
-        in_* { set want west }
-        out_* { set want east }
-        default { set want south }
+      if {$outline eq "north_south"} {
+        switch -glob $name {
+          clk - rst_n { set want east }
+          in_* { set want north }
+          out_* { set want south }
+          default { set want west }
+        }
+      } else {
+        switch -glob $name {
+          clk - rst_n { set want north }
+          in_* { set want west }
+          out_* { set want east }
+          default { set want south }
+        }
       }
       if {$side ne $want} {
         result 0 "pin $name on the $side side, planned $want"
