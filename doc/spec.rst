@@ -960,6 +960,207 @@ Checks of the part
   against the twice-patched RTL, and the reach of the spares.
 * The abstract equals release 1.0's ``bzura.lef`` (``make lp-abstract-diff``).
 
+Release 4.0: the north-south outline
+------------------------------------
+
+Release 4.0 is release 3.0's part for a second chip of the trigger, where
+the block sits between the jet sorter to its north and the serializer to its
+south. A placed ASAP7 block cannot be turned by 90 degrees, because its rows
+and the preferred directions of its layers are fixed, so the part is
+implemented afresh in an outline long north to south. Its stages are release
+1.0's flow scripts in ``build/ns``, with release 3.0's settings
+(``flow/settings_lp.tcl``) and then ``flow/settings_ns.tcl``, read when
+``BZURA_GRADE`` is ``ns``. The macros and pins are placed by
+``flow/floorplan_ns.tcl``. Sign-off judges it with ``signoff/bzura_ns.toml``:
+the locked limits of ``signoff/bzura_ns.limits.toml`` (release 1.0's limits,
+die area at most 36,300 um2 and ``cell_power_mw`` at most 24.0 mW), ECO 2's
+patched bench on ``tests/cases/eco2`` at 693 ps, and ``[frozen]`` on release
+3.0's ports alone.
+
+What stays release 3.0's
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything that the chip sees in time: the function (ECO 2's RTL, bench and
+cases, no RTL change), the clocks, modes, port names and widths, the port
+budgets, the register at every pin, the spare plan and release 3.0's power
+measures (register gates without leaf buffers, gates sized by slew, the
+repair margins). Synthesis is release 3.0's, so the netlist is the same file
+(``synth.v``, MD5 ab985b34). Every target of the requirements is held at this
+layout's own figures.
+
+Outline
+~~~~~~~
+
+The core is sized as release 1.0's: the scan netlist's cell area (12,558 um2)
+times the routed growth of 1.087, plus 7,659 um2 of SRAM, at 62%, which is
+34,380 um2. Shaped 1:2 with the 2.16 um margin, the core is 130.464 x
+263.520 um and the die 134.784 x 267.840 um (36,101 um2, aspect 0.503, within
+1% of 1:2, under the locked 36,300 um2). The height steps by eight rows and
+the width by 0.432 um, as before.
+
+Floorplan from the data flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Constituents enter at the north edge and scores leave at the south edge, so
+the units follow the data from north to south: the front end (input, moment,
+axis, binning), the feature maps and the spine, the MAC array, and the dense
+weight feed and output stage. Every fakeram has its pins on one side on M4,
+so the macros stand in two columns along the long edges, the west column in
+MY (pins east) and the east column in R0 (pins west), with every pin side
+facing the core. Within a column the macros are two halos (2.16 um) apart,
+so that no row runs between them, and the IMG macros keep release 1.0's
+0.576 um gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Lower left (um)
+     - Pins face
+     - Why there
+   * - CR0, CR1
+     - MY, R0
+     - 2.160, 244.080 and 115.904, 244.080
+     - the front end, 97.02 um across
+     - the constant stores serve the moment and axis units next to the
+       input pins
+   * - IMG0 to IMG3, stacked
+     - MY
+     - 2.160, from 235.920 down in steps of 6.576
+     - the binning unit, 99.11 um to CW
+     - binning writes and reads the images and feeds conv1
+   * - CW
+     - R0
+     - 115.904, 220.320
+     - 99.11 um to the IMG stack
+     - convolution weights enter the array from the north
+   * - FM0, FM1
+     - MY, R0
+     - 2.160, 167.232 and 99.374, 167.232
+     - the spine, 63.96 um across
+     - the line buffers and post-processing sit between them, beside
+       the array
+   * - DW0, DW1
+     - MY, R0
+     - 2.160, 2.160 and 99.374, 2.160
+     - the dense feed and output stage, 63.96 um across
+     - dense weights enter the array from the south, next to the score
+       pins
+
+The pair channels are the core width less two macro widths (130.464 - 2 x
+33.25 = 63.96 um for FM and DW, and 97.02 or 99.11 um at the north), all
+above the 14 um that release 1.0 needs for the SRAM inputs' hold cells
+(about five buffers an input in front of a pin edge). Between the FM row
+(bottom at 167.23 um) and the DW row (top at 48.96 um) lies a band of
+118.27 um over the full core width (15,430 um2), which holds the array,
+whose cells take about 23% of the core, and the ring and sequencer. Both
+long edges of the band are free of macros: the west edge carries the ring
+and scan pins, the east edge the clock pin.
+
+The placer is not fenced. On run 42 (the first run of this floorplan) the
+array's cells lie at y = 54 to 119 um (middle 80% of them), the spine at 89
+to 178 um, binning at 172 to 241 um, moment and axis at 211 to 258 um, input
+at 259 to 265 um, and the ring logic and weight store control next to DW0
+and DW1 at 15 to 36 um, where the ring writes the dense weights.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Place
+   * - ``in_valid``, ``in_data``
+     - north, M5
+     - centre +/- 24 um, between CR0 and CR1
+   * - ``out_valid``, ``out_data``
+     - south, M5
+     - centre +/- 24 um, between DW0 and DW1
+   * - ``clk``, ``rst_n``
+     - east, M4
+     - centre +/- 4 um, in the band
+   * - ``ring_*``, ``scan_en``
+     - west, M4
+     - middle of the band (51.1 to 165.1 um)
+   * - ``scan_in``, ``scan_out``
+     - west, M4
+     - clk chains 0 to 6 in the band's northern 30%, 7 to 13 in its
+       southern 30%, in the order of their stripes; chains 14 and 15 at the
+       ends of the ring pins
+
+Power grid and bump sites
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is release 1.0's, laid on the new outline: M1 and M2 rails, M5 and
+M6 straps, M7 straps to M8, and the M8 (horizontal, 5.76 um pitch) and M9
+(vertical, 1.6 um wide on 11.52 um) mesh. The M9 straps run along the long
+side now, so a strap carries a column of bumps over 263 um. The bump sites
+stay on every third M9 strap of a net with rows 34.56 um apart: 32 VDD sites
+(x = 9.84 + 34.56 k um, 8 rows) and 28 VSS sites (x = 27.12 + 34.56 k um, 7
+rows), written by ``scripts/bump_sources.py`` from the final DEF. The array
+(about 3.5 W/mm2) spans x = 23 to 111 um on run 42, under the VDD columns at
+44.40 and 78.96 um and the VSS columns at 27.12, 61.68 and 96.24 um. The drop
+is judged by sign-off with these sites; release 3.0 read 1.05% on VDD and
+1.19% on VSS.
+
+Clock
+~~~~~
+
+``clk`` enters at the east centre, in the band, and runs on M6 and M7 with
+double width and spacing to the BUFx16f at the die centre (65 um, release
+1.0's trunk from the north centre was 67 um) and on to four BUFx12f taps at
+the quadrant centres (32.6 um across and 65.9 um along, where release 1.0's
+were 66.3 and 32.5). The north-west tap point falls inside FM0 and is moved
+to FM0's east edge plus 3 um by the flow. Below the taps the tree is release
+3.0's: unit gates, register gates without leaf buffers, SRAM gates hung on
+the register tree. With the trunk and the H-tree at release 1.0's lengths,
+the insertion delay is expected near release 3.0's 360.8 ps, against the cap
+of 380 ps. Run 42 reads 343.9 ps at SS.
+
+Scan
+~~~~
+
+Sixteen chains on the sixteen scan ports: 14,301 flops on ``clk`` in chains
+0 to 13 and 1,417 on ``ring_clk`` in chains 14 and 15. The flops of each
+domain are cut into equal stripes from north to south, and a chain runs east
+along the north half of its stripe and back west along the south half, so
+that both ends lie at the west edge. No chain crosses a domain, and the
+longest chain has 1,022 flops (releases 1.0 to 3.0: 1,417, the ring chain).
+Scan chains 14 and 15 are held to the ring clock in both SDCs; the list is
+``::scan_ring_chains``, set by ``constraints/bzura_ns.sdc``, which sign-off
+and the flow read first.
+
+Spares
+~~~~~~
+
+Release 1.2's groups of 15 cells on a grid of 5 columns by 9 rows (26.1 x
+29.3 um, release 1.0's 9 by 5 turned). Four grid centres fall in FM0, FM1,
+DW0 and DW1, so the grid gives 41 groups. The plan holds 42, so the spare
+stage puts the 42nd group at the point of the core farthest from every
+group (81.16, 207.16 um on run 42, 19.1 um from the nearest group). Every
+kind is within 20.2 um of every standard cell on run 42 (limit 22 um).
+
+Checks of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Sign-off: ``signoff/bzura_ns.toml``, with the release run.
+* Own checks (``make ns-own-checks``): insertion delay at most 380 ps,
+  gated flops at least 92%, SLVT at most 32%, the power ratios (empty and
+  one jet at most 15% and 40% of full load on the own runs), the four-state
+  reset check on the RTL and the routed netlist, the proof of the routed
+  netlist against the twice-patched RTL, the shift through every chain,
+  utilization of 62 +/- 1%, the spares' reach, port-register skew and the
+  slew on every clock pin at TT.
+* The floorplan check (``flow/check_floorplan.tcl`` with ``outline`` set to
+  ``north_south``) holds the outline ratio within 1%, every pin group on its
+  edge and place, every macro's orientation, pin side and channel, the 16
+  chains with their domains and balance, and signals on M2 to M7. It is run
+  once on a floorplan with the input pins moved to the south edge, where it
+  must fail (``make ns-floorplan-fault``).
+
 Clocks, resets and modes
 ------------------------
 
