@@ -1423,6 +1423,41 @@ ns-own-checks: $(NS_LAYOUT)/7_eco.odb $(ECO2_SRC)/.patched
 	if [ $$status -ne 0 ]; then echo "ns-own-checks: a check failed, see above"; fi; \
 	exit $$status
 
+# Port-register clock arrival against the mean (tabled; sign-off judges port skew) and the slew on
+# every clock pin of gates, SRAMs and buffers at TT, which must stay within 60 ps
+ns-clock-checks: $(NS_LAYOUT)/7_eco.odb
+	mkdir -p $(NS)/tables
+	$(NS_ENV) DEF=$(NS_LAYOUT)/eco.def SPEF=$(NS_LAYOUT)/eco_slow.spef $(OPENROAD) -no_init -exit \
+		scripts/port_skew.tcl > $(NS)/tables/port_skew.txt 2>&1 || { tail -n 5 $(NS)/tables/port_skew.txt; exit 1; }
+	sed -n '/^clock /,/^$$/p' $(NS)/tables/port_skew.txt
+	$(NS_ENV) DEF=$(NS_LAYOUT)/eco.def SPEF=$(NS_LAYOUT)/eco_slow.spef $(OPENROAD) -no_init -exit \
+		scripts/clock_pin_slew.tcl > $(NS)/tables/clock_pin_slew.txt 2>&1; status=$$?; \
+		grep -A6 '^class' $(NS)/tables/clock_pin_slew.txt; grep '^clock_pin_slew:' $(NS)/tables/clock_pin_slew.txt; exit $$status
+
+# The tables of the run records for a layout: clock-pin slew at TT, port-register arrival at SS, hold
+# cells by endpoint class at FF and the ten worst setup paths at SS. Each table is written whatever its
+# bound says, and a table that cannot be made stops the target.
+# $(call layout_tables,BUILD,LAYOUT,ENV)
+define layout_tables
+	mkdir -p $(1)/tables
+	$(3) DEF=$(2)/eco.def SPEF=$(2)/eco_slow.spef $(OPENROAD) -no_init -exit scripts/clock_pin_slew.tcl \
+		> $(1)/tables/clock_pin_slew.txt 2>&1; grep -q '^clock_pin_slew: ' $(1)/tables/clock_pin_slew.txt
+	$(3) DEF=$(2)/eco.def SPEF=$(2)/eco_slow.spef $(OPENROAD) -no_init -exit scripts/port_skew.tcl \
+		> $(1)/tables/port_skew.txt 2>&1
+	$(3) DEF=$(2)/eco.def SPEF=$(2)/eco_fast.spef REPAIR_LOGS="$(1)/logs/3_cts.log $(1)/logs/4_groute.log $(1)/logs/7_eco.log" \
+		$(OPENROAD) -no_init -exit scripts/hold_cells.tcl > $(1)/tables/hold_cells.txt 2>&1
+	$(3) DEF=$(2)/eco.def SPEF=$(2)/eco_slow.spef $(OPENROAD) -no_init -exit scripts/worst_paths.tcl \
+		> $(1)/tables/worst_paths.txt 2>&1
+	@echo "tables in $(1)/tables"
+endef
+
+.PHONY: lp-tables ns-tables
+lp-tables: $(LP_LAYOUT)/7_eco.odb
+	$(call layout_tables,$(LP),$(LP_LAYOUT),$(LP_ENV))
+
+ns-tables: $(NS_LAYOUT)/7_eco.odb
+	$(call layout_tables,$(NS),$(NS_LAYOUT),$(NS_ENV))
+
 # SIGN-OFF
 # The frozen start is release 3.0's routed DEF, whose ports the derivative keeps
 NS_SIGNOFF_FLAGS ?=

@@ -294,6 +294,29 @@ foreach gate $sram_gates {
   puts [format "cts: %s on %s, %.1f um away" [[$gate_clock getInst] getName] [$best getName] $best_distance]
 }
 
+# PORT GATES
+# Settings may list gates of port registers that lie at the far end of the die from the clock pin and
+# arrive after the mean of the clock by more than the port skew allows (the north-south outline's input
+# port registers). Each takes its clock from the net one buffer higher in the tree.
+if {[info exists early_port_gates]} {
+  foreach name $early_port_gates {
+    set gate [$block findInst $name]
+    if {$gate eq "NULL"} {
+      error "cts: no clock gate $name"
+    }
+    set clock_input [$gate findITerm CLK]
+    set driver [driver_of [$clock_input getNet]]
+    if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
+      error "cts: $name is not driven by a clock buffer"
+    }
+    set feeder [[[$driver getInst] findITerm A] getNet]
+    set from [[$clock_input getNet] getName]
+    $clock_input disconnect
+    $clock_input connect $feeder
+    puts "cts: $name moved from $from to [$feeder getName]"
+  }
+}
+
 detailed_placement
 estimate_parasitics -placement
 report_clock_latency -scenes slow > $report_dir/cts_latency_before_repair.rpt
@@ -304,6 +327,74 @@ report_clock_skew -scenes slow > $report_dir/cts_skew_before_repair.rpt
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# LATE PORT REGISTERS
+# With port_skew_aim set, a port register (the first register behind an input or scan input, the last
+# before an output) whose clock arrives later than the clock's mean by more than the aim takes its clock
+# from one buffer higher in its own branch, so it stays behind the same gates.
+if {[info exists port_skew_aim]} {
+  set clock_pins [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins]
+  set total 0.0
+  set count 0
+  foreach pin $clock_pins {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master] || $master in $macro_masters} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  set mean [expr {$total / $count}]
+  set port_registers [concat \
+    [get_fanout -from [get_ports {in_* rst_n scan_in*}] -endpoints_only -only_cells] \
+    [get_fanin -to [get_ports {out_* scan_out*}] -startpoints_only -only_cells]]
+  set lifted 0
+  foreach register [lsort -unique [lmap cell $port_registers {get_full_name $cell}]] {
+    if {$register eq ""} continue
+    set inst [$block findInst $register]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+    set arrival [get_property [get_pins $register/CLK] arrival_max_rise]
+    if {$arrival - $mean <= $port_skew_aim} continue
+    set clock_input [$inst findITerm CLK]
+    set driver [driver_of [$clock_input getNet]]
+    if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} continue
+    set feeder [[[$driver getInst] findITerm A] getNet]
+    if {[llength [$feeder getBTerms]]} continue
+    $clock_input disconnect
+    $clock_input connect $feeder
+    incr lifted
+    puts [format "cts: port register %s at %.1f ps (mean %.1f) moved to %s" $register $arrival $mean [$feeder getName]]
+  }
+  puts "cts: $lifted port registers take their clock one level higher"
+  estimate_parasitics -placement
+}
+
+# CLOCK INPUTS OF GATES
+# With gate_clock_slew set (ps at the slow corner), a clock buffer whose net brings a clock gate's input
+# above it takes the next larger buffer. The largest register gates load 5.75 fF each, several to a leaf.
+if {[info exists gate_clock_slew]} {
+  set larger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  set upsized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    set buffer [$driver getInst]
+    set master [[$buffer getMaster] getName]
+    if {![dict exists $larger $master]} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] ne "CLK" || ![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+      set slew [get_property [get_pins [[$iterm getInst] getName]/CLK] slew_max_rise]
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst <= $gate_clock_slew} continue
+    $buffer swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+    incr upsized
+    puts [format "cts: %s %s to %s, %.1f ps at a gate's clock input" [$buffer getName] $master [dict get $larger $master] $worst]
+  }
+  puts "cts: $upsized clock buffers take a larger size for the gates' clock inputs"
+  estimate_parasitics -placement
+}
+
 repair_timing -setup -setup_margin $setup_slack_margin
 repair_timing -hold -hold_margin $hold_slack_margin
 detailed_placement

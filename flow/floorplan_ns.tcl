@@ -1,6 +1,6 @@
 # MACROS
 # Two columns along the long edges: the west column in MY with its pins east, the east column in R0 with
-# its pins west, so every pin side faces the core. From the north: the constant stores beside the front
+# its pins west, so every pin side faces the core. From the north: the constituent stores beside the front
 # end, then the IMG stack (west) and CW (east), then FM0 and FM1 beside the spine, and DW0 and DW1 in
 # the south corners beside the output stage. The band between the FM and DW rows holds the array.
 lassign [macro_size u_cr0] store_width store_height

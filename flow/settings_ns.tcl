@@ -17,5 +17,19 @@ set band_scan_share 0.3
 set scan_ring_chains {14 15}
 set scan_pin_edge west
 
+# CLOCK TREE
+# The input port registers lie at the north edge, the far end of the die from the clock pin, and on
+# run 42 arrived up to 38.9 ps after the clock's mean, over sign-off's port skew of 34.65 ps. The gates
+# of most of them take their clock one buffer higher in the tree (flow/cts.tcl). The gate's quadrant
+# copy stays, because lifted it read 63.7 ps of slew at typical (run 45).
+set early_port_gates {u_input.u_port_data_gate.u_cell u_input.u_port_gate.u_cell}
+# Any other port register later than the mean by more than this, a scan chain's end among them, takes
+# its clock one buffer higher in its branch
+set port_skew_aim 20                           ;# ps
+# A clock gate's input stays within 70 ps at the slow corner, about 52 ps at typical, against the 60 ps
+# that the clock pins are held to at typical. On run 46 six leaves feeding the largest gates read 66 to
+# 82 ps.
+set gate_clock_slew 70                         ;# ps, slow corner
+
 # SPARE CELLS
 set spare_grid {5 9}                           ;# columns, rows
