@@ -54,7 +54,6 @@ foreach inst [$block getInsts] {
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   lappend flops($root) [list $inst $x $y]
-  set gate_of($inst) [[[$inst findITerm CLK] getNet] getName]
 }
 puts "scan stitch: [llength $flops(clk)] flops on clk, [llength $flops(ring_clk)] on ring_clk"
 
@@ -99,35 +98,10 @@ proc column_snake {flops east} {
   lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }
 }
 
-# With scan_by_gate set, each half of a stripe visits the flops of one clock gate together, the gates
-# in the order of their mean x, so that a chain seldom steps from one gate's subtree to another's. Such
-# a step sees the skew between two subtrees and takes hold buffers.
-proc gate_snake {flops east} {
-  global gate_of
-  set groups [dict create]
-  foreach flop $flops {
-    dict lappend groups $gate_of([lindex $flop 0]) $flop
-  }
-  set keyed {}
-  dict for {gate members} $groups {
-    set sum 0.0
-    foreach flop $members {
-      set sum [expr {$sum + [lindex $flop 1]}]
-    }
-    lappend keyed [list [expr {($east ? 1 : -1) * $sum / [llength $members]}] $members]
-  }
-  set order {}
-  foreach entry [lsort -real -index 0 $keyed] {
-    lappend order {*}[column_snake [lindex $entry 1] $east]
-  }
-  return $order
-}
-
 proc band_order {flops} {
   set by_y [lsort -real -decreasing -index 2 $flops]
   set half [expr {[llength $by_y] / 2}]
-  set snake [expr {[info exists ::scan_by_gate] && $::scan_by_gate ? "gate_snake" : "column_snake"}]
-  concat [$snake [lrange $by_y 0 [expr {$half - 1}]] 1] [$snake [lrange $by_y $half end] 0]
+  concat [column_snake [lrange $by_y 0 [expr {$half - 1}]] 1] [column_snake [lrange $by_y $half end] 0]
 }
 
 # Flops cut into equal stripes along one axis: index 1 (x, west first) or 2 (y, north first)

@@ -16,9 +16,6 @@ set band_scan_share 0.3
 # Fourteen chains on clk in stripes from north to south, two on ring_clk, every pin on the west edge
 set scan_ring_chains {14 15}
 set scan_pin_edge west
-# On release 3.0, 2,372 of the 2,398 scan hops that needed hold buffers stepped between register gates
-# (63% of its 5,681 hold cells), so a chain takes each gate's flops of its stripe in one run
-set scan_by_gate 1
 
 # CLOCK TREE
 # The input port registers lie at the north edge, the far end of the die from the clock pin, and on
