@@ -745,3 +745,135 @@ before ``25e904c`` and the changes made while it ran. Its findings:
      - low
      - Corrected; ``runs/runs.rst`` lists runs 33 to 40.
      - this document set
+
+Release 4.0 (the north-south outline)
+-------------------------------------
+
+The plan (doc/spec.rst, Release 4.0) was read against the requirements by a
+fresh reviewer, which worked pins, channels, the broadcast and score paths,
+insertion delay, the drop, hold cells and scan balance through it, and
+measured distances on run 42's routed DEF. It ran no timing, drop or
+simulation. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 61
+     - The plan held "every target of the requirements", but four are
+       replaced: the outline and the edges of the input, score and ring
+       and scan pins.
+     - high
+     - The plan lists the four replaced targets, the values of release
+       4.0 and the reason (the second chip's floorplan).
+     - ``flow/check_floorplan.tcl`` on each stage, ``make
+       ns-floorplan-fault``, sign-off's frozen check (ports)
+   * - 62
+     - Spare reach named no metric. Measured by Manhattan distance it is
+       28.9 um, over the 22 um limit.
+     - high
+     - Reach is release 1.2's straight line between cell centres (20.2 um
+       on run 42), stated in the plan, with the Manhattan figure printed
+       beside it and not judged (release 1.2: up to 29.9 um).
+     - ``scripts/spares.py reach`` in ``make ns-own-checks``
+   * - 63
+     - CW sat 101 to 166 um north of the array. Its read data ran 216 um
+       to the weight feed after the SRAM's 218 ps access, and its writer
+       beside DW0 was 279 um away.
+     - medium
+     - Tried with CW at the band's east edge (run 43): CW's nets grew
+       (median half-perimeter 170 um against 108 um) and setup lost 2.5
+       ps, so CW stays. The paths are judged by sign-off's setup check at
+       SS with 5% OCV; the SRAM model's delay is an estimate.
+     - run 43, sign-off slack
+   * - 64
+     - The output registers lie up to 116 um (``out_data``) and 167 um
+       (``out_valid``) from the south pins.
+     - medium
+     - No fence. The output budget (350 ps) and the port-register skew
+       are judged by sign-off on the routed layout.
+     - sign-off's port budgets and port skew
+   * - 65
+     - DW0 feeds lanes on the east side and DW1 lanes on the west, 163 to
+       185 um away.
+     - low
+     - The lanes' weights come from both macros, so no placement of the
+       two removes the crossing. The paths are judged by sign-off's setup
+       check.
+     - sign-off slack
+   * - 66
+     - The clock tree as built differs from the plan: the centre buffer
+       and three taps stand 14 to 52 um from their points, the north-east
+       point lies in FM1, and most trunk segments are drawn at the default
+       width.
+     - medium
+     - The plan describes the tree as built. The builder places the
+       hand-placed buffers again toward their loads in release 3.0 too.
+       Insertion delay, skew and port skew are judged on the tree as
+       built.
+     - ``scripts/clock_insertion.tcl``, ``scripts/port_skew.tcl``, sign-off
+       clocks
+   * - 67
+     - The plan's spare text said four grid centres fall in macros; ten
+       do, six of which move to the nearest fillers.
+     - low
+     - Corrected in the plan.
+     - the spare stage's log
+   * - 68
+     - The check held signals to M2 to M7, the requirements say M1 to M7.
+     - low
+     - The check holds no signal wiring above M7; the router routes on M2
+       to M7 and reaches pins on M1. Stated so in the plan.
+     - ``flow/check_floorplan.tcl`` (no signal wiring above M7)
+   * - 69
+     - The core's aspect is 0.98% from 1:2, inside 1% by little.
+     - low
+     - The outline target is the die's (0.64% off); the check and the plan
+       say so.
+     - ``flow/check_floorplan.tcl``, ``scripts/read_views.tcl`` (LEF)
+   * - 70
+     - The utilization formula was not stated.
+     - low
+     - Standard cells with taps, without fillers, plus the SRAMs, over the
+       core, as release 1.0. Stated in the plan.
+     - ``flow/check_floorplan.tcl`` on the routed layout
+   * - 71
+     - The pin text did not match the layout: the ring pins sit at 88 to
+       95 um, and chain 14's pins 34 um north of them.
+     - low
+     - The plan gives the places as placed.
+     - ``flow/check_floorplan.tcl`` (pin edges and band)
+   * - 72
+     - The east column's gaps and the ring's place were misstated, and CR
+       was called a constant store, not the constituent memory.
+     - low
+     - Corrected in the plan.
+     - this document set
+   * - 73
+     - Hold chains on IMG0 and IMG1 inputs reach five cells, in the
+       binning read-modify-write.
+     - low
+     - Counted by endpoint class in the record; the setup of those paths
+       is judged by sign-off.
+     - ``scripts/hold_cells.tcl``, sign-off slack
+   * - 74
+     - The drop could not be derived: the bump rows' origins were not
+       given.
+     - medium
+     - The plan gives both rows' origins; the drop is judged by sign-off
+       with these sites.
+     - sign-off's ir check
+   * - 75
+     - The scan interface changes (the ring domain on two ports), and
+       2,732 scan inputs rely on hold buffers.
+     - medium
+     - The change is listed with the replaced targets and in the
+       integration notes. Shift hold is judged by sign-off in the shift
+       mode at FF, and the shift is simulated through all 16 chains.
+     - sign-off slack (shift), ``tools/scan_shift.sh`` in ``make
+       ns-own-checks``

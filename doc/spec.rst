@@ -984,9 +984,35 @@ Everything that the chip sees in time: the function (ECO 2's RTL, bench and
 cases, no RTL change), the clocks, modes, port names and widths, the port
 budgets, the register at every pin, the spare plan and release 3.0's power
 measures (register gates without leaf buffers, gates sized by slew, the
-repair margins). Synthesis is release 3.0's, so the netlist is the same file
-(``synth.v``, MD5 ab985b34). Every target of the requirements is held at this
-layout's own figures.
+repair margins). Synthesis is release 3.0's, so the synthesized netlist is the
+same file (``synth.v``, MD5 ab985b34); scan flops are swapped in after the
+floorplan and stitched after placement, as before. Every other target of the
+requirements is held at this layout's own figures.
+
+Four targets of the requirements are replaced for the second chip, whose
+jet sorter lies to the north of the block and whose serializer to the south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Releases 1.0 to 3.0
+     - Release 4.0
+   * - outline
+     - 2:1, long west to east
+     - 1:2, long north to south (within 1%, die area at most 36,300 um2)
+   * - constituent input pins
+     - west edge
+     - north edge, centre
+   * - score output pins
+     - east edge
+     - south edge, centre
+   * - ring and scan pins
+     - south edge
+     - west edge, in the band beside the array
+
+The scan ports keep their names, but the chains behind them change: chain
+15 alone was on ``ring_clk`` with 1,417 flops, and now chains 14 and 15 are.
 
 Outline
 ~~~~~~~
@@ -1007,9 +1033,10 @@ axis, binning), the feature maps and the spine, the MAC array, and the dense
 weight feed and output stage. Every fakeram has its pins on one side on M4,
 so the macros stand in two columns along the long edges, the west column in
 MY (pins east) and the east column in R0 (pins west), with every pin side
-facing the core. Within a column the macros are two halos (2.16 um) apart,
-so that no row runs between them, and the IMG macros keep release 1.0's
-0.576 um gap.
+facing the core. In the west column the macros are two halos (2.16 um)
+apart, so that no row runs between them, and the IMG macros keep release
+1.0's 0.576 um gap. In the east column CW is two halos under CR1, and FM1 is
+level with FM0, which leaves 6.29 um of rows between CW and FM1.
 
 .. list-table::
    :header-rows: 1
@@ -1023,8 +1050,8 @@ so that no row runs between them, and the IMG macros keep release 1.0's
      - MY, R0
      - 2.160, 244.080 and 115.904, 244.080
      - the front end, 97.02 um across
-     - the constant stores serve the moment and axis units next to the
-       input pins
+     - the constituent memories (ping-pong by event) are written next to
+       the input pins and re-read by binning
    * - IMG0 to IMG3, stacked
      - MY
      - 2.160, from 235.920 down in steps of 6.576
@@ -1054,15 +1081,25 @@ above the 14 um that release 1.0 needs for the SRAM inputs' hold cells
 (about five buffers an input in front of a pin edge). Between the FM row
 (bottom at 167.23 um) and the DW row (top at 48.96 um) lies a band of
 118.27 um over the full core width (15,430 um2), which holds the array,
-whose cells take about 23% of the core, and the ring and sequencer. Both
+whose cells take about 23% of the core, the sequencer and part of the spine.
+Both
 long edges of the band are free of macros: the west edge carries the ring
 and scan pins, the east edge the clock pin.
 
 The placer is not fenced. On run 42 (the first run of this floorplan) the
 array's cells lie at y = 54 to 119 um (middle 80% of them), the spine at 89
 to 178 um, binning at 172 to 241 um, moment and axis at 211 to 258 um, input
-at 259 to 265 um, and the ring logic and weight store control next to DW0
+at 259 to 265 um, and the ring logic and weight store control between DW0
 and DW1 at 15 to 36 um, where the ring writes the dense weights.
+
+The weight store control also writes CW, 279 um away at the far end of the
+die, and CW's read data runs up to 216 um to the weight feed, after the
+SRAM's 218 ps access (the fakeram model gives the same delay into any load,
+so these delays are estimates). A trial with CW at the east edge of the band
+under FM1 (run 43) made CW's nets longer, not shorter (median half-perimeter
+170 um against 108 um), with 1.6% less wire in all and setup 2.5 ps worse
+after the spare stage, because the placer moved the feed with it. CW stays
+under CR1, and sign-off's setup check judges these paths.
 
 Pins
 ~~~~
@@ -1084,12 +1121,14 @@ Pins
      - centre +/- 4 um, in the band
    * - ``ring_*``, ``scan_en``
      - west, M4
-     - middle of the band (51.1 to 165.1 um)
+     - the band's middle 40% (86.6 to 129.6 um), where the pin placer puts
+       the ring pins at 88.3 to 94.8 um and ``scan_en`` at 104.3 um
    * - ``scan_in``, ``scan_out``
      - west, M4
      - clk chains 0 to 6 in the band's northern 30%, 7 to 13 in its
-       southern 30%, in the order of their stripes; chains 14 and 15 at the
-       ends of the ring pins
+       southern 30%, in the order of their stripes; chain 14 at the north
+       end of the middle share (128.9, 129.9 um) and chain 15 at its south
+       end (86.3, 87.3 um)
 
 Power grid and bump sites
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1099,8 +1138,10 @@ M6 straps, M7 straps to M8, and the M8 (horizontal, 5.76 um pitch) and M9
 (vertical, 1.6 um wide on 11.52 um) mesh. The M9 straps run along the long
 side now, so a strap carries a column of bumps over 263 um. The bump sites
 stay on every third M9 strap of a net with rows 34.56 um apart: 32 VDD sites
-(x = 9.84 + 34.56 k um, 8 rows) and 28 VSS sites (x = 27.12 + 34.56 k um, 7
-rows), written by ``scripts/bump_sources.py`` from the final DEF. The array
+(x = 9.84 + 34.56 k um, y = 19.431 + 34.56 k um, 8 rows) and 28 VSS sites
+(x = 27.12 + 34.56 k um, y = 36.711 + 34.56 k um, 7 rows), written by
+``scripts/bump_sources.py`` from the final DEF. No point of the core is more
+than 17.3 um across from a site column of each net. The array
 (about 3.5 W/mm2) spans x = 23 to 111 um on run 42, under the VDD columns at
 44.40 and 78.96 um and the VSS columns at 27.12, 61.68 and 96.24 um. The drop
 is judged by sign-off with these sites; release 3.0 read 1.05% on VDD and
@@ -1109,14 +1150,46 @@ is judged by sign-off with these sites; release 3.0 read 1.05% on VDD and
 Clock
 ~~~~~
 
-``clk`` enters at the east centre, in the band, and runs on M6 and M7 with
-double width and spacing to the BUFx16f at the die centre (65 um, release
-1.0's trunk from the north centre was 67 um) and on to four BUFx12f taps at
-the quadrant centres (32.6 um across and 65.9 um along, where release 1.0's
-were 66.3 and 32.5). The north-west tap point falls inside FM0 and is moved
-to FM0's east edge plus 3 um by the flow. Below the taps the tree is release
-3.0's: unit gates, register gates without leaf buffers, SRAM gates hung on
-the register tree. With the trunk and the H-tree at release 1.0's lengths,
+``clk`` enters at the east centre, in the band. The flow puts a BUFx16f at
+the die centre (65 um from the pin, release 1.0's trunk from the north
+centre was 67 um) and four BUFx12f taps at the quadrant centres (32.6 um
+across and 65.9 um along, where release 1.0's were 66.3 and 32.5), on a
+non-default rule of double width and spacing. The north-west and north-east
+tap points fall inside FM0 and FM1 (FM1 by 0.63 um) and move 3 um clear of
+them. Below the taps the tree is release 3.0's: unit gates, register gates
+without leaf buffers, SRAM gates hung on the register tree.
+
+The tree builder keeps these buffers but places them again, toward the mean
+of their loads, and adds a root buffer behind the pin. On run 42 the centre
+buffer stands at (81.1, 139.9) um and the taps up to 52 um from their points
+(north-east at 79.5, 147.7 um), and the router draws most of the trunk's
+segments as tapers at the default width. Release 3.0's tree shows the same
+(its centre buffer 14 um and its north-east tap 33 um from their points), so
+this is the builder's behaviour and not new here. The insertion delay and
+the skew are judged on the tree as built.
+
+Port budgets count from the mean clock arrival, and sign-off holds every
+port register within 5% of the period (34.65 ps) of it. On run 42 the input
+port registers, at the north edge and so farthest from the clock pin, came
+38.9 ps after the mean (sign-off) behind the input port gate and its
+buffers. Three settings of ``flow/settings_ns.tcl`` act on the built tree
+before its timing repair:
+
+* ``early_port_gates``: the input data and valid gates take their clock
+  from the net one buffer higher. The data gate's quadrant copy stays where
+  it is, because lifted it read 63.7 ps of slew at TT (run 45).
+* ``port_skew_aim`` (20 ps): any other port register later than the mean by
+  more than this takes its clock one buffer higher within its own branch,
+  behind the same gates (five on run 47, among them the core reset's first
+  synchronizer stage and three scan chain ends).
+* ``gate_clock_slew`` (70 ps at SS, about 52 ps at TT): a leaf buffer whose
+  net brings a clock gate's input above it takes the next size. The largest
+  register gates (ICGx6p67DC, ICGx8DC) load 5.75 fF each, several to a leaf,
+  and two read 60.3 ps at TT on run 46.
+
+On run 47 the port registers lie within 19.2 ps of the mean (flow's
+extraction, ``scripts/port_skew.tcl``) and every clock pin of a gate, SRAM
+or buffer within 50.0 ps at TT (``scripts/clock_pin_slew.tcl``). With the trunk and the H-tree at release 1.0's lengths,
 the insertion delay is expected near release 3.0's 360.8 ps, against the cap
 of 380 ps. Run 42 reads 343.9 ps at SS.
 
@@ -1133,15 +1206,29 @@ Scan chains 14 and 15 are held to the ring clock in both SDCs; the list is
 ``::scan_ring_chains``, set by ``constraints/bzura_ns.sdc``, which sign-off
 and the flow read first.
 
+On release 3.0, 63% of the 5,681 hold cells pad scan hops, and 2,372 of the
+2,398 padded hops step from one gate's subtree to another's, where the
+capture clock comes 31.6 ps late at FF. A chain order that takes each
+register gate's flops of a half stripe in one run (run 49) cut the hold
+cells from 6,232 to 4,058, but the placement that followed it put the
+largest register gates on shared leaves of the tree, with 44 clock pins of
+gates and buffers above 60 ps at TT and a spare flop's clock pin at 62.4 ps
+at sign-off. The plain order stays (runs/25_ns_closure.rst).
+
 Spares
 ~~~~~~
 
 Release 1.2's groups of 15 cells on a grid of 5 columns by 9 rows (26.1 x
-29.3 um, release 1.0's 9 by 5 turned). Four grid centres fall in FM0, FM1,
-DW0 and DW1, so the grid gives 41 groups. The plan holds 42, so the spare
-stage puts the 42nd group at the point of the core farthest from every
-group (81.16, 207.16 um on run 42, 19.1 um from the nearest group). Every
-kind is within 20.2 um of every standard cell on run 42 (limit 22 um).
+29.3 um, release 1.0's 9 by 5 turned). Ten of the 45 grid centres fall in
+macros. Six of them lie within half a pitch of free rows and their groups go
+to the nearest fillers, as in release 1.2. Four, in FM0, FM1, DW0 and DW1,
+lie deeper and are dropped, so the grid gives 41 groups. The plan holds 42,
+so the spare stage puts the 42nd group at the point of the core farthest
+from every group (81.16, 207.16 um on run 42, 19.1 um from the nearest
+group). Reach is measured as release 1.2's, in a straight line between cell
+centres: every kind is within 20.2 um of every standard cell on run 42
+(limit 22 um). ``scripts/spares.py`` prints the Manhattan figure beside it
+(up to 28.9 um on run 42, up to 29.9 um on release 1.2) without judging it.
 
 Checks of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1152,12 +1239,15 @@ Checks of the derivative
   one jet at most 15% and 40% of full load on the own runs), the four-state
   reset check on the RTL and the routed netlist, the proof of the routed
   netlist against the twice-patched RTL, the shift through every chain,
-  utilization of 62 +/- 1%, the spares' reach, port-register skew and the
+  utilization of 62 +/- 1% (standard cells with taps, without fillers, plus
+  the SRAMs, over the core), the spares' reach, port-register skew and the
   slew on every clock pin at TT.
 * The floorplan check (``flow/check_floorplan.tcl`` with ``outline`` set to
-  ``north_south``) holds the outline ratio within 1%, every pin group on its
-  edge and place, every macro's orientation, pin side and channel, the 16
-  chains with their domains and balance, and signals on M2 to M7. It is run
+  ``north_south``) holds the die's width over height within 1% of 1:2,
+  every pin group on its edge and place, every macro's orientation, pin side
+  and channel, the 16 chains with their domains and balance, and no signal
+  wiring above M7 (the router routes on M2 to M7 and reaches pins on M1).
+  It is run
   once on a floorplan with the input pins moved to the south edge, where it
   must fail (``make ns-floorplan-fault``).
 

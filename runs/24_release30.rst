@@ -143,7 +143,7 @@ Run 41, the release build
 -------------------------
 
 The release build of ``d1b53ce`` started at 09:18 in a fresh clone beside
-the lock (``/work/release30``), with an empty build folder under
+the lock (the release clone), with an empty build folder under
 ``/var/cache`` and 70 GB free on the disk (38 GB were left at the lowest,
 after the fourth configuration). ``make signoff`` built every release to GDS
 in 20 min and then ran the six configurations one at a time, with each
