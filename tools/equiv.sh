@@ -95,7 +95,8 @@ buffers = {}
 for m in pattern.finditer(text):
     pins = {pin: net.strip() for pin, net in re.findall(r'\.(\w+)\(([^()]*)\)', m.group(3))}
     name = m.group(2).strip()
-    if name.startswith(('clkbuf', 'clk_')) or name.startswith('\\clk'):
+    # The tree builder's copies of a hand-placed buffer are named clone_N_NAME and drive clknet_clone_*
+    if name.startswith(('clkbuf', 'clk_')) or name.startswith('\\clk') or pins.get('Y', '').startswith('clknet_clone_'):
         buffers[pins['Y']] = (pins['A'], m.span())
 def source(net):
     seen = 0
