@@ -1357,7 +1357,7 @@ $(NS)/final.gds: $(NS_LAYOUT)/7_eco.odb flow/gds.py
 
 # NORTH-SOUTH OUTLINE CHECKS
 .PHONY: ns-own-checks ns-equiv ns-check-routed ns-floorplan-fault ns-power ns-clock-checks ns-signoff ns-views \
-	ns-read-views ci-ns-early ci-ns-layout ci-ns-function
+	ns-read-views ns-picture ci-ns-early ci-ns-layout ci-ns-function
 
 # The routed flow gate and the floorplan check at each stage, on the derivative's layout
 ns-check-routed: $(NS_LAYOUT)/7_eco.odb
@@ -1485,6 +1485,12 @@ ns-views: $(NS)/final.gds
 
 ns-read-views:
 	$(NS_ENV) $(MAKE) read-views VIEWS=$(NS_VIEWS) READBACK=$(NS)/readback
+
+# The derivative's routed layout for its record, committed with this rule as its generator
+ns-picture: $(NS_LAYOUT)/7_eco.odb
+	DEF=$(NS_LAYOUT)/eco.def IMAGE=$(NS)/reports/routed.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit flow/layout_image.tcl > $(NS)/logs/picture.log 2>&1
+	convert $(NS)/reports/routed.png -resize 50% doc/layout_ns.png
 
 # CONTINUOUS INTEGRATION
 # The derivative from synthesis through detailed routing (and the ECO and spare stages), sign-off's early

@@ -502,6 +502,67 @@ without a leaf buffer, at sizes from ICGx2 to ICGx8DC, and the gates of the
 230 port registers keep the builder's buffers. The SRAM clocks still join
 the tree one level above the register gates' feeders.
 
+Release 4.0 (the north-south outline)
+-------------------------------------
+
+Release 4.0 is release 3.0's part for the second chip, where the block sits
+between the jet sorter to its north and the serializer to its south. The
+function, clocks, modes, port names and widths, port budgets and cycle
+timing at every port are release 3.0's. The outline, the pin edges, the
+abstract, the clock entry, the bump sites and the scan chains behind the
+scan ports are new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 4.0 against release 3.0
+   * - outline
+     - 134.784 x 267.840 um (1:2, 36,101 um2), against 269.568 x 133.920 um
+   * - ``in_valid``, ``in_data``
+     - north edge, M5, within 24 um of the centre (west edge before)
+   * - ``out_valid``, ``out_data``
+     - south edge, M5, within 24 um of the centre (east edge before)
+   * - ``clk``, ``rst_n``
+     - east edge, M4, within 4 um of the centre (north edge before)
+   * - ``ring_*``, ``scan_*``
+     - west edge, M4, between y = 51.1 and 165.1 um (south edge before)
+   * - ``bzura.lef``
+     - a new abstract with the outline and pins above (``make ns-views``,
+       ``build/ns/views``), read back by ``make ns-read-views``; the
+       supply straps on M8 and M9 stay its power pins
+   * - ``bzura.gds``, ``bzura.v``, ``bzura_pg.v``, SPEF, ``bzura_ss.lib``,
+       ``bzura_ff.lib``, SDCs of each mode and corner
+     - new, the same file names, each timing view written in a session of
+       its own corner
+   * - scan chains
+     - chains 0 to 13 on ``clk`` with 1,021 or 1,022 flops, chains 14 and
+       15 on ``ring_clk`` with 708 and 709 (before: chain 15 alone on
+       ``ring_clk`` with 1,417); ``scan_in[14]`` and ``scan_out[14]`` now
+       belong to the ring clock, in both modes
+   * - bump sites assumed
+     - every third M9 strap of each net, rows 34.56 um apart: 32 VDD sites
+       at x = 9.84 + 34.56 k, y = 19.431 + 34.56 k um and 28 VSS sites at
+       x = 27.12 + 34.56 k, y = 36.711 + 34.56 k um
+   * - setup at SS, hold (sign-off)
+     - +27.7 ps and +9.7 ps (release 3.0: +22.3 ps and +9.8 ps)
+   * - port-register skew (sign-off)
+     - 19.4 ps (31.7 ps), within 34.65 ps
+   * - clock insertion delay at SS
+     - 348.0 ps (360.8 ps)
+   * - block power at TT, workload (sign-off)
+     - 41.31 mW (39.96 mW), standard cells 23.70 mW (22.27 mW), leakage
+       1.617 mW
+   * - static drop with the sites above (sign-off)
+     - 0.76% on VDD and 1.24% on VSS (1.05% and 1.19%)
+
+The clock enters at the east centre and runs to a buffer near the die
+centre and on to four taps, which the tree builder places toward their
+loads. The gates of the input port registers take their clock one level
+higher than the tree built them, so that the north edge's port registers
+stay within 19.4 ps of the mean clock arrival, to which the port budgets
+count. The layout is in ``doc/layout_ns.png`` (``make ns-picture``).
+
 Estimates and open items
 ------------------------
 

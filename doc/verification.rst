@@ -429,6 +429,30 @@ twice-patched RTL (``make lp-equiv``), the scan shift and the four-state
 check of the routed netlist were run again on the part (``make
 lp-own-checks``).
 
+The north-south outline (release 4.0)
+-------------------------------------
+
+Release 4.0 has release 3.0's RTL, synthesis, bench and cases, and its
+configuration names ECO 2's design description, so sign-off's run of
+``signoff/bzura_ns.toml`` (run 51) ran the same function checks again: 12 of
+12 bench runs, lines 99.8% (1,090 of 1,092) and branches 99.7% (584 of 586),
+mutants 28 of 30 and 15 of 20 with one set aside, and 24 of 24 gate-level
+runs. The same mutants survive. On the layout, ``make ns-own-checks`` ran
+the four-state check on the RTL and the routed netlist, the proof of the
+routed netlist (``make ns-equiv``), the shift through all 16 chains (14 of
+1,021 or 1,022 flops on ``clk`` and two of 708 and 709 on ``ring_clk``) and
+the own power runs.
+
+The proof's netlist copy merges the tree builder's copies of unit gates into
+their originals. Release 4.0's tree also has a copy of a hand-placed tap
+buffer (``clone_1_clk_north_east4510``), which the copy's clock tracing did
+not know, so the first proof stopped with "a clock gate copy has no
+original". ``tools/equiv.sh`` now takes such buffers out too; release 3.0's
+copy is unchanged by it.
+
+CI does not run sign-off's function checks on ``bzura_ns``: its RTL, bench,
+cases and synthesis are the low-power part's, whose checks CI runs.
+
 Mutants
 -------
 

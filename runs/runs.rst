@@ -502,6 +502,126 @@ on the RTL of the first integration, before the ring forwarding fix.
      - 13,502
      - 61.9%
 
+   * - 42, the north-south outline's plan (``25_ns_closure.rst``)
+     - ``a3759be``
+     - whole sign-off run (SIGNOFF FAIL, port skew)
+     - +26.7 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 
+     - 0
+     - 
+     - 13,606
+     - 
+
+   * - 43, CW at the band's east edge
+     - working tree after ``a3759be``
+     - spare stage (scratch build folder)
+     - +19.4
+     - 0
+     - +10.0
+     - 
+     - 
+     - 
+     - 
+     - 
+
+   * - 44, input port gates one level higher
+     - working tree
+     - spare stage (scratch build folder)
+     - +19.8
+     - 0
+     - +10.0
+     - 
+     - 
+     - 
+     - 
+     - 
+
+   * - 45, 44 and late port registers one level higher
+     - working tree
+     - spare stage (scratch build folder)
+     - +19.8
+     - 0
+     - +10.1
+     - 
+     - 
+     - 
+     - 
+     - 
+
+   * - 46, 45 without the quadrant copy
+     - working tree
+     - spare stage (scratch build folder)
+     - +16.9
+     - 0
+     - +9.7
+     - 
+     - 
+     - 
+     - 
+     - 
+
+   * - 47, 46 and larger leaves for gate inputs: release 4.0's layout
+     - ``2b80fa6``
+     - spare stage, GDS
+     - +22.8
+     - 0
+     - +10.2
+     - 14
+     - 0
+     - 90,062
+     - 13,664
+     - 62.3%
+
+   * - 48, sign-off of run 47
+     - ``2b80fa6``
+     - stopped: the layout was rebuilt under it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+   * - 49, 47 and scan order by register gate
+     - ``ee4c507``
+     - spare stage, GDS
+     - +22.0
+     - 0
+     - +10.0
+     - 15
+     - 0
+     - 87,706
+     - 
+     - 
+
+   * - 50, sign-off of run 49
+     - ``ee4c507``
+     - whole sign-off run, stopped after clocks failed (a spare flop's clock slew)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 87,706
+     - 
+     - 
+
+   * - 51, sign-off of run 47's layout rebuilt, ``--record``
+     - ``1e25577``
+     - whole sign-off run (SIGNOFF PASS)
+     - +27.7 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - 14
+     - 0
+     - 90,062
+     - 13,664
+     - 62.3%
+
 The power ratios of the frozen design are in ``06_power_ratio.rst``, the
 hand-off views and their read-back in ``07_views.rst``, the outline change
 in ``08_outline.rst``, the two-level clock plan with its power ratios in
@@ -512,7 +632,8 @@ release 1.2 with its trial fix in ``14_spare.rst``, release 1.2 in
 grade's first run and plan in ``18_fast_plan.rst``, its closure in
 ``19_fast_closure.rst``, release 2.0 in ``20_release20.rst`` and release
 2.1 in ``21_release21.rst``, the low-power part's baseline in
-``22_lp_baseline.rst``, its measures in ``23_lp_closure.rst`` and release
-3.0 in ``24_release30.rst``. Run 29
+``22_lp_baseline.rst``, its measures in ``23_lp_closure.rst``, release
+3.0 in ``24_release30.rst``, the north-south outline's plan, measures and
+closure in ``25_ns_closure.rst`` and release 4.0 in ``26_release40.rst``. Run 29
 still counted 38 ``VIA12`` landings under ECO 2's ``layer/M1``, so that
 pending row stays.
