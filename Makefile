@@ -1065,11 +1065,11 @@ ci-fast-function: $(ECO2_SRC)/.patched $(FAST_SRC)/.patched
 # release 2.0 to its synthesized and routed netlists, DEF and GDS (runs/20_release20.rst). The GDS is
 # compared without the dates that the writer stamps in it. Release 2.1 is release 2.0's layout with the
 # grade's patched bench, whose file is hashed too, and its cases, which make fast-cases draws again and
-# compares with the committed ones (runs/21_release21.rst). Release 3.0 rebuilds to its synthesized and
-# routed netlists, DEF and GDS (runs/24_release30.rst).
+# compares with the committed ones (runs/21_release21.rst). Releases 3.0 and 4.0 rebuild to their
+# synthesized and routed netlists, DEFs and GDS (runs/24_release30.rst, runs/26_release40.rst).
 .PHONY: release-hashes
 release-hashes: $(BUILD)/eco/7_eco.odb $(ECO1_LAYOUT)/7_eco.odb $(SPARE_LAYOUT)/7_eco.odb $(ECO2_LAYOUT)/7_eco.odb \
-		$(FAST)/final.gds $(FAST_SRC)/.patched build/lp/final.gds
+		$(FAST)/final.gds $(FAST_SRC)/.patched build/lp/final.gds build/ns/final.gds
 	md5sum -c tests/cases/release_hashes.md5
 	python3 scripts/gds_digest.py --check tests/cases/release_gds.txt
 	$(MAKE) fast-cases
