@@ -1,0 +1,73 @@
+Release 4.0
+===========
+
+Release 4.0 is release 3.0's part in a 1:2 outline, its constituents in
+from the north and its scores out to the south (doc/spec.rst, Release 4.0;
+the measures and closure in ``25_ns_closure.rst``). Its release commit is
+``a3c6182``. Run 51 is its sign-off in the working tree, and run 52 the
+release build of that commit.
+
+Run 52, the release build
+-------------------------
+
+The release build of ``a3c6182`` started at 15:00 in a fresh clone beside
+the lock (the release clone), with an empty build folder under
+``/var/cache`` and 80 GB free on the disk. A first start on ``a8a4f63`` was
+stopped after a few minutes, when the working tree's own checks showed the
+proof's netlist copy failing on a cloned tap buffer of the derivative's
+tree (fixed in ``tools/equiv.sh``, ``a3c6182``). ``make signoff`` built
+every release to GDS in 11 min and then ran the seven configurations one at
+a time, with each release's own checks beside the next run, in one piece:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict (lock applied)
+     - Checks passed
+     - Ended
+   * - ``bzura`` (1.0)
+     - SIGNOFF PASS
+     - 30
+     - 15:36
+   * - ``bzura_eco1`` (1.1)
+     - SIGNOFF PASS
+     - 31
+     - 16:05
+   * - ``bzura_spare`` (1.2)
+     - SIGNOFF PASS
+     - 31
+     - 16:28
+   * - ``bzura_eco2`` (1.3)
+     - SIGNOFF OPEN, on its ``tool:`` row ``frozen`` ``layer/M1`` (still 38
+       ``VIA12`` landings counted by signoff 1.6d)
+     - 30
+     - 16:53
+   * - ``bzura_fast`` (2.1)
+     - SIGNOFF PASS
+     - 31
+     - 17:17
+   * - ``bzura_lp`` (3.0)
+     - SIGNOFF PASS
+     - 30
+     - 17:40
+   * - ``bzura_ns`` (4.0), ``--release``
+     - SIGNOFF PASS under the release bars, lock 3 of 3, record within 2%
+       of run 51's rows, goals 3 of 3 (``cell_power_mw`` 23.695 mW, die
+       36,101 um2)
+     - 30
+     - 18:08
+
+The derivative's figures equal run 51's (setup +27.7 ps, hold +9.7 ps,
+``power_mw`` 41.306 mW, the same frozen counts against release 3.0). The own
+checks of releases 1.0 to 3.0 passed beside the next run.
+
+At 18:30, when this record was first committed, the derivative's own checks
+in the release build had passed insertion delay (348.0 ps), gated flops
+(99.6%), SLVT (15.8%), the power ratios, the four-state checks, the proof,
+the scan shift, the floorplan check and the spares' reach, and were running
+the port-register and clock-pin tables; ``make ns-views ns-read-views`` and
+``make release-hashes`` were still to run. Release 4.0's synthesized and
+routed netlists, DEF and GDS of this build equal the working build's
+(``ab985b34``, ``068ce7a8``, ``7cff52c1``, GDS ``d0112802`` with the dates
+zeroed) and were added to ``make release-hashes``.
