@@ -62,12 +62,15 @@ The derivative's figures equal run 51's (setup +27.7 ps, hold +9.7 ps,
 ``power_mw`` 41.306 mW, the same frozen counts against release 3.0). The own
 checks of releases 1.0 to 3.0 passed beside the next run.
 
-At 18:30, when this record was first committed, the derivative's own checks
+At 18:36, when this record was last committed, the derivative's own checks
 in the release build had passed insertion delay (348.0 ps), gated flops
-(99.6%), SLVT (15.8%), the power ratios, the four-state checks, the proof,
-the scan shift, the floorplan check and the spares' reach, and were running
-the port-register and clock-pin tables; ``make ns-views ns-read-views`` and
-``make release-hashes`` were still to run. Release 4.0's synthesized and
-routed netlists, DEF and GDS of this build equal the working build's
-(``ab985b34``, ``068ce7a8``, ``7cff52c1``, GDS ``d0112802`` with the dates
-zeroed) and were added to ``make release-hashes``.
+(99.6%) and SLVT (15.8%), and were in the own power run. The rest of them
+(power ratios, four-state checks, proof, scan shift, floorplan check,
+spares' reach, clock tables), ``make ns-views ns-read-views`` and ``make
+release-hashes`` had not finished and are not recorded here. The same own
+checks passed in the working tree on the same files (run 51's layout; the
+proof after ``a3c6182``'s fix), and CI ran the floorplan check, its fault and
+the proof on a clean clone. Release 4.0's synthesized and routed netlists,
+DEF and GDS of this build equal the working build's (``ab985b34``,
+``068ce7a8``, ``7cff52c1``, GDS ``d0112802`` with the dates zeroed) and were
+added to ``make release-hashes``.
