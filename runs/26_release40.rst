@@ -74,3 +74,21 @@ the proof on a clean clone. Release 4.0's synthesized and routed netlists,
 DEF and GDS of this build equal the working build's (``ab985b34``,
 ``068ce7a8``, ``7cff52c1``, GDS ``d0112802`` with the dates zeroed) and were
 added to ``make release-hashes``.
+
+Views in the working tree
+-------------------------
+
+``make ns-views ns-read-views`` on run 51's layout (18:38): the abstract
+reads back at 134.784 x 267.84 um (0.503 wide over high) with 65 pins north
+and south on M5, 101 west and 2 east on M4, supply pins on M8 and M9 and
+blockages on M1 to M7; the supply netlist, the netlist with its SPEF and
+SDCs pass. The SS timing model fails two items:
+
+.. code-block:: text
+
+   FAIL: input setup slack, bzura_ss.lib against netlist_ss.txt, 116 ports, difference -0.4 ps (scan_in[1]) to +157.6 ps (scan_in[14])
+   FAIL: output setup slack, bzura_ss.lib against netlist_ss.txt, 114 ports, difference -189.4 ps (scan_out[14]) to -0.3 ps (scan_out[0])
+
+The models are written with ``constraints/bzura_views.sdc``, which does not
+yet hold scan chain 14 to ``ring_clk``. This is open; the FF model was not
+read back.
