@@ -230,6 +230,7 @@ module bzura (
 
   // RING AND CNN
 
+  logic         config_reset;
   logic         entry_valid;
   logic [1:0]   entry_target;
   logic [6:0]   entry_address;
@@ -240,12 +241,12 @@ module bzura (
     .ring_clk       (ring_clk),
     .ring_reset     (ring_reset),
     .clk            (clk),
-    .reset          (reset),
     .scan_enable    (scan_en),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
+    .config_reset   (config_reset),
     .entry_valid    (entry_valid),
     .entry_target   (entry_target),
     .entry_address  (entry_address),
@@ -259,6 +260,7 @@ module bzura (
   bzura_cnn u_cnn (
     .clk           (clk),
     .reset         (reset),
+    .config_reset  (config_reset),
     .scan_enable   (scan_en),
     .flush         (flush),
     .start         (cnn_start),

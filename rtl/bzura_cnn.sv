@@ -4,6 +4,7 @@ module bzura_cnn #(
 ) (
   input  logic          clk,
   input  logic          reset,
+  input  logic          config_reset,         // the ring reset in the core domain
   input  logic          scan_enable,
   input  logic          flush,
   input  logic          start,
@@ -172,6 +173,7 @@ module bzura_cnn #(
   bzura_cnn_weight_store u_weights (
     .clk           (clk),
     .reset         (reset),
+    .config_reset  (config_reset),
     .scan_enable   (scan_enable),
     .write_window  (write_window),
     .sample_set    (sample_set),

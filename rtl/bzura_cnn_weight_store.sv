@@ -2,6 +2,7 @@
 module bzura_cnn_weight_store (
   input  logic         clk,
   input  logic         reset,
+  input  logic         config_reset,          // the ring reset in the core domain
   input  logic         scan_enable,
   input  logic         write_window,          // entries may be applied this cycle
   input  logic         sample_set,            // CNN cycle 2
@@ -29,7 +30,10 @@ module bzura_cnn_weight_store (
   logic pop_dw1;
   logic pop_commit;
 
-  assign pop = entry_valid & write_window & ~reset;
+  // Entries are applied in core resets too, so that a core reset alone keeps
+  // every frame that the ring took. The entry port, the active set and the
+  // SRAM input registers are reset by the ring reset alone.
+  assign pop = entry_valid & write_window;
   assign entry_pop = pop;
   assign pop_cw = pop & (entry_target == TARGET_CW);
   assign pop_dw0 = pop & (entry_target == TARGET_DW0);
@@ -42,7 +46,7 @@ module bzura_cnn_weight_store (
   logic set_now;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (config_reset)
       active_set <= 1'b0;
     else if (pop_commit)
       active_set <= entry_data[0];
@@ -72,7 +76,7 @@ module bzura_cnn_weight_store (
   // data. A register loaded for another target holds a word that no SRAM
   // takes.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (config_reset) begin
       cw_enable <= 1'b0;
       cw_write <= 1'b0;
       dw0_enable <= 1'b0;

@@ -3,12 +3,12 @@ module bzura_ring (
   input  logic         ring_clk,
   input  logic         ring_reset,
   input  logic         clk,
-  input  logic         reset,
   input  logic         scan_enable,
   input  logic         ring_in_valid,
   input  logic [31:0]  ring_in_data,
   output logic         ring_out_valid,
   output logic [31:0]  ring_out_data,
+  output logic         config_reset,   // the ring reset in the core domain
   output logic         entry_valid,
   output logic [1:0]   entry_target,
   output logic [6:0]   entry_address,
@@ -53,13 +53,13 @@ module bzura_ring (
 
   // RESET HANDSHAKE
   bzura_ring_handshake u_handshake (
-    .clk        (clk),
-    .reset      (reset),
-    .ring_clk   (ring_clk),
-    .ring_reset (ring_reset),
-    .core_ready (core_ready),
-    .ring_ready (ring_ready),
-    .ring_clear (ring_clear)
+    .clk          (clk),
+    .ring_clk     (ring_clk),
+    .ring_reset   (ring_reset),
+    .config_reset (config_reset),
+    .core_ready   (core_ready),
+    .ring_ready   (ring_ready),
+    .ring_clear   (ring_clear)
   );
 
   // CROSSING

@@ -1,9 +1,9 @@
 // Reset handshake between the ring and core sides of the crossing FIFO.
 module bzura_ring_handshake (
   input  logic clk,
-  input  logic reset,
   input  logic ring_clk,
   input  logic ring_reset,
+  output logic config_reset,           // the ring reset in the core domain
   output logic core_ready,             // core side may read the FIFO
   output logic ring_ready,             // ring side may write the FIFO
   output logic ring_clear              // clear the write pointer
@@ -12,14 +12,23 @@ module bzura_ring_handshake (
   logic core_request;
   logic core_released;
   logic request_ring;
-  logic ring_hold;
   logic ring_acknowledge;
-  logic hold_core;
   logic acknowledge_core;
 
+  // RING RESET IN THE CORE
+  // The core side of the configuration path (the FIFO's read side, the active
+  // set and the SRAM write port) is reset by the ring reset alone. The ring
+  // reset reaches the core two core edges after the ring domain takes it, so
+  // the core side is held from before the first ring edge that resets the ring
+  // side until after the last, and never reads ring-side state that the ring
+  // reset has not reached.
+  bzura_reset_sync u_config_reset (
+    .clk     (clk),
+    .reset_n (~ring_reset),
+    .reset   (config_reset)
+  );
+
   // RING SIDE
-  // A ring reset is held until the core answers it with a request, so a ring
-  // reset shorter than a core cycle is still seen.
   bzura_sync u_request_sync (
     .clk (ring_clk),
     .d   (core_request),
@@ -28,11 +37,9 @@ module bzura_ring_handshake (
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
-      ring_hold <= 1'b1;
       ring_acknowledge <= 1'b0;
       ring_ready <= 1'b0;
     end else if (request_ring) begin
-      ring_hold <= 1'b0;
       ring_acknowledge <= 1'b1;
       ring_ready <= 1'b0;
     end else if (ring_acknowledge) begin
@@ -42,16 +49,12 @@ module bzura_ring_handshake (
   end
 
   // The core reads nothing while it requests, so the write pointer is cleared
-  // only then and never under a running read side.
-  assign ring_clear = request_ring;
+  // only then or in the ring reset, and never under a running read side.
+  assign ring_clear = ring_reset | request_ring;
 
   // CORE SIDE
-  bzura_sync u_hold_sync (
-    .clk (clk),
-    .d   (ring_hold),
-    .q   (hold_core)
-  );
-
+  // After each ring reset the core requests until the ring side acknowledges,
+  // and reads only once the acknowledge has dropped again.
   bzura_sync u_acknowledge_sync (
     .clk (clk),
     .d   (ring_acknowledge),
@@ -59,7 +62,7 @@ module bzura_ring_handshake (
   );
 
   always_ff @(posedge clk) begin
-    if (reset || hold_core) begin
+    if (config_reset) begin
       core_request <= 1'b1;
       core_released <= 1'b0;
     end else if (core_request && acknowledge_core) begin
@@ -69,6 +72,6 @@ module bzura_ring_handshake (
     end
   end
 
-  assign core_ready = core_released && !reset;
+  assign core_ready = core_released;
 
 endmodule

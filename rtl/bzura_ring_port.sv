@@ -5,7 +5,7 @@ module bzura_ring_port (
   input  logic        scan_enable,
   input  logic        ring_in_valid,
   input  logic [31:0] ring_in_data,
-  output logic        word_valid,      // word sampled at the last edge
+  output logic        word_valid,      // word forwarded at the last edge
   output logic [31:0] word_data,
   output logic        ring_out_valid,
   output logic [31:0] ring_out_data
@@ -33,16 +33,11 @@ module bzura_ring_port (
     .gated_clk   (port_clk)
   );
 
-  // INPUT REGISTERS
-  always_ff @(posedge port_clk) begin
-    word_valid <= ring_in_valid;
-    word_data <= ring_in_data;
-  end
-
   // FORWARDING
   // Words are forwarded from the pins, so ring_out trails ring_in by one
   // edge. The synchronized reset is then one edge older than for the parser,
-  // so a word is forwarded only if ring_rst_n was high two edges before it.
+  // so a word is forwarded only if ring_rst_n was high two edges before it,
+  // and only the idle words on the pins at such edges count.
   always_ff @(posedge ring_clk) begin
     if (ring_reset)
       idle_seen <= 1'b0;
@@ -51,6 +46,15 @@ module bzura_ring_port (
   end
 
   assign forward = !ring_reset && (idle_seen || !ring_in_valid);
+
+  // INPUT REGISTERS
+  // The frame parser sees only the words that the node forwards, so a node
+  // takes no frame that it does not forward, and every node behind it sees the
+  // same words.
+  always_ff @(posedge port_clk) begin
+    word_valid <= forward && ring_in_valid;
+    word_data <= ring_in_data;
+  end
 
   // OUTPUT REGISTERS
   always_ff @(posedge port_clk) begin
