@@ -79,6 +79,13 @@ proc write_port_delay {direction args} {
 }
 
 set replay [interp create]
+# The constraints read the flow's settings from globals (scan chains on ring_clk), and a new
+# interpreter starts without them
+foreach setting {scan_ring_chains} {
+  if {[info exists ::$setting]} {
+    $replay eval [list set ::$setting [set ::$setting]]
+  }
+}
 # A bus index such as scan_in[$chain] stays a name, as in the constraints' own reader
 $replay eval {
   proc unknown {args} {
