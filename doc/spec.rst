@@ -1294,7 +1294,7 @@ The rules, applied to each word in the order of arrival:
 
 * After a reset no frame is locked and no event is open.
 * The open event closes at frame cycle 768, 88 cycles after the last
-  arrival window ends.
+  arrival window ends. A word in frame cycle 768 finds no event open.
 * A word opens a new event when no event is open, or when its crossing
   number differs from that of the open event. The new event's crossing
   number is the word's.
@@ -1317,11 +1317,12 @@ From release 1.1 an empty slot of an event sends a word of zero scores (ECO 1
 below). Release 1.0 sent none.
 
 Note that a stray early word of a new crossing re-locks the frame and abandons
-the jets in flight. The next real event opens on a slot boundary again and
-re-locks once more, which keeps one misplaced word from shifting later events.
-Because the event closes between the last window and the next frame, a frame
-locked up to 88 cycles early or late (a stray word, or a reset that ends in
-mid-jet) is corrected by the next event, even when all events carry the same
+the jets in flight. The real event of the stray word's crossing number, or the
+next event when every event carries one number, is then cut or lost, because
+its words join the event that the stray word opened and fall outside its
+windows. The event after it opens on its slot boundary again, so one misplaced
+word does not shift later events. A frame locked late by a reset that ends in
+mid-jet is corrected by the next event, even when all events carry the same
 crossing number. The first event after a reset or a re-lock can be partial.
 
 Jet schedule
