@@ -98,23 +98,36 @@ load. Each port register sits behind a port clock gate on the root of the
 tree, where the tree builder balances it with the other registers. The port
 registers lie within 17 ps of their mean at SS.
 
+``ring_clk`` may stop between frames. Tagging goes on with the weights
+written, and frames are taken again once it runs.
+
 Resets
 ------
 
-Both resets are synchronized inside and may be driven asynchronously. Each
-must stay low for at least two cycles of its clock. A core reset alone keeps
-the weights, and a node can be reset during a run without a reload. The
-FIFO between the domains is cleared on either reset and released after a
-handshake of at most eight ring cycles.
+Both resets are synchronized inside and may be driven asynchronously, in
+either order. Each must stay low for at least two cycles of its clock while
+that clock runs. A core reset alone drops the jets in flight and keeps the
+weights, the active set and every frame that the ring takes, so a node can be
+reset during a run without a reload. A ring reset alone discards the frames
+not yet applied and makes set 0 active. The FIFO between the domains is reset
+by the ring reset alone and takes frames again five ring cycles after
+``ring_rst_n`` is sampled high, in time for the first frame that the node can
+take (specification, Resets of one domain). The reset behaviour of the
+configuration path changed in release RELEASE_TBD, and this section describes
+that release and later ones.
 
 Weight loading
 --------------
 
 All nodes on the ring receive the same frames. The host loads set 0 after
-power-up, because a core reset makes set 0 active. During a run it writes the
+power-up, because a ring reset makes set 0 active. During a run it writes the
 whole inactive set and then sends a commit frame. Each jet is computed from
 one complete set. The ring needs at least one idle cycle between frames and
 must not hold ``ring_in_valid`` high inside a frame gap.
+
+A ring reset of a node cuts forwarding, so the nodes behind it miss the
+frames sent during the reset. After a ring reset the host loads the sets
+again and commits.
 
 Power
 -----
@@ -194,6 +207,8 @@ run at 10 ns. Shift passes every clock gate, whose test enable is
 ``scan_en``. Because the ASAP7 scan flop has only an inverting output, each
 chain inverts at every flop. The chains were stitched by location in the
 layout and flushed in a gate-level simulation (``make scan-shift``).
+Shift mode can write the SRAMs, so both weight sets are loaded again after
+it.
 
 Views
 -----

@@ -183,6 +183,12 @@ with forwarding otherwise on. That idle word is forwarded. Note that this is
 one edge earlier than the reset rule of the frame parser (edge *e* - 1),
 because words are forwarded straight from the pins.
 
+The frame parser takes a word sampled at edge *e* only if the word is
+forwarded and ``ring_rst_n`` was sampled high at edge *e* - 1. With *r* the
+first edge that samples ``ring_rst_n`` high after a ring reset, the first idle
+word that counts, for forwarding and for the parser alike, is one sampled at
+edge *r* + 2 or later. An idle word at *r* + 1 does not count.
+
 Frames
 ~~~~~~
 
@@ -224,21 +230,23 @@ Frames
 
 A header with a wrong marker, non-zero bits 21:8, odd parity, a DW address
 above 63, a commit address other than 0, or a commit data word with any of
-bits 31:1 set, is a bad frame and is discarded whole. So is a frame that does
-not follow an idle cycle seen since the last ring reset, one with an idle
-cycle inside, and one with more data words than its header gives (no idle
-cycle after the last). A header sampled in the first cycle after a ring reset
-ends is therefore discarded.
+bits 31:1 set, is a bad frame and is discarded whole. So is a frame that is
+not forwarded, one that does not follow an idle cycle, one with an idle cycle
+inside, and one with more data words than its header gives (no idle cycle
+after the last). A header sampled at edge *r* + 1 or *r* + 2 after a ring reset
+is therefore discarded, and its frame is not forwarded either.
 
 Latency
 ~~~~~~~
 
 An entry is queued in the ring domain two ring cycles after the last data
 word of its frame. It is visible to the core at most three ring cycles later,
-and is applied in the next write cycle (specification, Weight sets). The
-testbench accepts either weight set for a jet whose CNN starts less than five
-ring cycles plus 216 core cycles after the last ring word of a commit frame,
-and requires that once one jet uses the new set, every later jet does.
+and is applied in a later write cycle, in queue order, one entry per write
+cycle (specification, Weight sets). For a commit frame with no entry queued
+ahead of it, the testbench accepts either weight set for a jet whose CNN
+starts less than five ring cycles plus 216 core cycles after the last ring
+word of the frame, and requires that once one jet uses the new set, every
+later jet does.
 
 Weight address map
 ------------------
@@ -294,7 +302,7 @@ Where requests meet
      - cannot meet, because writes are applied only in write cycles, in
        which the CNN reads nothing
    * - ring write to the active set during traffic
-     - applied at the next write cycle like any other word, so later jets
+     - applied in a later write cycle like any other word, so later jets
        use it. The host writes the inactive set and commits it to avoid this.
    * - commit and weight words in flight together
      - applied in ring order, so a commit covers every word framed before it
@@ -306,12 +314,27 @@ Where requests meet
    * - core reset against traffic
      - words are dropped while in reset, jets in flight send no score, and
        the first word taken after the reset opens an event
+   * - core reset against ring frames and queued entries
+     - every frame that the ring takes is applied, in ring order, also
+       during the reset, and the active set stays
    * - ring reset against a frame
      - the frame is discarded, ``ring_out`` idles until an idle input
-       cycle, and the first header must follow an idle cycle
+       cycle, and the first header must follow an idle cycle that counts
+       (Configuration ring)
+   * - ring reset against queued entries and a jet taking its set
+     - the entries queued before the reset are applied in order until the
+       reset reaches the core, and the rest are discarded. Set 0 becomes
+       active, and a jet that takes its set at the switch may use either
+       set. The edges are in the specification (Resets of one domain).
    * - a word in the first cycle after a core reset
      - accepted, and it opens an event and locks the frame to its slot
-   * - a ring header in the first cycle after a ring reset
-     - discarded, because no idle cycle has been seen yet
+   * - a ring header in the first or second cycle after a ring reset
+       (edge *r* + 1 or *r* + 2)
+     - discarded and not forwarded, because no idle cycle that counts
+       precedes it
+   * - a ring frame closing in the handshake after a ring reset
+     - cannot meet for a frame that the node takes, because the earliest
+       such frame has its closing idle cycle at edge *r* + 5, and the FIFO
+       queues every frame that closes at *r* + 5 or later
    * - two valid frames completing while the FIFO is full
      - the later frame is dropped (not reachable with well-formed frames)

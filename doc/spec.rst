@@ -1495,11 +1495,14 @@ active one, for a whole jet. It takes the active set number in the third
 cycle of its run, after the two weight-write cycles. The configuration ring
 writes any word of either set and moves the active set by a commit frame.
 A reload during traffic writes the inactive set and then commits it, and each
-jet is computed from one complete set. A core reset makes set 0 active. The
-address map is in ``doc/interface.rst``.
+jet is computed from one complete set. A ring reset makes set 0 active. A
+core reset leaves the active set, the SRAM contents and the queued entries as
+they are. The address map is in ``doc/interface.rst``.
 
 Weight words reach the SRAMs only in the two write cycles at the start of
-each CNN run, or in any cycle while no CNN runs. Commits are applied in the
+each CNN run, or in any cycle while no CNN runs. A re-lock or a core reset
+stops the CNN of every abandoned jet. No CNN runs during a core reset, so
+queued entries are applied during it as well. Commits are applied in the
 same cycles and in the order of the ring frames. At most one queued entry is
 applied per write cycle.
 
@@ -1513,15 +1516,19 @@ ring cycle (valid low) separates two frames, and none lies inside one.
 
 A node takes a frame only when all of these hold:
 
-* the header follows an idle cycle seen since the last reset
+* the node forwards the frame
+* the header follows an idle cycle
 * the header is well formed (``doc/interface.rst``)
 * the header's number of data words follows, no more and no fewer
 * the next cycle is idle
 
 Any other frame is discarded whole, and the node waits for an idle cycle
-before it takes a header again. After a ring reset a node also keeps
-``ring_out`` idle until it has seen an idle cycle on ``ring_in``, to avoid
-forwarding the tail of a frame that it cut.
+before it takes a header again. After a ring reset a node keeps ``ring_out``
+idle until it has seen an idle cycle on ``ring_in``, to avoid forwarding the
+tail of a frame that it cut. The frame parser sees only the words that the
+node forwards, so a node never takes a frame that it does not forward. The
+edges at which an idle cycle counts after a ring reset are given in
+``doc/interface.rst`` (Configuration ring).
 
 Taken frames cross into the core through an asynchronous FIFO of four
 entries with Gray pointers. An entry holds one whole SRAM word or a commit.
@@ -1538,23 +1545,50 @@ Resets of one domain
    * - Event
      - Effect
    * - core reset alone
-     - drops all jets in flight and all FIFO entries, closes the event,
-       unlocks the frame, makes set 0 active, and keeps the SRAM contents.
-       The ring keeps forwarding.
+     - drops all jets in flight, closes the event and unlocks the frame. The
+       configuration path is not reset: the ring keeps forwarding and taking
+       frames, queued entries are applied during the reset, and the active
+       set and the SRAM contents stay.
    * - ring reset alone
-     - discards a partial frame and any FIFO entry not yet applied, idles
-       ``ring_out`` as above, and leaves tagging running on the weights
-       already written
+     - discards a partial frame and the FIFO entries not yet applied (below),
+       idles ``ring_out`` as above, and makes set 0 active. Tagging goes on
+       with the weights already written.
    * - both
      - as both rows
 
-The FIFO has a reset handshake. Each domain's reset is synchronized into the
-other, and a core reset is held as a request until the ring domain has
-acknowledged it, which makes sure that the ring domain sees it. While either
-side is in reset, or has not yet seen the other's release, the core side reads
-empty and the ring side drops frames whole. Both pointers are cleared, and
-they are released only after the request and acknowledge round trip, which
-takes at most eight ring cycles after both resets end.
+The configuration path on the core side (the FIFO's read side, the entry
+port, the active set and the SRAM write port) is reset by the ring reset
+alone, synchronized into ``clk``. Let *e* be the first ring edge that samples
+``ring_rst_n`` low and *r* the first that samples it high again. The ring side
+is in reset at ring edges *e* + 2 to *r* + 1. The core side is in reset from
+the third core edge after ring edge *e* + 1 to the second core edge after ring
+edge *r* + 1, each one core edge later when the first synchronizer stage
+resolves late. It thus enters its reset before the ring side and leaves it
+after, and does not act on ring-side state that the reset has not reached.
+At power-up the core side takes this reset once ``ring_clk`` runs with
+``ring_rst_n`` low, and its state is unknown until then. This holds in
+whatever order the two resets end, so set 0 is active after both.
+
+While in reset the core side applies no entry and reads the FIFO as empty,
+both pointers are cleared, and set 0 becomes active. A frame whose closing
+idle cycle is sampled at ring edge *e* or earlier is queued, and a later one
+is discarded whole until the handshake below ends. An entry not yet applied is
+applied by the third core edge after ring edge *e* + 1 or discarded, and every
+entry behind a discarded one is discarded. A jet keeps the set that its CNN
+took. A jet whose CNN cycle 2 ends at the third core edge after ring edge
+*e* + 1 or earlier uses the set active then, one whose cycle 2 ends at the
+fifth or later uses set 0 until a commit, and one whose cycle 2 ends at the
+fourth may use either.
+
+After the reset the FIFO has a handshake. The core side requests until the
+ring side acknowledges, and reads again once the acknowledge has dropped. The
+ring side clears the write pointer during the round trip and drops frames
+whole until it ends. A frame whose closing idle cycle is sampled at ring edge
+*r* + 5 or later is queued. The earliest frame that a node can take after the
+reset, a commit frame whose header is sampled at *r* + 3, closes at *r* + 5,
+so the handshake drops no frame that the node takes. The core side reads
+again from the fourth core edge after ring edge *r* + 5 (the fifth when a
+synchronizer resolves late), before the first such entry is queued.
 
 Microarchitecture
 -----------------
