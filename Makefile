@@ -129,16 +129,14 @@ ci-function:
 ci-early: $(BUILD)/2_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/2_place.def --out build/signoff/ci-early
 
-# Release 1.0, ECO 1, the spare base, ECO 2, the fast grade, the low-power part and the north-south
-# outline are built through routing beside sign-off's function checks. The spare base has ECO 1's
-# function, so ECO 1's function checks stand for it; the fast grade has ECO 2's RTL and its own function
-# checks at its period, and the low-power part ECO 2's RTL and bench under its own configuration. The
-# north-south outline has the low-power part's RTL, bench and synthesis, so the low-power part's
-# function checks stand for it.
+# The model checks and the generated cases of the RTL, ECO 1 and ECO 2 are compared with the committed
+# ones. Then, side by side, sign-off's function checks on the delivered part's configuration (ECO 2's
+# patched RTL, bench and cases), and its layout from synthesis through the spare stage with sign-off's
+# early check, the routed flow gate, the floorplan check and its fault, the proof against the RTL, and
+# the hand-off views with their read-back. Releases 1.0 to 4.0 are not built (see SIGN-OFF).
 CI_SIGNOFF_JOBS ?= 4
-ci: cases eco1-cases eco2-cases fast-cases fast-case-summary-fault
-	$(MAKE) -j 4 -O SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) ci-function ci-eco1-function ci-eco2-function ci-layouts \
-		ci-fast-layout ci-fast-function ci-lp-layout ci-lp-function ci-ns-layout
+ci: cases eco1-cases eco2-cases
+	$(MAKE) -j 3 -O SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) ci-ns-function ci-ns-layout ci-ns-views
 
 ci-layouts: check-floorplan ci-early check-routed equiv eco1-check-routed spare-check-routed ci-spare-frozen \
 	eco2-check-routed ci-eco2-frozen eco2-equiv eco2-layer-diff
@@ -170,13 +168,12 @@ check-power: $(BUILD)/eco/7_eco.odb
 own-checks: check-clock check-gating check-slvt check-power xcheck equiv scan-shift
 
 # SIGN-OFF
-# Every release from the clean build to GDS, then the sign-off run of each configuration with its own
-# checks: release 1.0 (bzura), 1.1 (bzura_eco1), 1.2 (bzura_spare), 1.3 (bzura_eco2), 2.1 (bzura_fast,
-# release 2.0's layout with the grade's own bench), 3.0 (bzura_lp, the low-power part) and 4.0 (bzura_ns,
-# the north-south outline).
-# The runs go one at a time, because two whole runs at eight jobs each were killed by the kernel for
-# memory, and each release's own checks go beside the next run. The newest configuration runs with the
-# release bars. A failing run or check is written down and the rest go on, and the target fails at the end.
+# The delivered part, release 4.1 (bzura_ns, the north-south outline), from the clean build to GDS, its
+# sign-off run under the release bars, its own checks, and its views with their read-back. A failing
+# run or check is written down and the rest go on, and the target fails at the end.
+# Releases 1.0 to 4.0 were laid out from the RTL before the reset mend, so their runs, checks and
+# layout targets below build those releases only at commit 320313b. At later commits they build new
+# layouts that no configuration signs off, and neither this target nor CI runs them.
 SIGNOFF_RELEASE ?= --release
 SIGNOFF_STATUS := build/signoff/status
 
@@ -185,12 +182,10 @@ SIGNOFF_STATUS := build/signoff/status
 	signoff-checks-fast signoff-checks-lp signoff-checks-ns
 
 signoff:
-	$(MAKE) $(BUILD)/final.gds eco1-cases eco1-gds eco1-synth spare-gds eco2-cases eco2-gds eco2-synth fast-gds fast-cases fast-src \
-		lp-gds ns-gds
+	$(MAKE) eco2-cases ns-gds
 	rm -rf $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) -j 2 -O signoff-checks-bzura signoff-checks-eco1 signoff-checks-spare signoff-checks-eco2 \
-		signoff-checks-fast signoff-checks-lp signoff-checks-ns
+	$(MAKE) signoff-checks-ns
 	@failed=$$(cat $(SIGNOFF_STATUS)/*.failed 2>/dev/null); \
 	if [ -n "$$failed" ]; then echo "signoff: failed:"; echo "$$failed"; exit 1; fi; \
 	echo "signoff: every sign-off run and own check passed"
@@ -219,7 +214,7 @@ signoff-run-lp: | signoff-run-fast
 	$(SIGNOFF) run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/bzura_lp \
 		$(call signoff_mark,bzura_lp sign-off run)
 
-signoff-run-ns: | signoff-run-lp
+signoff-run-ns:
 	$(SIGNOFF) run $(NS_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) --out build/signoff/bzura_ns \
 		$(call signoff_mark,bzura_ns sign-off run $(SIGNOFF_RELEASE))
 
@@ -242,7 +237,8 @@ signoff-checks-lp: | signoff-run-lp
 	$(MAKE) -k lp-own-checks $(call signoff_mark,release 3.0 own checks)
 
 signoff-checks-ns: | signoff-run-ns
-	$(MAKE) -k ns-own-checks $(call signoff_mark,release 4.0 own checks)
+	$(MAKE) -k ns-own-checks $(call signoff_mark,release 4.1 own checks)
+	$(MAKE) ns-views ns-read-views $(call signoff_mark,release 4.1 views and their read-back)
 
 release10-signoff: $(BUILD)/final.gds
 	@status=0; \
@@ -1061,18 +1057,14 @@ ci-fast-function: $(ECO2_SRC)/.patched $(FAST_SRC)/.patched
 		--out build/signoff/ci-fast-function
 
 # RELEASE HASHES
-# Releases 1.0 to 1.3 rebuild to the netlists and DEFs of their release builds (runs/17_release13.rst),
-# release 2.0 to its synthesized and routed netlists, DEF and GDS (runs/20_release20.rst). The GDS is
-# compared without the dates that the writer stamps in it. Release 2.1 is release 2.0's layout with the
-# grade's patched bench, whose file is hashed too, and its cases, which make fast-cases draws again and
-# compares with the committed ones (runs/21_release21.rst). Releases 3.0 and 4.0 rebuild to their
-# synthesized and routed netlists, DEFs and GDS (runs/24_release30.rst, runs/26_release40.rst).
+# Release 4.1 rebuilds to the synthesized and routed netlists, DEF and GDS of its release build
+# (runs/28_release41.rst). The GDS is compared without the dates that the writer stamps in it. The
+# hashes of releases 1.0 to 4.0 (tests/cases/release_hashes.md5, release_gds.txt) hold at commit
+# 320313b.
 .PHONY: release-hashes
-release-hashes: $(BUILD)/eco/7_eco.odb $(ECO1_LAYOUT)/7_eco.odb $(SPARE_LAYOUT)/7_eco.odb $(ECO2_LAYOUT)/7_eco.odb \
-		$(FAST)/final.gds $(FAST_SRC)/.patched build/lp/final.gds build/ns/final.gds
-	md5sum -c tests/cases/release_hashes.md5
-	python3 scripts/gds_digest.py --check tests/cases/release_gds.txt
-	$(MAKE) fast-cases
+release-hashes: build/ns/final.gds
+	md5sum -c tests/cases/release41_hashes.md5
+	python3 scripts/gds_digest.py --check tests/cases/release41_gds.txt
 
 # The grade's period, as the Makefile gives it, against the sign-off configuration's and the limits'
 .PHONY: fast-period-check
@@ -1268,12 +1260,13 @@ ci-lp-function: $(ECO2_SRC)/.patched
 	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 		--out build/signoff/ci-lp-function
 
-# NORTH-SOUTH OUTLINE (RELEASE 4.0)
+# NORTH-SOUTH OUTLINE (RELEASE 4.1)
 # Release 3.0's part implemented afresh in an outline long north to south, 1:2 (doc/spec.rst, Release
-# 4.0): ECO 2's patched RTL at 693 ps, release 3.0's power measures, and a floorplan, pins, clock entry,
-# scan chains and spare grid of its own. Its stages are release 1.0's flow scripts in a build folder of
-# their own, with the settings that differ in flow/settings_ns.tcl, read after flow/settings_lp.tcl
-# when BZURA_GRADE is ns.
+# 4.0): ECO 2's patched RTL at 693 ps, release 3.0's power measures, and a floorplan, clock entry, scan
+# chains and spare grid of its own. Release 4.1 is that part laid out again from the RTL with the reset
+# mend, in release 4.0's outline and with its pins (doc/spec.rst, Release 4.1). Its stages are release
+# 1.0's flow scripts in a build folder of their own, with the settings that differ in
+# flow/settings_ns.tcl, read after flow/settings_lp.tcl when BZURA_GRADE is ns.
 NS := build/ns
 NS_ABS := $(abspath $(NS))
 NS_ENV := BZURA_GRADE=ns
@@ -1296,7 +1289,7 @@ endef
 ns_pnr = $(NS_ENV) $(call pnr_run_in,$(NS),$(1))
 
 $(eval $(call ns_stamp,synth,$(ECO2_SRC)/.patched $(RTL) $(filter %_rtl.patch,$(ECO2_PATCHES)) tools/synth.tcl constraints/bzura_func.sdc tools/tools.mk,$(NS_ENV) $(call synth_in,$(NS_ABS))))
-$(eval $(call ns_stamp,floorplan,$(NS)/synth.v flow/floorplan.tcl flow/floorplan_ns.tcl flow/scan_swap.tcl $(NS_FLOW),$(call ns_pnr,flow/floorplan.tcl)))
+$(eval $(call ns_stamp,floorplan,$(NS)/synth.v flow/floorplan.tcl flow/floorplan_ns.tcl flow/scan_swap.tcl tests/cases/release40/pins.def $(NS_FLOW),$(call ns_pnr,flow/floorplan.tcl)))
 $(eval $(call ns_stamp,place,$(NS)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/layout_image.tcl $(NS_FLOW),$(call ns_pnr,flow/place.tcl)))
 $(eval $(call ns_stamp,cts,$(NS)/2_place.odb flow/cts.tcl flow/cts_register_gates.tcl $(NS_FLOW),$(call ns_pnr,flow/cts.tcl)))
 $(eval $(call ns_stamp,groute,$(NS)/3_cts.odb flow/groute.tcl $(NS_FLOW),$(call ns_pnr,flow/groute.tcl)))
@@ -1357,7 +1350,7 @@ $(NS)/final.gds: $(NS_LAYOUT)/7_eco.odb flow/gds.py
 
 # NORTH-SOUTH OUTLINE CHECKS
 .PHONY: ns-own-checks ns-equiv ns-check-routed ns-floorplan-fault ns-power ns-clock-checks ns-signoff ns-views \
-	ns-read-views ns-picture ci-ns-early ci-ns-layout ci-ns-function
+	ns-read-views ns-picture ci-ns-early ci-ns-layout ci-ns-function ci-ns-views
 
 # The routed flow gate and the floorplan check at each stage, on the derivative's layout
 ns-check-routed: $(NS_LAYOUT)/7_eco.odb
@@ -1395,7 +1388,7 @@ ns-equiv: $(NS_LAYOUT)/7_eco.odb $(ECO2_SRC)/.patched
 # The own power run on the routed derivative: ECO 2's workload, empty and onejet runs at 693 ps
 ns-power: $(NS_LAYOUT)/7_eco.odb $(ECO2_SRC)/.patched
 	NETLIST=$(NS_LAYOUT)/eco.v DEF=$(NS_LAYOUT)/eco.def SPEF=$(NS_LAYOUT)/eco_slow.spef OUT=$(NS)/activity \
-		LABEL="release 4.0" VERILATE="$(SIM_VERILATE)" SRC=$(ECO2_SRC) scripts/power_run.sh > $(NS)/power_run.log 2>&1 \
+		LABEL="release 4.1" VERILATE="$(SIM_VERILATE)" SRC=$(ECO2_SRC) scripts/power_run.sh > $(NS)/power_run.log 2>&1 \
 		|| { tail -n 20 $(NS)/power_run.log; exit 1; }
 	grep -h 'standard cells\|clock network' $(NS)/activity/*_breakdown.txt
 	$(NS_ENV) DEF=$(NS_LAYOUT)/eco.def SPEF=$(NS_LAYOUT)/eco_slow.spef ACTIVITY_DIR=$(NS)/activity \
@@ -1459,9 +1452,9 @@ ns-tables: $(NS_LAYOUT)/7_eco.odb
 	$(call layout_tables,$(NS),$(NS_LAYOUT),$(NS_ENV))
 
 # SIGN-OFF
-# The frozen start is release 3.0's routed DEF, whose ports the derivative keeps
+# The frozen start holds release 4.0's outline and pins, which release 4.1 keeps
 NS_SIGNOFF_FLAGS ?=
-ns-signoff: $(NS)/final.gds $(ECO2_SRC)/.patched $(LP_LAYOUT)/7_eco.odb
+ns-signoff: $(NS)/final.gds $(ECO2_SRC)/.patched
 	@status=0; \
 	$(SIGNOFF) run $(NS_CONFIG) -j $(SIGNOFF_JOBS) $(NS_SIGNOFF_FLAGS) --out build/signoff/bzura_ns || status=1; \
 	$(MAKE) -k ns-own-checks || status=1; \
@@ -1500,6 +1493,9 @@ ci-ns-early: $(NS)/2_place.odb
 	$(SIGNOFF) run $(NS_CONFIG) --early $(NS)/2_place.def --out build/signoff/ci-ns-early
 
 ci-ns-layout: ci-ns-early ns-check-routed ns-floorplan-fault ns-equiv
+
+ci-ns-views: ns-views
+	$(MAKE) ns-read-views
 
 ci-ns-function: $(ECO2_SRC)/.patched
 	$(SIGNOFF) run $(NS_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \

@@ -98,6 +98,62 @@ set core_right [expr {$core_margin + $core_width}]
 set core_bottom $core_margin
 set core_top [expr {$core_margin + $core_height}]
 
+# PIN COPY
+# A part that keeps an earlier release's pins copies every signal pin from that release's DEF; the
+# copy is compared with its source box by box.
+proc def_signal_pins {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set pins {}
+  set section [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
+  foreach entry [split $section ";"] {
+    if {[regexp {^\s*-\s+(\S+)\s+\+\s+NET\s.*\+\s+USE\s+SIGNAL\s.*\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+N\s*$} \
+           $entry -> name layer x1 y1 x2 y2 x y]} {
+      lappend pins [list $name $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    }
+  }
+  return $pins
+}
+
+proc copy_signal_pins {path} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set source_pins [def_signal_pins $path]
+  if {[llength $source_pins] == 0} {
+    error "floorplan: no signal pin read from $path"
+  }
+  foreach pin $source_pins {
+    lassign $pin name layer x1 y1 x2 y2
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]] \
+      -pin_size [list [expr {double($x2 - $x1) / $dbu}] [expr {double($y2 - $y1) / $dbu}]]
+  }
+  set copied 0
+  foreach pin $source_pins {
+    lassign $pin name layer x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: pin $name of $path is not a port of this netlist"
+    }
+    set boxes [lmap bpin [$bterm getBPins] { lmap box [$bpin getBoxes] { list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] } }]
+    if {$boxes ne [list [list [list $layer $x1 $y1 $x2 $y2]]]} {
+      error "floorplan: pin $name is at $boxes, $path has $layer $x1 $y1 $x2 $y2"
+    }
+    incr copied
+  }
+  set signal_ports 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signal_ports
+    }
+  }
+  if {$copied != $signal_ports} {
+    error "floorplan: $copied pins copied for $signal_ports signal ports"
+  }
+  puts "floorplan: $copied signal pins copied from $path, each equal to its source"
+}
+
 # The north-south outline of release 4.0 places its macros and pins in flow/floorplan_ns.tcl
 proc port_names {pattern} {
   lmap port [get_ports $pattern] { get_name $port }
@@ -148,57 +204,8 @@ if {$outline eq "north_south"} {
   set south_low [expr {$core_left + $store_width + 2 * $macro_halo}]
   set south_high [expr {$core_right - $dense_width - 2 * $macro_halo}]
 
-  # A grade on a fixed outline copies every signal pin from the floorplan of release 1.0, so that its
-  # abstract keeps the same pins; the copy is compared with its source box by box.
-  proc def_signal_pins {path} {
-    set handle [open $path]
-    set text [read $handle]
-    close $handle
-    set pins {}
-    set section [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
-    foreach entry [split $section ";"] {
-      if {[regexp {^\s*-\s+(\S+)\s+\+\s+NET\s.*\+\s+USE\s+SIGNAL\s.*\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+N\s*$} \
-             $entry -> name layer x1 y1 x2 y2 x y]} {
-        lappend pins [list $name $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
-      }
-    }
-    return $pins
-  }
-
   if {[info exists pin_source_def]} {
-    set source_pins [def_signal_pins $pin_source_def]
-    if {[llength $source_pins] == 0} {
-      error "floorplan: no signal pin read from $pin_source_def"
-    }
-    foreach pin $source_pins {
-      lassign $pin name layer x1 y1 x2 y2
-      place_pin -pin_name $name -layer $layer \
-        -location [list [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {($y1 + $y2) / 2.0 / $dbu}]] \
-        -pin_size [list [expr {double($x2 - $x1) / $dbu}] [expr {double($y2 - $y1) / $dbu}]]
-    }
-    set copied 0
-    foreach pin $source_pins {
-      lassign $pin name layer x1 y1 x2 y2
-      set bterm [$block findBTerm $name]
-      if {$bterm eq "NULL"} {
-        error "floorplan: release 1.0's pin $name is not a port of this netlist"
-      }
-      set boxes [lmap bpin [$bterm getBPins] { lmap box [$bpin getBoxes] { list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] } }]
-      if {$boxes ne [list [list [list $layer $x1 $y1 $x2 $y2]]]} {
-        error "floorplan: pin $name is at $boxes, release 1.0 has $layer $x1 $y1 $x2 $y2"
-      }
-      incr copied
-    }
-    set signal_ports 0
-    foreach bterm [$block getBTerms] {
-      if {[$bterm getSigType] ni {POWER GROUND}} {
-        incr signal_ports
-      }
-    }
-    if {$copied != $signal_ports} {
-      error "floorplan: $copied pins copied for $signal_ports signal ports"
-    }
-    puts "floorplan: $copied signal pins copied from $pin_source_def, each equal to its source"
+    copy_signal_pins $pin_source_def
   } else {
     set_io_pin_constraint -pin_names {clk rst_n} -region top:[expr {$centre_x - 4}]-[expr {$centre_x + 4}]
     set_io_pin_constraint -pin_names [concat in_valid [port_names {in_data[*]}]] \

@@ -3,9 +3,11 @@
 # an outline long north to south (doc/spec.rst, Release 4.0). Only what differs from release 3.0 stands here.
 
 # FLOORPLAN
-# The die is sized from this netlist at 62%, as release 1.0's was, but shaped 1:2, and the macros and
-# pins are placed by flow/floorplan_ns.tcl.
-unset -nocomplain fixed_die pin_source_def
+# Release 4.0's die was sized from its netlist at 62%, as release 1.0's was, but shaped 1:2, and its
+# macros and pins are placed by flow/floorplan_ns.tcl. Release 4.1 keeps that die and copies release
+# 4.0's pins, so that its abstract has the same outline and pins.
+set fixed_die {134.784 267.840}
+set pin_source_def tests/cases/release40/pins.def
 set outline north_south
 set die_aspect 0.5                             ;# width over height
 set stack_gap 2.16                             ;# two halos between macros of one column

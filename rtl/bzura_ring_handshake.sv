@@ -20,8 +20,8 @@ module bzura_ring_handshake (
   // set and the SRAM write port) is reset by the ring reset alone. The ring
   // reset reaches the core two core edges after the ring domain takes it, so
   // the core side is held from before the first ring edge that resets the ring
-  // side until after the last, and never reads ring-side state that the ring
-  // reset has not reached.
+  // side until after the last. Until ring_clk has clocked the ring reset in
+  // after power-up, both sides hold unknown state, which that reset clears.
   bzura_reset_sync u_config_reset (
     .clk     (clk),
     .reset_n (~ring_reset),

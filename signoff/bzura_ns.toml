@@ -2,19 +2,20 @@ include = "signoff/bzura_ns.limits.toml"
 design = "eco/eco2.json"
 patience = 3
 
-# Release 4.0: release 3.0's part (ECO 2's patched RTL, its bench and cases at 693 ps, release 3.0's
-# power measures) implemented afresh in an outline long north to south (doc/spec.rst, Release 4.0).
+# Release 4.1: release 4.0's part (ECO 2's patched RTL with the reset mend, its bench and cases at
+# 693 ps, release 3.0's power measures) implemented afresh in release 4.0's outline long north to south,
+# with release 4.0's pins (doc/spec.rst, Release 4.0 and Release 4.1).
 [files]
 synth = "build/ns/synth.v"
 def = "build/ns/layout/eco.def"
 gds = "build/ns/final.gds"
 
-# The ports are release 3.0's. The outline, the pins and their edges and order are new, since the
-# block sits between the jet sorter and the serializer of another chip.
+# The start holds release 4.0's outline, rows and pins alone (scripts/def_pins.py on release 4.0's
+# routed DEF), which the floorplan copies.
 [frozen]
-start = "build/lp/layout/eco.def"
-keep = ["ports"]
-reason = "release 4.0 is release 3.0's block for a second chip, where it sits between the jet sorter to its north and the serializer to its south; the chip sees the same ports, names, widths and timing, while the outline (1:2), the pins and everything inside the outline are built afresh"
+start = "tests/cases/release40/pins.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 4.1 is release 4.0's block laid out again with the reset mend of the RTL; the second chip keeps release 4.0's abstract, so the ports, pin shapes, pin order and outline stay, while everything inside the outline is built afresh"
 
 [[mode]]
 name = "func"
@@ -45,8 +46,8 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.u_fifo.read_gray", "u_ring.u_fifo.write_gray", "u_ring.u_handshake.core_request", "u_ring.u_handshake.ring_acknowledge", "u_ring.u_handshake.ring_hold"]
-reason = "Gray-coded FIFO pointers and the reset handshake's request, acknowledge and hold levels, each into a two-flop synchronizer"
+from = ["u_ring.u_fifo.read_gray", "u_ring.u_fifo.write_gray", "u_ring.u_handshake.core_request", "u_ring.u_handshake.ring_acknowledge", "u_ring_reset.u_sync.q"]
+reason = "Gray-coded FIFO pointers, the reset handshake's request and acknowledge levels, and the synchronized ring reset into the core's configuration path, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
