@@ -17,8 +17,8 @@
 +
  EVENT_CLOSE = 768
  
- # Frames taken within this many ring cycles after a reset ends may still be
-@@ -42,7 +47,8 @@
+ # Frames taken within this many ring cycles after a ring reset ends may still
+@@ -49,7 +54,8 @@
      return 2 * APPLY_RING_CYCLES * ring_period_ps + 2 * CNN_CYCLES * CORE_PERIOD_PS
  
  # An event opened by a new crossing on a slot boundary of the held frame
@@ -28,7 +28,7 @@
  
  
  def atan_table(units):
-@@ -477,22 +483,35 @@
+@@ -491,22 +497,35 @@
      pass
  
  
@@ -66,7 +66,7 @@
      for e in range(len(valid)):
          if e == 0 or not reset_n[e - 1]:
              if reset_start is None:
-@@ -502,44 +521,47 @@
+@@ -516,44 +535,47 @@
              event = None
              continue
          reset_start = None
@@ -149,7 +149,7 @@
  
      for jet in jets:
          if jet["status"] == "live":
-@@ -547,9 +569,9 @@
+@@ -561,9 +583,9 @@
      return jets, notes
  
  
@@ -161,17 +161,17 @@
  
  
  # WEIGHT STORE AND ACTIVE SET
-@@ -568,7 +590,8 @@
-     # as running, and an entry becomes visible at the latest stated time.
+@@ -598,7 +620,8 @@
+     # and at the slipped core period, and the later time is kept.
      busy = np.zeros(core_cycles + 2 * CNN_CYCLES + 2 * SLOT_CYCLES, dtype=bool)
      for jet in jets:
 -        busy[jet["cnn_start"] + 2:jet["cnn_start"] + CNN_CYCLES] = True
 +        if jet["words"]:
 +            busy[jet["cnn_start"] + 2:jet["cnn_start"] + CNN_CYCLES] = True
-     for first, last in core_resets:
-         busy[first:last + 4] = True
-     previous = -1
-@@ -666,9 +689,10 @@
+     for period in (CORE_PERIOD_PS, CORE_PERIOD_PS + CLOCK_SLIP_PS):
+         previous = -1
+         for entry in entries:
+@@ -713,9 +736,10 @@
  
  # WHOLE BLOCK
  
@@ -184,7 +184,7 @@
      core_resets = reset_intervals(core_reset_n)
      ring_resets = reset_intervals(ring_reset_n)
      entries = ring_frames(ring_reset_n, ring_valid, ring_data)
-@@ -680,6 +704,14 @@
+@@ -727,6 +751,14 @@
      for jet in jets:
          if jet["status"] != "sent":
              continue
@@ -198,7 +198,7 @@
 +
          constituents = [decode_word(word) for word in jet["words"]]
          image = jet_image(constituents)
-         new_store, old_store, new_set, old_set = weight_choices(jet, entries, core_resets, ring_period_ps)
+         new_store, old_store, new_set, old_set = weight_choices(jet, entries, ring_resets, ring_period_ps)
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -1,4 +1,5 @@
@@ -518,7 +518,7 @@
  def main():
 --- a/model/check_model.py
 +++ b/model/check_model.py
-@@ -212,8 +212,8 @@
+@@ -215,8 +215,8 @@
      words = full_jets(10, 0, count=33, indices=(1,)) + [(10 + 216 + 40, model.encode_word(1, 1, 0, 0, 2, 0))]
      words += full_jets(874, 0, indices=(0,))
      jets, _ = model.core_framing(*stream(2000, words))
@@ -529,7 +529,7 @@
  
      # reset ending at window offset 10, word in the first cycle after it
      words = full_jets(10, 3) + full_jets(874, 4)
-@@ -224,6 +224,54 @@
+@@ -227,6 +227,54 @@
      expect(status[4] == (236 + 432, "abandoned", 22), "re-lock abandons the late jet 3")
  
  
@@ -584,28 +584,29 @@
  def check_ring():
      frame = model.cw_frame(9, 0x1122334455667788)
      reset_n = np.ones(60, dtype=np.int64)
-@@ -282,13 +330,15 @@
+@@ -337,6 +385,8 @@
          model.pack_weights = pack
      elif name == "framing":
          model.event_closed = lambda event, edge: edge > event["close"]
 +    elif name == "edges":
 +        model.STOP_DELAY = 2
-     else:
-         raise SystemExit(f"unknown error {name}")
- 
+     elif name == "parser":
+         model.parser_open = lambda reset_n, e: e >= 1 and reset_n[e - 1]
+     elif name == "slip":
+@@ -349,7 +399,7 @@
  
  def main():
      parser = argparse.ArgumentParser()
--    parser.add_argument("--plant", help="plant an error: post, rotation, layout or framing")
-+    parser.add_argument("--plant", help="plant an error: post, rotation, layout, framing or edges")
+-    parser.add_argument("--plant", help="plant an error: post, rotation, layout, framing, parser, switch or slip")
++    parser.add_argument("--plant", help="plant an error: post, rotation, layout, framing, parser, switch, slip or edges")
      args = parser.parse_args()
      if args.plant:
          plant(args.plant)
-@@ -301,6 +351,7 @@
+@@ -362,6 +412,7 @@
      check_cnn(rng)
      check_layout(rng)
      check_framing()
 +    check_slots()
      check_ring()
-     check_commit_window()
-     print(f"vectoring worst {angle:.2f} codes, rotation worst {offset:.2f} units inside the grid")
+     check_ring_reset_frames()
+     check_reset_sets()

@@ -23,9 +23,16 @@ EDGE_MARGIN = 6
 
 EVENT_CLOSE = 768
 
-# Frames taken within this many ring cycles after a reset ends may still be
-# dropped by the FIFO reset handshake, so no expectation rests on them.
+# Frames taken within this many ring cycles after a ring reset ends may still
+# be dropped by the FIFO reset handshake, so no expectation rests on them.
 HANDSHAKE_RING_CYCLES = 10
+
+# The ring reset reaches the configuration path in the core two to three core
+# cycles after the ring edge that follows its first low sample. Set 0 becomes
+# active in that span, and this many more core cycles are kept clear on each
+# side of it.
+CONFIG_RESET_CYCLES = 3
+SWITCH_MARGIN = 2
 
 
 def event_closed(event, edge):
@@ -430,12 +437,19 @@ def ring_forward(reset_n, valid, data):
     return out_valid, out_data
 
 
+def parser_open(reset_n, e):
+    # The parser takes only the words that the port forwards, so the idle
+    # cycle at the first edge out of a reset, which forwarding does not yet
+    # see, opens no frame.
+    return e >= 2 and reset_n[e - 1] and reset_n[e - 2]
+
+
 def ring_frames(reset_n, valid, data):
     taken = []
     words = None
     previous_idle = False
     for e in range(len(valid)):
-        if e == 0 or not reset_n[e - 1]:
+        if not parser_open(reset_n, e):
             words = None
             previous_idle = False
             continue
@@ -563,71 +577,104 @@ def ring_time(edge, ring_period_ps):
     return (2 * edge + 1) * ring_period_ps
 
 
-def apply_times(entries, jets, core_resets, core_cycles, ring_period_ps):
+# A simulator that rounds each half period of the testbench's core clock up
+# to the picosecond runs it at 694 ps, so against the ring a core edge may lie
+# up to this much later per cycle than the nominal period puts it.
+CLOCK_SLIP_PS = 1
+
+
+def core_time_late(edge):
+    return core_time(edge) + 2 * CLOCK_SLIP_PS * edge
+
+
+def applied_late(entry):
+    return entry.get("applied_late", entry["applied"])
+
+
+def apply_times(entries, jets, core_cycles, ring_period_ps):
     # Conservative write-cycle schedule: every CNN that was started counts
-    # as running, and an entry becomes visible at the latest stated time.
+    # as running, also one that a core reset drops, and an entry becomes
+    # visible at the latest stated time. The schedule is drawn at the nominal
+    # and at the slipped core period, and the later time is kept.
     busy = np.zeros(core_cycles + 2 * CNN_CYCLES + 2 * SLOT_CYCLES, dtype=bool)
     for jet in jets:
         busy[jet["cnn_start"] + 2:jet["cnn_start"] + CNN_CYCLES] = True
-    for first, last in core_resets:
-        busy[first:last + 4] = True
-    previous = -1
-    for entry in entries:
-        visible = ring_time(entry["last"] + 2 + 3, ring_period_ps)
-        cycle = max(previous + 1, -(-(visible - CORE_PERIOD_PS) // (2 * CORE_PERIOD_PS)))
-        while cycle < len(busy) and busy[cycle]:
-            cycle += 1
-        entry["queued"] = ring_time(entry["last"] + 2, ring_period_ps)
-        entry["applied"] = core_time(cycle)
-        previous = cycle
+    for period in (CORE_PERIOD_PS, CORE_PERIOD_PS + CLOCK_SLIP_PS):
+        previous = -1
+        for entry in entries:
+            visible = ring_time(entry["last"] + 2 + 3, ring_period_ps)
+            cycle = max(previous + 1, -(-(visible - period) // (2 * period)))
+            while cycle < len(busy) and busy[cycle]:
+                cycle += 1
+            if period == CORE_PERIOD_PS:
+                entry["queued"] = ring_time(entry["last"] + 2, ring_period_ps)
+                entry["applied"] = core_time(cycle)
+            entry["applied_late"] = max(entry.get("applied_late", 0), (2 * cycle + 1) * period)
+            previous = cycle
     for n, entry in enumerate(entries):
-        waiting = sum(1 for other in entries[:n] if other["applied"] > entry["queued"])
+        waiting = sum(1 for other in entries[:n] if applied_late(other) > entry["queued"])
         if waiting >= 3:
             raise Ambiguous(f"ring frame ending at ring cycle {entry['last']} may find the FIFO full")
 
 
-def check_reset_clearance(entries, core_resets, ring_resets, ring_period_ps):
+def check_reset_clearance(entries, ring_resets, ring_period_ps):
+    # A core reset alone leaves the entries alone. A ring reset applies or
+    # discards those not yet applied, and no expectation rests on which.
     blocked = []
-    for first, last in core_resets:
-        blocked.append((core_time(first), core_time(last) + ring_time(HANDSHAKE_RING_CYCLES, ring_period_ps)))
     for first, last in ring_resets:
         blocked.append((ring_time(first, ring_period_ps), ring_time(last + HANDSHAKE_RING_CYCLES, ring_period_ps)))
     for entry in entries:
         start = ring_time(entry["last"] - 1, ring_period_ps)
         for low, high in blocked:
-            if start <= high and entry["applied"] + 4 * CORE_PERIOD_PS >= low:
+            if start <= high and applied_late(entry) + 4 * CORE_PERIOD_PS >= low:
                 raise Ambiguous(f"ring frame ending at ring cycle {entry['last']} meets a reset")
 
 
-def weight_choices(jet, entries, core_resets, ring_period_ps):
+def switch_span(first, ring_period_ps):
+    # times between which a ring reset sampled low first at ring edge first
+    # may make set 0 active
+    switch = ring_time(first + 1, ring_period_ps)
+    return (switch - 2 * SWITCH_MARGIN * CORE_PERIOD_PS,
+            switch + 2 * (CONFIG_RESET_CYCLES + SWITCH_MARGIN) * CORE_PERIOD_PS)
+
+
+def weight_choices(jet, entries, ring_resets, ring_period_ps):
     # Store contents of the new and the previous set for one jet. A commit
-    # that may or may not have applied gives two sets, a weight write that
-    # may or may not have applied to a set that the jet reads is an error.
+    # or a ring reset that may or may not have applied gives two sets, a
+    # weight write that may or may not have applied to a set that the jet
+    # reads is an error. A core reset changes neither.
     start = core_time(jet["cnn_start"])
     sampled = core_time(jet["cnn_start"] + 2)
+    start_late = core_time_late(jet["cnn_start"])
+    sampled_late = core_time_late(jet["cnn_start"] + 2)
     window = commit_window(ring_period_ps)
 
     # ACTIVE SET
-    timeline = [(core_time(first), 0, None) for first, last in core_resets]
-    timeline += [(entry["applied"], 1, entry) for entry in entries if entry["target"] == TARGET_COMMIT]
-    timeline.sort(key=lambda item: (item[0], item[1]))
-    active = 0
-    pending = None
-    for time, kind, entry in timeline:
-        if kind == 0:
-            if time <= start:
-                active = 0
-                pending = None
+    changes = []
+    for first, last in ring_resets:
+        earliest, latest = switch_span(first, ring_period_ps)
+        changes.append((earliest, latest, 0, (sampled, sampled_late), f"ring reset at ring cycle {first}"))
+    for entry in entries:
+        if entry["target"] != TARGET_COMMIT:
             continue
         last = ring_time(entry["last"], ring_period_ps)
-        if entry["applied"] > last + window:
+        if applied_late(entry) > last + window:
             raise Ambiguous(f"commit ending at ring cycle {entry['last']} may apply late")
-        if start >= last + window:
-            active = entry["value"] & 1
-        elif start >= last:
-            if pending is not None:
-                raise Ambiguous(f"two commits near the jet at {jet['slot']}")
-            pending = entry["value"] & 1
+        changes.append((last, last + window, entry["value"] & 1, (start, start_late),
+                        f"commit ending at ring cycle {entry['last']}"))
+    changes.sort(key=lambda change: change[0])
+    active = 0
+    pending = None
+    for earliest, latest, value, (moment, moment_late), label in changes:
+        if moment_late < earliest:
+            continue
+        if moment >= latest:
+            active = value
+            pending = None
+        elif pending is not None:
+            raise Ambiguous(f"{label} and an earlier change of the active set near the jet at {jet['slot']}")
+        else:
+            pending = value
     new_set = active if pending is None else pending
 
     # STORE CONTENTS
@@ -637,7 +684,7 @@ def weight_choices(jet, entries, core_resets, ring_period_ps):
             continue
         if entry["applied"] <= start:
             write_store(store, entry)
-        elif ring_time(entry["last"], ring_period_ps) <= sampled and entry_set(entry) in (active, new_set):
+        elif ring_time(entry["last"], ring_period_ps) <= sampled_late and entry_set(entry) in (active, new_set):
             raise Ambiguous(f"weight write ending at ring cycle {entry['last']} meets the jet at {jet['slot']}")
     return decode_set(store, new_set), decode_set(store, active), new_set, active
 
@@ -672,8 +719,8 @@ def simulate(core_reset_n, core_valid, core_data, ring_reset_n, ring_valid, ring
     core_resets = reset_intervals(core_reset_n)
     ring_resets = reset_intervals(ring_reset_n)
     entries = ring_frames(ring_reset_n, ring_valid, ring_data)
-    apply_times(entries, jets, core_resets, core_cycles, ring_period_ps)
-    check_reset_clearance(entries, core_resets, ring_resets, ring_period_ps)
+    apply_times(entries, jets, core_cycles, ring_period_ps)
+    check_reset_clearance(entries, ring_resets, ring_period_ps)
 
     cache = {}
     outputs = []
@@ -682,7 +729,7 @@ def simulate(core_reset_n, core_valid, core_data, ring_reset_n, ring_valid, ring
             continue
         constituents = [decode_word(word) for word in jet["words"]]
         image = jet_image(constituents)
-        new_store, old_store, new_set, old_set = weight_choices(jet, entries, core_resets, ring_period_ps)
+        new_store, old_store, new_set, old_set = weight_choices(jet, entries, ring_resets, ring_period_ps)
         words = []
         for store in (new_store, old_store):
             if store is None:

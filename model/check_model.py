@@ -10,6 +10,9 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import bzura_model as model  # noqa: E402
 
+# core period of the testbench as Verilator runs it
+SIMULATED_PERIOD_PS = 694
+
 GAIN = math.prod(math.sqrt(1 + 2.0 ** (-2 * i)) for i in range(12))
 failures = []
 
@@ -244,6 +247,57 @@ def check_ring():
     expect(out_valid[41] == 1, "forwarding resumes after the idle")
 
 
+def check_ring_reset_frames():
+    # reset low at 20 and 21, so r = 22: idle at r + 1, DW header at r + 2
+    frame = model.dw_frame(0, 1, (1 << 256) - 3)
+    for header, taken in [(24, False), (25, True)]:
+        reset_n = np.ones(60, dtype=np.int64)
+        reset_n[:2] = 0
+        reset_n[20:22] = 0
+        valid = np.zeros(60, dtype=np.int64)
+        data = [0] * 60
+        valid[header:header + 9] = 1
+        data[header:header + 9] = frame
+        entries = model.ring_frames(reset_n, valid, data)
+        out_valid, _ = model.ring_forward(reset_n, valid, data)
+        expect(bool(entries) == taken, f"DW header at r + {header - 22} taken: {bool(entries)}")
+        expect(bool(out_valid.any()) == taken, f"DW header at r + {header - 22} forwarded: {bool(out_valid.any())}")
+
+
+def check_reset_sets():
+    # Set 1 committed long before. A ring reset makes set 0 active, with a
+    # span around its switch where either set may be used, and no core reset
+    # enters the choice.
+    period = 25000
+    cw, dw0, dw1 = model.pack_weights(random_set(np.random.default_rng(5)))
+    entries = []
+    for s in (0, 1):
+        entries += [{"target": 0, "address": 64 * s + w, "value": v, "last": 0, "applied": 0} for w, v in enumerate(cw)]
+        entries += [{"target": 1, "address": 32 * s + t, "value": v, "last": 0, "applied": 0} for t, v in enumerate(dw0)]
+        entries += [{"target": 2, "address": 32 * s + t, "value": v, "last": 0, "applied": 0} for t, v in enumerate(dw1)]
+    entries.append({"target": 3, "address": 0, "value": 1, "last": 1, "applied": model.ring_time(7, period)})
+    first = 400
+    switch = -(-(model.ring_time(first + 1, period) - model.CORE_PERIOD_PS) // (2 * model.CORE_PERIOD_PS))
+    slip = -(-(SIMULATED_PERIOD_PS - model.CORE_PERIOD_PS) * switch // model.CORE_PERIOD_PS)
+    for offset, sets in [(-model.SWITCH_MARGIN - slip - 1, (1, 1)), (-2, (0, 1)), (0, (0, 1)),
+                         (model.CONFIG_RESET_CYCLES, (0, 1)), (model.CONFIG_RESET_CYCLES + model.SWITCH_MARGIN, (0, 0))]:
+        jet = {"slot": switch + offset - 2 - model.CNN_OFFSET, "cnn_start": switch + offset - 2}
+        chosen = model.weight_choices(jet, entries, [(first, first + 2)], period)[2:]
+        expect(chosen == sets, f"jet sampling {offset} cycles from a ring reset's switch uses sets {chosen}")
+        chosen = model.weight_choices(jet, entries, [], period)[2:]
+        expect(chosen == (1, 1), f"jet sampling {offset} cycles from the switch without a ring reset uses {chosen}")
+
+    # A ring reset discards an entry not yet applied, a core reset does not.
+    entry = {"target": 0, "address": 3, "value": 0, "last": first - 1}
+    entry["applied"] = model.core_time(switch)
+    try:
+        model.check_reset_clearance([entry], [(first, first + 2)], period)
+        expect(False, "entry pending at a ring reset raised nothing")
+    except model.Ambiguous:
+        pass
+    model.check_reset_clearance([entry], [], period)
+
+
 def check_commit_window():
     period = 25000
     cw, dw0, dw1 = model.pack_weights(random_set(np.random.default_rng(3)))
@@ -257,7 +311,8 @@ def check_commit_window():
                     "applied": model.ring_time(last + 5, period)})
     edge = -(-(model.ring_time(last, period) - model.CORE_PERIOD_PS) // (2 * model.CORE_PERIOD_PS))
     after = 5 * period // model.CORE_PERIOD_PS + 216 + 2
-    for offset, sets in [(-1, (0, 0)), (0, (1, 0)), (after - 3, (1, 0)), (after, (1, 1))]:
+    slip = -(-(SIMULATED_PERIOD_PS - model.CORE_PERIOD_PS) * edge // model.CORE_PERIOD_PS)
+    for offset, sets in [(-slip - 1, (0, 0)), (-slip, (1, 0)), (0, (1, 0)), (after - 3, (1, 0)), (after, (1, 1))]:
         jet = {"slot": edge + offset - model.CNN_OFFSET, "cnn_start": edge + offset}
         chosen = model.weight_choices(jet, entries, [], period)[2:]
         expect(chosen == sets, f"jet starting {offset} cycles after a commit uses sets {chosen}")
@@ -282,13 +337,19 @@ def plant(name):
         model.pack_weights = pack
     elif name == "framing":
         model.event_closed = lambda event, edge: edge > event["close"]
+    elif name == "parser":
+        model.parser_open = lambda reset_n, e: e >= 1 and reset_n[e - 1]
+    elif name == "slip":
+        model.CLOCK_SLIP_PS = 0
+    elif name == "switch":
+        model.switch_span = lambda first, ring_period_ps: (1 << 62, 1 << 62)
     else:
         raise SystemExit(f"unknown error {name}")
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--plant", help="plant an error: post, rotation, layout or framing")
+    parser.add_argument("--plant", help="plant an error: post, rotation, layout, framing, parser, switch or slip")
     args = parser.parse_args()
     if args.plant:
         plant(args.plant)
@@ -302,6 +363,8 @@ def main():
     check_layout(rng)
     check_framing()
     check_ring()
+    check_ring_reset_frames()
+    check_reset_sets()
     check_commit_window()
     print(f"vectoring worst {angle:.2f} codes, rotation worst {offset:.2f} units inside the grid")
     for text in failures[:20]:

@@ -74,7 +74,7 @@ def describe(model, run, summary, result):
     # The contents of the set that each jet reads, as the model chooses it for the jet
     contents = []
     for jet in worded:
-        new_store, _, _, _ = model.weight_choices(jet, result['entries'], result['core_resets'], run.period)
+        new_store, _, _, _ = model.weight_choices(jet, result['entries'], result['ring_resets'], run.period)
         contents.append(hashlib.md5(repr(new_store).encode()).hexdigest()[:8])
     switches = []
     for n in range(1, len(worded)):
