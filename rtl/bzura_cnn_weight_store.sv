@@ -75,14 +75,13 @@ module bzura_cnn_weight_store (
   // the enables below use the pop alone and the entry target selects the
   // data. A register loaded for another target holds a word that no SRAM
   // takes.
+  //
+  // Neither reset clears the enables, because they also carry the reads of a
+  // running jet and the writes of entries applied in a core reset. Each reset
+  // loads them from the pop and the reads instead, and no entry is popped in a
+  // ring reset and no CNN reads in a core reset.
   always_ff @(posedge clk) begin
-    if (config_reset) begin
-      cw_enable <= 1'b0;
-      cw_write <= 1'b0;
-      dw0_enable <= 1'b0;
-      dw1_enable <= 1'b0;
-      dw_write <= 1'b0;
-    end else if (pop | cw_read | dw_read | cw_enable | dw0_enable | dw1_enable) begin
+    if (pop | cw_read | dw_read | cw_enable | dw0_enable | dw1_enable | reset | config_reset) begin
       cw_enable <= pop_cw | cw_read;
       cw_write <= pop_cw;
       dw0_enable <= pop_dw0 | dw_read;
