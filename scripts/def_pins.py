@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -13,8 +14,9 @@ def section(text, name, path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="write a DEF's outline, rows and pins alone")
+    parser = argparse.ArgumentParser(description="write a DEF's outline, rows, macros and pins alone")
     parser.add_argument("definition")
+    parser.add_argument("--macros", default="fakeram7_*", help="glob of the macro masters kept")
     arguments = parser.parse_args()
 
     path = arguments.definition
@@ -32,7 +34,15 @@ def main():
     out = sys.stdout
     out.write("\n".join(head) + "\n\n")
     out.write("\n".join(rows) + "\n\n")
-    out.write("COMPONENTS 0 ;\nEND COMPONENTS\n\n")
+    components = section(text, "COMPONENTS", path)
+    macros = [line for line in components.splitlines()
+              if re.match(r"\s*-\s+\S+\s+(\S+)", line)
+              and fnmatch.fnmatch(re.match(r"\s*-\s+\S+\s+(\S+)", line).group(1), arguments.macros)]
+    if not macros:
+        sys.exit(f"FAIL no component of {arguments.macros} in {path}")
+    if any(not line.rstrip().endswith(";") for line in macros):
+        sys.exit(f"FAIL a macro's entry in {path} spans lines")
+    out.write(f"COMPONENTS {len(macros)} ;\n" + "\n".join(macros) + "\nEND COMPONENTS\n\n")
     out.write(section(text, "PINS", path))
     out.write("\nNETS 0 ;\nEND NETS\n\nEND DESIGN\n")
 

@@ -10,8 +10,8 @@ synth = "build/ns/synth.v"
 def = "build/ns/layout/eco.def"
 gds = "build/ns/final.gds"
 
-# The start holds release 4.0's outline, rows and pins alone (scripts/def_pins.py on release 4.0's
-# routed DEF), which the floorplan copies.
+# The start holds release 4.0's outline, rows, macros and pins (scripts/def_pins.py on release 4.0's
+# routed DEF), whose pins the floorplan copies.
 [frozen]
 start = "tests/cases/release40/pins.def"
 keep = ["ports", "pins", "pin_order", "outline"]
