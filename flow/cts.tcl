@@ -331,7 +331,14 @@ estimate_parasitics -placement
 # LATE PORT REGISTERS
 # With port_skew_aim set, a port register (the first register behind an input or scan input, the last
 # before an output) whose clock arrives later than the clock's mean by more than the aim takes its clock
-# from one buffer higher in its own branch, so it stays behind the same gates.
+# from one buffer higher in its own branch, so it stays behind the same gates. Where every sink of a leaf
+# buffer is such a register, the leaf buffer moves up instead and keeps driving them, and a buffer left
+# without sinks is removed: on run 56, 65 output registers moved one by one onto one net, whose slew
+# then reached 111 ps at TT.
+proc clock_sinks {net} {
+  lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }
+}
+
 if {[info exists port_skew_aim]} {
   set clock_pins [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins]
   set total 0.0
@@ -346,24 +353,56 @@ if {[info exists port_skew_aim]} {
   set port_registers [concat \
     [get_fanout -from [get_ports {in_* rst_n scan_in*}] -endpoints_only -only_cells] \
     [get_fanin -to [get_ports {out_* scan_out*}] -startpoints_only -only_cells]]
-  set lifted 0
+
+  # Late registers by the buffer that drives their clock
+  set late {}
   foreach register [lsort -unique [lmap cell $port_registers {get_full_name $cell}]] {
     if {$register eq ""} continue
     set inst [$block findInst $register]
     if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
     set arrival [get_property [get_pins $register/CLK] arrival_max_rise]
     if {$arrival - $mean <= $port_skew_aim} continue
-    set clock_input [$inst findITerm CLK]
-    set driver [driver_of [$clock_input getNet]]
+    set driver [driver_of [[$inst findITerm CLK] getNet]]
     if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} continue
-    set feeder [[[$driver getInst] findITerm A] getNet]
-    if {[llength [$feeder getBTerms]]} continue
-    $clock_input disconnect
-    $clock_input connect $feeder
-    incr lifted
-    puts [format "cts: port register %s at %.1f ps (mean %.1f) moved to %s" $register $arrival $mean [$feeder getName]]
+    if {[llength [[[[$driver getInst] findITerm A] getNet] getBTerms]]} continue
+    dict lappend late [[$driver getInst] getName] [list $register $arrival]
   }
-  puts "cts: $lifted port registers take their clock one level higher"
+
+  set lifted 0
+  set leaves 0
+  dict for {leaf registers} $late {
+    set leaf_inst [$block findInst $leaf]
+    set leaf_input [$leaf_inst findITerm A]
+    set feeder [$leaf_input getNet]
+    set upper_driver [driver_of $feeder]
+    if {[llength [clock_sinks [[$leaf_inst findITerm Y] getNet]]] == [llength $registers] && $upper_driver ne ""
+        && [[$upper_driver getInst] findITerm A] ne "NULL"
+        && ![llength [[[[$upper_driver getInst] findITerm A] getNet] getBTerms]]} {
+      set upper [[[$upper_driver getInst] findITerm A] getNet]
+      $leaf_input disconnect
+      $leaf_input connect $upper
+      incr leaves
+      incr lifted [llength $registers]
+      puts [format "cts: leaf buffer %s of %d late port registers (latest %.1f ps, mean %.1f) moved to %s" \
+        $leaf [llength $registers] [tcl::mathfunc::max {*}[lmap entry $registers {lindex $entry 1}]] $mean [$upper getName]]
+      if {![llength [clock_sinks $feeder]]} {
+        set emptied [$upper_driver getInst]
+        puts "cts: [$emptied getName] has no sink left and is removed"
+        odb::dbInst_destroy $emptied
+        odb::dbNet_destroy $feeder
+      }
+      continue
+    }
+    foreach entry $registers {
+      lassign $entry register arrival
+      set clock_input [[$block findInst $register] findITerm CLK]
+      $clock_input disconnect
+      $clock_input connect $feeder
+      incr lifted
+      puts [format "cts: port register %s at %.1f ps (mean %.1f) moved to %s" $register $arrival $mean [$feeder getName]]
+    }
+  }
+  puts "cts: $lifted port registers take their clock one level higher, $leaves of them with their leaf buffer"
   estimate_parasitics -placement
 }
 
