@@ -222,7 +222,18 @@ proc place_on_fillers {inst target} {
 }
 
 # SPARE CLOCK
-# The clock that the gate of the nearest gated register takes, where register gates hang
+# The clock that the gate of the nearest gated register takes, where register gates hang. Only gates
+# on a leaf net (one that drives no buffer) count: a trunk net runs far, and on run 58 a spare flop at
+# the end of a tap's net read 60.4 ps of slew at TT in sign-off.
+proc drives_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set registers {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [master_of $inst]] || [string match spare_* [$inst getName]]} continue
@@ -236,8 +247,11 @@ foreach inst [$block getInsts] {
     }
     if {$driver eq "" || ![regexp {^(BUF|ICG)} [master_of $driver]]} break
     if {[string match ICG* [master_of $driver]]} {
-      lassign [$inst getLocation] x y
-      lappend registers [list $x $y [[$driver findITerm CLK] getNet] [$inst getName]]
+      set gate_clock [[$driver findITerm CLK] getNet]
+      if {![drives_buffer $gate_clock]} {
+        lassign [$inst getLocation] x y
+        lappend registers [list $x $y $gate_clock [$inst getName]]
+      }
       break
     }
     set clock_net [[$driver findITerm A] getNet]
