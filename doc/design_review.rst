@@ -47,18 +47,23 @@ First review
        whole-frame discard), a wait for an idle cycle after reset, and idle
        cycles on ``ring_out`` for words not forwarded.
      - run ``ringreset`` (reset at each word position of a CW and a DW
-       frame, header in the first cycle after reset, ``ring_out`` checked
+       frame, header in the first cycle after reset, a header after the
+       idle cycle at the first edge out of a reset, ``ring_out`` checked
        every cycle)
    * - 4
      - A ring reset alone cleared the write pointer only, so the core read
        seven never-written entries.
      - high
-     - A reset handshake across the FIFO. Both pointers are cleared and
-       released after a request and acknowledge round trip, and the core
-       reset is held until the ring domain has seen it.
+     - A reset handshake across the FIFO. The core side is reset by the
+       ring reset synchronized into ``clk``, from before the ring side's
+       first reset edge to after its last, and both pointers are released
+       after a request and acknowledge round trip. A core reset alone
+       leaves the crossing running.
      - run ``fiforeset`` (each reset alone with the write pointer non-zero
-       and after it wrapped); the all-ones start of sign-off's gate-level
-       runs
+       and after it wrapped); run ``reload`` (core resets during two
+       reloads, every score checked); ``make powerup-replay`` (the core
+       reset ending before the first ring edge, from 600 random start states
+       and from X); the all-ones start of sign-off's gate-level runs
    * - 5
      - A synchronous reset never reached registers behind a closed clock
        gate, so an image mask kept its power-up ones.

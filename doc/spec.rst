@@ -1251,6 +1251,38 @@ Checks of the derivative
   once on a floorplan with the input pins moved to the south edge, where it
   must fail (``make ns-floorplan-fault``).
 
+Release 4.1: the reset mend
+---------------------------
+
+Release 4.1 is release 4.0's part laid out again from the RTL with the
+reset mend of the configuration path (Resets of one domain, Weight sets and
+Configuration ring below). The mend is in the RTL that every release shares,
+and release 4.1 is the only release laid out with it. In short:
+
+* The core side of the configuration path (the FIFO's read side, the entry
+  port, the active set and the SRAM write port) is reset by the ring reset
+  alone, synchronized into ``clk``. A core reset alone keeps every frame
+  that the ring takes and the committed set, and entries are applied during
+  it. After power-up set 0 is active in whatever order the resets end.
+* The frame parser takes only the words that the node forwards, so a node
+  never takes a frame that it does not pass on.
+* The SRAM enable registers of the weight store, which also carry the
+  CNN's reads, are loaded by either reset rather than cleared, so a ring
+  reset does not cut the reads of a running jet.
+
+Release 4.1 keeps release 4.0's outline, macros, pins, pin order and
+abstract. Its floorplan copies every signal pin from
+``tests/cases/release40/pins.def``, which ``scripts/def_pins.py`` wrote from
+release 4.0's routed DEF, and sign-off's ``[frozen]`` table compares the
+ports, pin shapes, pin order and outline with that file. Every other stage
+runs afresh from synthesis with release 4.0's settings, so cells, tree,
+wires and figures are new. The chip sees the same ports, port budgets and
+cycle timing as release 4.0, and the reset behaviour above.
+
+The hand-off SDCs of each mode and corner hold scan chains 14 and 15 to
+``ring_clk``, as the part's constraints do, and the timing model reads back
+against them.
+
 Clocks, resets and modes
 ------------------------
 

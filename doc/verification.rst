@@ -40,17 +40,25 @@ and a stuck run.
        crossing number after a reset that ends mid-jet, first crossing 0
    * - ``reload``
      - set 1 written during traffic and committed, then sets with dense
-       shifts of 9 to 15
+       shifts of 9 to 15, then all of set 1 written with three core resets
+       of 2 to 6 cycles during the reload and committed, and all of set 0
+       written with a core reset halfway through while set 1 stays active
    * - ``ringreset``
      - a ring reset at each word of a CW and a DW frame, a header right after
        a reset, cut DW frames whose tail forms a CW frame, idle words with
-       non-zero data
+       non-zero data, and three ring resets of 2 to 4 cycles each followed
+       by one idle cycle and a DW frame that must be neither forwarded nor
+       taken
    * - ``corereset``
      - core resets in mid-binning and ending at window offset 10
    * - ``fiforeset``
      - each reset alone with the FIFO write pointer non-zero and wrapped
    * - ``random``
      - random jets, gaps and empty slots
+   * - ``powerup``
+     - the core reset ending after 8 core cycles, before the first ring edge,
+       the ring reset after 3 ring cycles, both sets loaded with different
+       weights and no commit, then one event of four jets on set 0
 
 RTL assertions check that the centroid and angle are ready at the binning
 start, that the image is complete at the CNN start, that a score word leaves
@@ -450,8 +458,41 @@ not know, so the first proof stopped with "a clock gate copy has no
 original". ``tools/equiv.sh`` now takes such buffers out too; release 3.0's
 copy is unchanged by it.
 
-CI does not run sign-off's function checks on ``bzura_ns``: its RTL, bench,
-cases and synthesis are the low-power part's, whose checks CI runs.
+The reset mend (release 4.1)
+----------------------------
+
+The model follows the mended reset rules (``doc/spec.rst``, Resets of one
+domain): a core reset alone keeps the entries and the active set, a ring
+reset makes set 0 active within a window of the core cycles after it
+reaches the core, where a jet may take either set, and the parser takes only
+forwarded words. ``model/check_model.py`` checks these rules, and fails on
+each of three planted errors (``--plant parser``, ``switch`` and ``slip``).
+The core clock of the bench of releases 1.0 to 1.2 runs at 694 ps, so the
+model allows the bench's core clock to slip by 1 ps a cycle against the
+ring wherever a commit or a ring reset meets a jet.
+
+The new inputs sit in ``reload``, ``ringreset`` and ``powerup`` (table
+above). Each failed on the RTL before the mend and passes after it, in the
+bench of the RTL, ECO 1 and ECO 2 (``runs/27_reset_mend.rst``). The bench
+starts Verilator from zeros, where the power-up fault does not show, so
+``make powerup-replay`` (``tools/powerup_replay.sh``) replays ``powerup`` on
+ECO 2's patched RTL in the simulator from X and from 600 random two-state
+start states. Before the mend 11 of the 600 starts computed every jet with
+set 1. After it all 601 runs pass. Assertions that fire at the first two
+core edges, before the synchronized reset acts, are counted and do not fail
+a run, and any later message does. CI and ``make ns-own-checks`` run it.
+
+The new cases also found a fault of the first mend: with the SRAM enable
+registers cleared by the ring reset, a ring reset during a CNN cut that
+jet's weight reads, and ``ringreset`` and ``fiforeset`` failed on every
+case set. The registers are now loaded by either reset instead.
+
+Sign-off's run of ``signoff/bzura_ns.toml`` on release 4.1's layout (run
+61) ran the function checks on ECO 2's cases with the new inputs: 12 of 12
+bench runs, lines 99.8% (1,082 of 1,084) and branches 99.7% (583 of 585),
+mutants 28 of 30 and 15 of 20 with one set aside, and 24 of 24 gate-level
+runs, each from three random starts and from all ones. CI runs the same
+function checks (``make ci-ns-function``).
 
 Mutants
 -------
