@@ -333,8 +333,8 @@ estimate_parasitics -placement
 # before an output) whose clock arrives later than the clock's mean by more than the aim takes its clock
 # from one buffer higher in its own branch, so it stays behind the same gates. Where every sink of a leaf
 # buffer is such a register, the leaf buffer moves up instead and keeps driving them, and a buffer left
-# without sinks is removed: on run 56, 65 output registers moved one by one onto one net, whose slew
-# then reached 111 ps at TT.
+# without sinks is removed. Moved one by one, the registers of several leaves would all load the one
+# net above them and break the clock slew limit.
 proc clock_sinks {net} {
   lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }
 }

@@ -223,8 +223,8 @@ proc place_on_fillers {inst target} {
 
 # SPARE CLOCK
 # The clock that the gate of the nearest gated register takes, where register gates hang. Only gates
-# on a leaf net (one that drives no buffer) count: a trunk net runs far, and on run 58 a spare flop at
-# the end of a tap's net read 60.4 ps of slew at TT in sign-off.
+# on a leaf net (one that drives no buffer) count, because a trunk net runs far and a spare flop at its
+# end can break the clock slew limit.
 proc drives_buffer {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
