@@ -113,7 +113,7 @@ not yet applied and makes set 0 active. The FIFO between the domains is reset
 by the ring reset alone and takes frames again five ring cycles after
 ``ring_rst_n`` is sampled high, in time for the first frame that the node can
 take (specification, Resets of one domain). The reset behaviour of the
-configuration path changed in release RELEASE_TBD, and this section describes
+configuration path changed in release 4.1, and this section describes
 that release and later ones.
 
 Weight loading
@@ -577,6 +577,47 @@ loads. The gates of the input port registers take their clock one level
 higher than the tree built them, so that the north edge's port registers
 stay within 19.4 ps of the mean clock arrival, to which the port budgets
 count. The layout is in ``doc/layout_ns.png`` (``make ns-picture``).
+
+Release 4.1 (the reset mend)
+----------------------------
+
+Release 4.1 is release 4.0's part laid out again from the RTL with the reset
+mend (Resets and Weight loading above, and ``doc/spec.rst``, Release 4.1).
+It is a drop-in for release 4.0: the outline, macros, pins, pin order, port
+budgets and cycle timing at every port are release 4.0's, and its
+``bzura.lef`` has the same outline and pins. Sign-off compares its ports,
+pin shapes, pin order and outline with release 4.0's (``[frozen]``, 0
+changes). Everything inside the outline is built afresh, so the netlist,
+SPEF, timing models and GDS are new files. The hand-off SDCs hold scan
+chains 14 and 15 to ``ring_clk`` in both modes, and the timing models read
+back against them (``make ns-views ns-read-views``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 4.1 (release 4.0)
+   * - outline, pins, pin order, macros
+     - release 4.0's (``tests/cases/release40/pins.def``)
+   * - setup at SS, hold at FF (sign-off)
+     - +39.4 ps and +9.8 ps (+27.7 ps and +9.7 ps)
+   * - port-register skew (sign-off)
+     - 17.0 ps (19.4 ps), within 34.65 ps
+   * - register clock slew at TT (sign-off)
+     - 46.2 ps (49.6 ps), within 60 ps
+   * - clock insertion delay at SS
+     - 326.4 ps (348.0 ps)
+   * - block power at TT, workload (sign-off)
+     - 40.51 mW (41.31 mW), standard cells 22.91 mW (23.70 mW), leakage
+       1.626 mW
+   * - static drop with release 4.0's bump sites (sign-off)
+     - 0.68% on VDD and 1.24% on VSS (0.76% and 1.24%)
+   * - scan chains
+     - chains 0 to 13 on ``clk`` with 1,021 or 1,022 flops, chains 14 and
+       15 on ``ring_clk`` with 708 flops each, 15,717 flops in all
+
+The figures are sign-off's run 61 and the own checks of run 60's layout
+(``runs/27_reset_mend.rst``).
 
 Estimates and open items
 ------------------------

@@ -622,6 +622,138 @@ on the RTL of the first integration, before the ring forwarding fix.
      - 13,664
      - 62.3%
 
+   * - 53, release 4.1's first layout: the mended RTL, pins by the pin placer
+     - ``969cb1a``
+     - spare stage, GDS
+     - +20.0 (flow gate)
+     - 0
+     - +9.5 (flow gate)
+     - 
+     - 0
+     - 
+     - 
+     - 61.6%
+
+   * - 54, 53 with release 4.0's pins copied
+     - ``fb036be``
+     - spare stage, GDS
+     - +22.1 (flow)
+     - 0
+     - +6.5 (flow)
+     - 
+     - 0
+     - 
+     - 
+     - 
+
+   * - 55, sign-off of run 54 (``--only logic,layout,decks,timing``)
+     - ``fb036be``
+     - FAIL on ``frozen`` alone (a start without cells), 21 checks pass
+     - +25.5 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - 
+     - 0
+     - 
+     - 13,454
+     - 
+
+   * - 56, 54 with the weight store's enables loaded by either reset
+     - ``a4944ce``
+     - spare stage, GDS
+     - +22.9 (flow gate)
+     - 0
+     - +8.9 (flow gate)
+     - 34
+     - 0
+     - 
+     - 
+     - 61.7%
+
+   * - 57, sign-off of run 56
+     - ``a4944ce``
+     - whole sign-off run, FAIL on ``clocks`` (65 register clock pins over 60 ps)
+     - +28.3 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 34
+     - 0
+     - 
+     - 13,457
+     - 
+
+   * - 58, 56 with late leaves moved up whole
+     - ``334151e``
+     - spare stage, GDS
+     - +35.1 (flow)
+     - 0
+     - +7.6 (flow)
+     - 34
+     - 0
+     - 
+     - 
+     - 
+
+   * - 59, sign-off of run 58, ``--record``
+     - ``334151e``
+     - stopped after ``clocks`` failed (a spare flop at 60.4 ps)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+   * - 60, 58 with spare flops on leaf nets: release 4.1's layout
+     - ``c903251``
+     - spare stage, GDS
+     - 
+     - 
+     - 
+     - 34
+     - 0
+     - 88,488
+     - 
+     - 
+
+   * - 61, sign-off of run 60, ``--record``
+     - ``c903251``
+     - whole sign-off run (SIGNOFF PASS)
+     - +39.4 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - 34
+     - 0
+     - 88,488
+     - 13,507
+     - 
+
+   * - 62, release build of ``0835b3e``: ``make signoff``
+     - ``0835b3e``
+     - SIGNOFF PASS under the release bars, 30 checks
+     - +39.4 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - 34
+     - 0
+     - 88,488
+     - 13,507
+     - 61.9%
+
+   * - 63, sign-off's ``--only frozen`` on release 1.3's layout rebuilt at ``a3c6182``
+     - ``a3c6182``
+     - SIGNOFF PARTIAL, ``frozen`` open on ``layer/M1`` alone (38 ``VIA12``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
 The power ratios of the frozen design are in ``06_power_ratio.rst``, the
 hand-off views and their read-back in ``07_views.rst``, the outline change
 in ``08_outline.rst``, the two-level clock plan with its power ratios in
@@ -634,6 +766,8 @@ grade's first run and plan in ``18_fast_plan.rst``, its closure in
 2.1 in ``21_release21.rst``, the low-power part's baseline in
 ``22_lp_baseline.rst``, its measures in ``23_lp_closure.rst``, release
 3.0 in ``24_release30.rst``, the north-south outline's plan, measures and
-closure in ``25_ns_closure.rst`` and release 4.0 in ``26_release40.rst``. Run 29
+closure in ``25_ns_closure.rst``, release 4.0 in ``26_release40.rst``, the
+reset mend with release 4.1's layout in ``27_reset_mend.rst`` and release
+4.1 in ``28_release41.rst``. Run 29
 still counted 38 ``VIA12`` landings under ECO 2's ``layer/M1``, so that
-pending row stays.
+pending row stays, and so did run 63.
