@@ -29,7 +29,16 @@ Every figure equals run 61's: setup +39.4 ps, hold +9.8 ps, power 40.505 mW,
 ``cell_power_mw`` 22.907 against the goal of 24.0, die 36,101 um2, wire
 553,582 um.
 
-OWN_TBD
+The own checks then passed on the release build's layout: insertion delay
+326.4 ps, gated flops 99.6%, SLVT 16.8%, empty and one jet 4.7% and 28.7%
+of full load, the four-state reset check on the RTL and the routed netlist,
+the proof of the routed netlist, the shift through all 16 chains, the
+floorplan check, the spares' reach, every clock pin of gates, SRAMs and
+buffers within 60 ps at TT, and the power-up replay (601 of 601). The views
+were written and read back: GDS against LEF, the LEF (1:2, pins by edge),
+the supply netlist, the netlist with SPEF against the SDCs of both modes at
+SS and FF, and both timing models. ``make signoff`` ended with "signoff:
+every sign-off run and own check passed" after 1 h 9 min 4 s.
 
 The synthesized netlist (``e44b49af``), the routed netlist (``4ce6fdc8``)
 and the routed DEF (``bcfe826b``) equal run 60's byte for byte, and so
@@ -51,3 +60,5 @@ early check, the routed flow gate (setup +36.2 ps at SS, hold +10.3 ps at
 FF), the floorplan check and its fault, the proof, the views with their
 read-back (timing models included) and the power-up replay (601 of 601).
 Lock was not applicable there, since the clone stands away from the lock.
+At ``9d97334``, after the comment-only change of the tree and spare stages
+and the records, the same run passed in 7 min 43 s and rebuilt the same DEF.
