@@ -64,6 +64,7 @@ module bzura_tb;
   longint end_ps;
   int     core_cycles;
   int     ring_cycles;
+  longint core_start_ps;                      // run.hex line 2 if present: clk starts this late
 
   // RUN STATE
   int error_count;
@@ -289,6 +290,9 @@ module bzura_tb;
 
     high_ns = (core_ps / 2) / 1000.0;
     low_ns = (core_ps - core_ps / 2) / 1000.0;
+    // rst_n is low and clk stands still until the core clock starts
+    if (core_start_ps > 0)
+      #(core_start_ps / 1000.0);
     for (int cycle = 0; cycle < core_cycles; cycle++) begin
       check_core(cycle);
       drive_core(cycle);
@@ -385,7 +389,8 @@ module bzura_tb;
       setup_error("the ring period in run.hex is too small");
     if (run_over)
       return;
-    end_ps = longint'(core_cycles) * core_ps;
+    core_start_ps = run_lines.exists(2) ? longint'(run_lines[2]) : 0;
+    end_ps = core_start_ps + longint'(core_cycles) * core_ps;
     ring_cycles = int'((end_ps + ring_ps - 1) / ring_ps);
 
     core_next = 0;
