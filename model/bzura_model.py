@@ -23,14 +23,16 @@ EDGE_MARGIN = 6
 
 EVENT_CLOSE = 768
 
-# Frames taken within this many ring cycles after a ring reset ends may still
-# be dropped by the FIFO reset handshake, so no expectation rests on them.
+# Frames taken within this many ring cycles after a ring reset ends, or after
+# the core clock starts where that is later, may still be dropped by the FIFO
+# reset handshake, so no expectation rests on them.
 HANDSHAKE_RING_CYCLES = 10
 
-# The ring reset reaches the configuration path in the core two to three core
-# cycles after the ring edge that follows its first low sample. Set 0 becomes
-# active in that span, and this many more core cycles are kept clear on each
-# side of it.
+# The ring reset reaches the configuration path in the core three to four
+# core edges after the second ring edge that follows its first low sample, or
+# within the first two core edges where the core clock starts later. Set 0
+# becomes active in that span, and this many more core cycles are kept clear
+# on each side of it.
 CONFIG_RESET_CYCLES = 3
 SWITCH_MARGIN = 2
 
@@ -568,9 +570,9 @@ def new_jet(slot, index, crossing):
 
 # WEIGHT STORE AND ACTIVE SET
 
-def core_time(edge):
+def core_time(edge, core_start_ps=0):
     # edge times in half picoseconds, so that both clocks stay integral
-    return (2 * edge + 1) * CORE_PERIOD_PS
+    return 2 * core_start_ps + (2 * edge + 1) * CORE_PERIOD_PS
 
 
 def ring_time(edge, ring_period_ps):
@@ -583,15 +585,15 @@ def ring_time(edge, ring_period_ps):
 CLOCK_SLIP_PS = 1
 
 
-def core_time_late(edge):
-    return core_time(edge) + 2 * CLOCK_SLIP_PS * edge
+def core_time_late(edge, core_start_ps=0):
+    return core_time(edge, core_start_ps) + 2 * CLOCK_SLIP_PS * edge
 
 
 def applied_late(entry):
     return entry.get("applied_late", entry["applied"])
 
 
-def apply_times(entries, jets, core_cycles, ring_period_ps):
+def apply_times(entries, jets, core_cycles, ring_period_ps, core_start_ps=0):
     # Conservative write-cycle schedule: every CNN that was started counts
     # as running, also one that a core reset drops, and an entry becomes
     # visible at the latest stated time. The schedule is drawn at the nominal
@@ -603,13 +605,13 @@ def apply_times(entries, jets, core_cycles, ring_period_ps):
         previous = -1
         for entry in entries:
             visible = ring_time(entry["last"] + 2 + 3, ring_period_ps)
-            cycle = max(previous + 1, -(-(visible - period) // (2 * period)))
+            cycle = max(previous + 1, -(-(visible - 2 * core_start_ps - period) // (2 * period)))
             while cycle < len(busy) and busy[cycle]:
                 cycle += 1
             if period == CORE_PERIOD_PS:
                 entry["queued"] = ring_time(entry["last"] + 2, ring_period_ps)
-                entry["applied"] = core_time(cycle)
-            entry["applied_late"] = max(entry.get("applied_late", 0), (2 * cycle + 1) * period)
+                entry["applied"] = core_time(cycle, core_start_ps)
+            entry["applied_late"] = max(entry.get("applied_late", 0), 2 * core_start_ps + (2 * cycle + 1) * period)
             previous = cycle
     for n, entry in enumerate(entries):
         waiting = sum(1 for other in entries[:n] if applied_late(other) > entry["queued"])
@@ -617,12 +619,15 @@ def apply_times(entries, jets, core_cycles, ring_period_ps):
             raise Ambiguous(f"ring frame ending at ring cycle {entry['last']} may find the FIFO full")
 
 
-def check_reset_clearance(entries, ring_resets, ring_period_ps):
+def check_reset_clearance(entries, ring_resets, ring_period_ps, core_start_ps=0):
     # A core reset alone leaves the entries alone. A ring reset applies or
-    # discards those not yet applied, and no expectation rests on which.
+    # discards those not yet applied, and no expectation rests on which. The
+    # handshake that follows it ends only once the core clock runs.
     blocked = []
     for first, last in ring_resets:
-        blocked.append((ring_time(first, ring_period_ps), ring_time(last + HANDSHAKE_RING_CYCLES, ring_period_ps)))
+        high = max(ring_time(last + HANDSHAKE_RING_CYCLES, ring_period_ps),
+                   2 * core_start_ps + 2 * HANDSHAKE_RING_CYCLES * ring_period_ps)
+        blocked.append((ring_time(first, ring_period_ps), high))
     for entry in entries:
         start = ring_time(entry["last"] - 1, ring_period_ps)
         for low, high in blocked:
@@ -630,29 +635,29 @@ def check_reset_clearance(entries, ring_resets, ring_period_ps):
                 raise Ambiguous(f"ring frame ending at ring cycle {entry['last']} meets a reset")
 
 
-def switch_span(first, ring_period_ps):
+def switch_span(first, ring_period_ps, core_start_ps=0):
     # times between which a ring reset sampled low first at ring edge first
     # may make set 0 active
-    switch = ring_time(first + 1, ring_period_ps)
+    switch = max(ring_time(first + 2, ring_period_ps), 2 * core_start_ps)
     return (switch - 2 * SWITCH_MARGIN * CORE_PERIOD_PS,
             switch + 2 * (CONFIG_RESET_CYCLES + SWITCH_MARGIN) * CORE_PERIOD_PS)
 
 
-def weight_choices(jet, entries, ring_resets, ring_period_ps):
+def weight_choices(jet, entries, ring_resets, ring_period_ps, core_start_ps=0):
     # Store contents of the new and the previous set for one jet. A commit
     # or a ring reset that may or may not have applied gives two sets, a
     # weight write that may or may not have applied to a set that the jet
     # reads is an error. A core reset changes neither.
-    start = core_time(jet["cnn_start"])
-    sampled = core_time(jet["cnn_start"] + 2)
-    start_late = core_time_late(jet["cnn_start"])
-    sampled_late = core_time_late(jet["cnn_start"] + 2)
+    start = core_time(jet["cnn_start"], core_start_ps)
+    sampled = core_time(jet["cnn_start"] + 2, core_start_ps)
+    start_late = core_time_late(jet["cnn_start"], core_start_ps)
+    sampled_late = core_time_late(jet["cnn_start"] + 2, core_start_ps)
     window = commit_window(ring_period_ps)
 
     # ACTIVE SET
     changes = []
     for first, last in ring_resets:
-        earliest, latest = switch_span(first, ring_period_ps)
+        earliest, latest = switch_span(first, ring_period_ps, core_start_ps)
         changes.append((earliest, latest, 0, (sampled, sampled_late), f"ring reset at ring cycle {first}"))
     for entry in entries:
         if entry["target"] != TARGET_COMMIT:
@@ -713,14 +718,15 @@ def decode_set(store, set_index):
 
 # WHOLE BLOCK
 
-def simulate(core_reset_n, core_valid, core_data, ring_reset_n, ring_valid, ring_data, ring_period_ps):
+def simulate(core_reset_n, core_valid, core_data, ring_reset_n, ring_valid, ring_data, ring_period_ps,
+             core_start_ps=0):
     core_cycles = len(core_valid)
     jets, notes = core_framing(core_reset_n, core_valid, core_data)
     core_resets = reset_intervals(core_reset_n)
     ring_resets = reset_intervals(ring_reset_n)
     entries = ring_frames(ring_reset_n, ring_valid, ring_data)
-    apply_times(entries, jets, core_cycles, ring_period_ps)
-    check_reset_clearance(entries, ring_resets, ring_period_ps)
+    apply_times(entries, jets, core_cycles, ring_period_ps, core_start_ps)
+    check_reset_clearance(entries, ring_resets, ring_period_ps, core_start_ps)
 
     cache = {}
     outputs = []
@@ -729,7 +735,8 @@ def simulate(core_reset_n, core_valid, core_data, ring_reset_n, ring_valid, ring
             continue
         constituents = [decode_word(word) for word in jet["words"]]
         image = jet_image(constituents)
-        new_store, old_store, new_set, old_set = weight_choices(jet, entries, ring_resets, ring_period_ps)
+        new_store, old_store, new_set, old_set = weight_choices(jet, entries, ring_resets, ring_period_ps,
+                                                                core_start_ps)
         words = []
         for store in (new_store, old_store):
             if store is None:

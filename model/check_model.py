@@ -277,7 +277,7 @@ def check_reset_sets():
         entries += [{"target": 2, "address": 32 * s + t, "value": v, "last": 0, "applied": 0} for t, v in enumerate(dw1)]
     entries.append({"target": 3, "address": 0, "value": 1, "last": 1, "applied": model.ring_time(7, period)})
     first = 400
-    switch = -(-(model.ring_time(first + 1, period) - model.CORE_PERIOD_PS) // (2 * model.CORE_PERIOD_PS))
+    switch = -(-(model.ring_time(first + 2, period) - model.CORE_PERIOD_PS) // (2 * model.CORE_PERIOD_PS))
     slip = -(-(SIMULATED_PERIOD_PS - model.CORE_PERIOD_PS) * switch // model.CORE_PERIOD_PS)
     for offset, sets in [(-model.SWITCH_MARGIN - slip - 1, (1, 1)), (-2, (0, 1)), (0, (0, 1)),
                          (model.CONFIG_RESET_CYCLES, (0, 1)), (model.CONFIG_RESET_CYCLES + model.SWITCH_MARGIN, (0, 0))]:
@@ -318,6 +318,42 @@ def check_commit_window():
         expect(chosen == sets, f"jet starting {offset} cycles after a commit uses sets {chosen}")
 
 
+def check_late_clock():
+    # clk starts 300 ns after ring_clk, and the ring reset is sampled low at
+    # ring edges 0 to 2
+    period = 25000
+    start = 300000
+    expect(model.core_time(0, start) == 2 * start + model.CORE_PERIOD_PS, "core edge 0 half a period after clk starts")
+
+    # Clk starts after the reset ends, so the handshake window runs from the
+    # start (ring edge 22 is the first at least ten ring cycles after it).
+    for last, relied in [(22, False), (23, True)]:
+        ring_reset_n = np.ones(60, dtype=np.int64)
+        ring_reset_n[:3] = 0
+        valid = np.zeros(60, dtype=np.int64)
+        data = [0] * 60
+        valid[last - 2:last + 1] = 1
+        data[last - 2:last + 1] = model.cw_frame(9, 0x1122334455667788)
+        core_reset_n = np.ones(1200, dtype=np.int64)
+        core_reset_n[:8] = 0
+        try:
+            result = model.simulate(core_reset_n, np.zeros(1200, dtype=np.int64), [0] * 1200, ring_reset_n, valid, data,
+                                    period, start)
+        except model.Ambiguous:
+            result = None
+        expect((result is not None) == relied, f"frame ending at ring cycle {last} relied on: {result is not None}")
+        if result is not None:
+            visible = model.ring_time(last + 5, period)
+            applied = result["entries"][0]["applied"]
+            expect(visible <= applied < visible + 2 * model.CORE_PERIOD_PS,
+                   f"entry visible at {visible} applied at {applied} (half ps)")
+
+    # Set 0 becomes active within the first two core edges after the start.
+    earliest, latest = model.switch_span(0, period, start)
+    expect(earliest <= model.core_time(0, start) and model.core_time(1, start) < latest <= model.core_time(5, start),
+           f"set 0 switch span {earliest} to {latest} against clk starting at {2 * start} (half ps)")
+
+
 # PLANTED ERRORS
 
 def plant(name):
@@ -342,14 +378,25 @@ def plant(name):
     elif name == "slip":
         model.CLOCK_SLIP_PS = 0
     elif name == "switch":
-        model.switch_span = lambda first, ring_period_ps: (1 << 62, 1 << 62)
+        model.switch_span = lambda first, ring_period_ps, core_start_ps=0: (1 << 62, 1 << 62)
+    elif name == "ringedge":
+        original = model.switch_span
+        model.switch_span = lambda first, ring_period_ps, core_start_ps=0: original(first - 1, ring_period_ps,
+                                                                                    core_start_ps)
+    elif name == "start":
+        model.core_time = lambda edge, core_start_ps=0: (2 * edge + 1) * model.CORE_PERIOD_PS
+    elif name == "handshake":
+        original = model.check_reset_clearance
+        model.check_reset_clearance = lambda entries, resets, ring_period_ps, core_start_ps=0: original(
+            entries, resets, ring_period_ps)
     else:
         raise SystemExit(f"unknown error {name}")
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--plant", help="plant an error: post, rotation, layout, framing, parser, switch or slip")
+    parser.add_argument("--plant", help="plant an error: post, rotation, layout, framing, parser, switch, slip, "
+                        "ringedge, start or handshake")
     args = parser.parse_args()
     if args.plant:
         plant(args.plant)
@@ -366,6 +413,7 @@ def main():
     check_ring_reset_frames()
     check_reset_sets()
     check_commit_window()
+    check_late_clock()
     print(f"vectoring worst {angle:.2f} codes, rotation worst {offset:.2f} units inside the grid")
     for text in failures[:20]:
         print("FAIL", text)

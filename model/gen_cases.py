@@ -28,14 +28,16 @@ RELOAD_WEIGHTS = [data.make_weight_set(seed, data.calibration_images(data.CALIBR
 # STIMULUS
 
 class Run:
-    def __init__(self, name, ring_period_ps):
+    def __init__(self, name, ring_period_ps, core_start_ps=0):
         self.name = name
         self.period = ring_period_ps
+        self.core_start = core_start_ps
+        self.core_starts = ()
         self.rng = np.random.default_rng(zlib.crc32(name.encode()))
         self.core_reset_n = np.ones(CAPACITY, dtype=np.int64)
         self.core_valid = np.zeros(CAPACITY, dtype=np.int64)
         self.core_data = [0] * CAPACITY
-        ring_cycles = CAPACITY * P // ring_period_ps + 4
+        ring_cycles = (core_start_ps + CAPACITY * P) // ring_period_ps + 4
         self.ring_reset_n = np.ones(ring_cycles, dtype=np.int64)
         self.ring_valid = np.zeros(ring_cycles, dtype=np.int64)
         self.ring_data = [0] * ring_cycles
@@ -45,13 +47,14 @@ class Run:
     def note(self, cycle, text):
         self.notes.append((cycle, text))
 
-    def core_at_ring(self, ring_cycle):
+    def core_at_ring(self, ring_cycle, core_start_ps=None):
         # first core edge at or after the ring edge
+        start = self.core_start if core_start_ps is None else core_start_ps
         time = model.ring_time(ring_cycle, self.period)
-        return -(-(time - P) // (2 * P))
+        return max(0, -(-(time - 2 * start - P) // (2 * P)))
 
     def ring_at_core(self, core_cycle):
-        time = model.core_time(core_cycle)
+        time = model.core_time(core_cycle, self.core_start)
         return -(-(time - self.period) // (2 * self.period))
 
     def core_reset(self, first, last):
@@ -138,24 +141,37 @@ def write_hex(path, lines, width):
             handle.write("FFFFFFFF" + "0" * (width - 8) + "\n")
 
 
+def ring_out_lines(result, ring_end):
+    out_valid, out_data = result["ring_out"]
+    return changes([(int(out_valid[c]), int(out_data[c])) for c in range(ring_end)])
+
+
+def simulate_to(run, end, core_start_ps):
+    ring_end = (core_start_ps + end * P) // run.period + 3
+    return model.simulate(run.core_reset_n[:end], run.core_valid[:end], run.core_data[:end],
+                          run.ring_reset_n[:ring_end], run.ring_valid[:ring_end], run.ring_data[:ring_end],
+                          run.period, core_start_ps), ring_end
+
+
 def finish(run):
     arrays = (run.core_reset_n, run.core_valid, run.core_data,
               run.ring_reset_n, run.ring_valid, run.ring_data)
-    result = model.simulate(*arrays, run.period)
+    result = model.simulate(*arrays, run.period, run.core_start)
     sent = [jet["score_edge"] for jet in result["jets"] if jet["status"] == "sent"]
     last_word = max([c for c in range(CAPACITY) if run.core_valid[c]] + [0])
     last_ring = max([r for r in range(len(run.ring_valid)) if run.ring_valid[r] or not run.ring_reset_n[r]] + [0])
-    end = max(sent + [last_word, run.core_at_ring(last_ring + 12), run.min_end]) + TRAILER
-    ring_end = end * P // run.period + 3
-    result = model.simulate(run.core_reset_n[:end], run.core_valid[:end], run.core_data[:end],
-                            run.ring_reset_n[:ring_end], run.ring_valid[:ring_end], run.ring_data[:ring_end],
-                            run.period)
+    ring_done = max(run.core_at_ring(last_ring + 12, start) for start in (run.core_start,) + run.core_starts)
+    end = max(sent + [last_word, ring_done, run.min_end]) + TRAILER
+    result, ring_end = simulate_to(run, end, run.core_start)
     late = [jet for jet in result["jets"] if jet["status"] == "late"]
     assert not late, run.name
 
     folder = os.path.join(CASES, run.name)
     os.makedirs(folder, exist_ok=True)
-    write_hex(os.path.join(folder, "run.hex"), [f"{end:08X}", f"{run.period:08X}"], 0)
+    lines = [f"{end:08X}", f"{run.period:08X}"]
+    if run.core_start:
+        lines.append(f"{run.core_start:08X}")
+    write_hex(os.path.join(folder, "run.hex"), lines, 0)
 
     core = changes([(int(run.core_reset_n[c]), int(run.core_valid[c]), run.core_data[c]) for c in range(end)])
     write_hex(os.path.join(folder, "core.hex"),
@@ -165,9 +181,18 @@ def finish(run):
               [f"{c:08X}{(r << 1 | v):02X}{d:08X}" for c, (r, v, d) in ring], 18)
     write_hex(os.path.join(folder, "out.hex"),
               [f"{c:08X}{new:016X}{old:016X}" for c, new, old in result["outputs"]], 40)
-    out_valid, out_data = result["ring_out"]
-    ring_out = changes([(int(out_valid[c]), int(out_data[c])) for c in range(ring_end)])
+    ring_out = ring_out_lines(result, ring_end)
     write_hex(os.path.join(folder, "ringout.hex"), [f"{c:08X}{v:02X}{d:08X}" for c, (v, d) in ring_out], 18)
+
+    # A case drawn for a range of core clock starts gives the same lines at
+    # each end of it, and every line falls within the ring cycles that the
+    # bench runs there.
+    for start in run.core_starts:
+        other, other_end = simulate_to(run, end, start)
+        assert other["outputs"] == result["outputs"], (run.name, start)
+        assert ring_out_lines(other, other_end) == ring_out, (run.name, start)
+        ring_cycles = -(-(start + end * P) // run.period)
+        assert max(ring[-1][0], ring_out[-1][0]) < ring_cycles, (run.name, start)
 
     statuses = {}
     for jet in result["jets"]:
