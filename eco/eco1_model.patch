@@ -305,7 +305,7 @@
                 "lines": (len(core), len(ring), len(result["outputs"]), len(ring_out))}
      return summary, result
  
-@@ -594,7 +621,207 @@
+@@ -620,8 +647,208 @@
      return run
  
  
@@ -507,7 +507,8 @@
 +FRAMING = [relock2, relockempty, resetevent, samecrossing, afterclose, supersede, zeroscore]
 +EDGES = [relockedge, resetedge]
 +
- RUNS = [workload, empty, onejet, collide, protocol, reload, ringreset, corereset, fiforeset, random_run, powerup]
+ RUNS = [workload, empty, onejet, collide, protocol, reload, ringreset, corereset, fiforeset, random_run, powerup,
+         lateclock]
 +RUNS += [functools.partial(single, case) for case in DIRECTED]
 +RUNS += [functools.partial(gathered, "framing", FRAMING), functools.partial(gathered, "edges", EDGES)]
  

@@ -490,6 +490,32 @@ def powerup():
     return run
 
 
+LATE_CLOCK_PS = (200000, 1000000)
+
+
+def lateclock():
+    # The ring reset for the first three ring cycles, and clk starting 200 ns
+    # to 1 us after ring_clk with the core reset for its first 8 cycles. The
+    # frames follow the latest start and the handshake, and the event follows
+    # the load at the earliest start, so the same files hold for every start
+    # in the range. Set 0 and set 1 are loaded with other weights and never
+    # committed.
+    run = Run("lateclock", 25000, 300000)
+    run.core_starts = LATE_CLOCK_PS
+    run.core_reset(0, 7)
+    run.ring_reset(0, 2)
+    start = -(-LATE_CLOCK_PS[1] // run.period) + model.HANDSHAKE_RING_CYCLES + 4
+    end = run.frames(start, model.set_frames(WEIGHTS[0], 0))
+    run.note(run.core_at_ring(start), f"set 0 loaded over ring cycles {start} to {end - 2}")
+    second = end
+    end = run.frames(second, model.set_frames(WEIGHTS[1], 1))
+    run.note(run.core_at_ring(second), f"set 1 loaded over ring cycles {second} to {end - 2}, no commit")
+    traffic = run.core_at_ring(end + 12, LATE_CLOCK_PS[0]) + 40
+    run.event(traffic, 0x7B0)
+    run.note(traffic, "one event of four jets of 32")
+    return run
+
+
 def corereset():
     run = begin("corereset", 5000)
     start = [run.traffic + EVENT * k for k in range(8)]
@@ -594,7 +620,8 @@ def random_run():
     return run
 
 
-RUNS = [workload, empty, onejet, collide, protocol, reload, ringreset, corereset, fiforeset, random_run, powerup]
+RUNS = [workload, empty, onejet, collide, protocol, reload, ringreset, corereset, fiforeset, random_run, powerup,
+        lateclock]
 
 
 def main():
