@@ -20,7 +20,9 @@ Testbench
 ``tests/cases/NAME`` and checks each score word and its cycle, ``out_data``
 zero between words, and ``ring_out`` in every ring cycle. It was seen to fail
 on a wrong, late or missing word, a wrong ring word, a new-then-old weight set
-and a stuck run.
+and a stuck run. Where ``run.hex`` has a third line, ``clk`` stands still and
+``rst_n`` is low for that many picoseconds, so core edge *k* falls at that
+time plus *k* + 0.5 core periods.
 
 .. list-table::
    :header-rows: 1
@@ -59,6 +61,10 @@ and a stuck run.
      - the core reset ending after 8 core cycles, before the first ring edge,
        the ring reset after 3 ring cycles, both sets loaded with different
        weights and no commit, then one event of four jets on set 0
+   * - ``lateclock``
+     - as ``powerup``, but ``clk`` starts 300 ns after ``ring_clk``, once the
+       ring reset has ended, and the files hold for any start from 200 ns
+       to 1 us (below)
 
 RTL assertions check that the centroid and angle are ready at the binning
 start, that the image is complete at the CNN start, that a score word leaves
@@ -493,6 +499,71 @@ bench runs, lines 99.8% (1,082 of 1,084) and branches 99.7% (583 of 585),
 mutants 28 of 30 and 15 of 20 with one set aside, and 24 of 24 gate-level
 runs, each from three random starts and from all ones. CI runs the same
 function checks (``make ci-ns-function``).
+
+Power-up with a late core clock
+-------------------------------
+
+The documents allow ``clk`` to start after ``ring_clk`` and after the ring
+reset has ended. The model takes the start of ``clk`` wherever core and ring
+times meet:
+
+* core edge times, the cycles at which entries are applied, and the
+  generator's conversions between core and ring cycles
+* the handshake window, in which no expectation rests on a frame, which ends
+  ten ring cycles after the later of the ring reset's end and the start of
+  ``clk``
+* the switch to set 0 after a ring reset first sampled low at ring edge *e*,
+  placed at the later of ring edge *e* + 2 and the start of ``clk``, with
+  two core cycles kept clear before it and five after it
+
+``model/check_model.py`` checks these rules, and fails on each of three
+planted errors (``--plant ringedge``, ``start`` and ``handshake``). Every
+case without a third line in ``run.hex`` regenerates unchanged, in every
+case set.
+
+The frames of ``lateclock`` start 14 ring cycles after the latest start of
+``clk`` (1 us), and its event starts 40 core cycles after the twelfth ring
+edge past the load, counted from the earliest start (200 ns), so its files
+hold for any start in that range. The generator draws the case at both ends
+of the range and stops unless the expected lines are the same. It stopped on
+a trial copy that loads set 0 last with the event placed for the latest
+start, because at 200 ns a jet reads set 0 before it is fully written. Each
+jet scores differently on the two sets.
+
+The bench starts Verilator from zeros and passes ``lateclock`` on release
+4.1's RTL as well, so ``make powerup-replay`` also replays ``lateclock`` in
+the simulator. It runs the case from X with ``clk`` starting at 200 ns, 300
+ns and 1 us, and from 200 random two-state start states, each with its own
+start drawn from its seed over 200 ns to 1 us. Each run reads a copy of the
+case in a folder of its own under the build folder, with its start as the
+third line of ``run.hex``. Assertions at the first two core edges after
+``clk`` starts are counted and do not fail a run, any later message does.
+Results of the replay at ``7316bf1``, on the committed RTL and on a copy
+with the mended ``rtl/bzura_ring_handshake.sv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``powerup``, 601 runs
+     - ``lateclock`` from X, 3 runs
+     - ``lateclock`` from random starts, 200 runs
+   * - release 4.1, base and ECO 2
+     - all pass
+     - all fail, unknown score words from the first jet on
+     - 50 fail (13 with every jet on set 1, 37 with other wrong scores),
+       the same seeds in both
+   * - mended, base and ECO 2
+     - all pass
+     - all pass
+     - all pass
+
+The failing starts spread over the whole range. At one start in four, 200
+starts all miss the fault with a chance below 1e-24. The whole replay took
+100 s on six cores on the mended ECO 2 RTL (81 s on the mended base RTL),
+of which about 33 s are ``lateclock``. With the mended module every bench
+run of the RTL, ECO 1 and ECO 2, ``lateclock`` included, and the twelve runs
+of the fast grade pass in Verilator (cases at ``0821521``).
 
 Mutants
 -------
