@@ -76,11 +76,12 @@ set_output_delay {*}$ring_clock -max 4500 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
 # CLOCK CROSSINGS
-# Core to ring: synchronized core reset, handshake and read pointer (Gray) into two-flop synchronizers.
+# Core to ring: the configuration path's reset, answered back, and the read pointer (Gray), into
+# two-flop synchronizers.
 # The bound of one core period keeps the bits of a Gray pointer within one code of each other.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks ring_clk]
-# Ring to core: synchronized ring reset, handshake and write pointer (Gray), and the FIFO entries, which
-# are read only once the synchronized pointer shows them written. Bounded as above.
+# Ring to core: the ring reset's hold level and the write pointer (Gray) into two-flop synchronizers, and
+# the FIFO entries, which are read only once the synchronized pointer shows them written. Bounded as above.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks clk]
 # The clocks are asynchronous, so no hold relation exists from clk to ring_clk
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

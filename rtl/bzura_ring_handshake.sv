@@ -3,75 +3,60 @@ module bzura_ring_handshake (
   input  logic clk,
   input  logic ring_clk,
   input  logic ring_reset,
-  output logic config_reset,           // the ring reset in the core domain
+  output logic config_reset,           // the core side's reset, from the ring reset
   output logic core_ready,             // core side may read the FIFO
   output logic ring_ready,             // ring side may write the FIFO
   output logic ring_clear              // clear the write pointer
 );
 
-  logic core_request;
-  logic core_released;
-  logic request_ring;
-  logic ring_acknowledge;
-  logic acknowledge_core;
-
-  // RING RESET IN THE CORE
-  // The core side of the configuration path (the FIFO's read side, the active
-  // set and the SRAM write port) is reset by the ring reset alone. The ring
-  // reset reaches the core two core edges after the ring domain takes it, so
-  // the core side is held from before the first ring edge that resets the ring
-  // side until after the last. Until ring_clk has clocked the ring reset in
-  // after power-up, both sides hold unknown state, which that reset clears.
-  bzura_reset_sync u_config_reset (
-    .clk     (clk),
-    .reset_n (~ring_reset),
-    .reset   (config_reset)
-  );
+  logic ring_hold;
+  logic hold_answer;
+  logic [1:0] core_settle;
 
   // RING SIDE
-  bzura_sync u_request_sync (
+  // A ring reset sets the hold level, which resets the core side of the
+  // configuration path (the FIFO's read side, the active set and the SRAM
+  // write port) once clk has clocked it in. The hold ends only when the core
+  // side's reset is seen back after the ring reset, and frames are taken only
+  // once that reset is seen to end. The core side leaves its reset only at a
+  // core edge, which the reset acts on, so it has taken the reset before the
+  // first frame however late clk starts.
+  bzura_sync u_answer_sync (
     .clk (ring_clk),
-    .d   (core_request),
-    .q   (request_ring)
+    .d   (config_reset),
+    .q   (hold_answer)
   );
 
   always_ff @(posedge ring_clk) begin
-    if (ring_reset) begin
-      ring_acknowledge <= 1'b0;
-      ring_ready <= 1'b0;
-    end else if (request_ring) begin
-      ring_acknowledge <= 1'b1;
-      ring_ready <= 1'b0;
-    end else if (ring_acknowledge) begin
-      ring_acknowledge <= 1'b0;
-      ring_ready <= 1'b1;
-    end
+    if (ring_reset)
+      ring_hold <= 1'b1;
+    else if (hold_answer)
+      ring_hold <= 1'b0;
   end
 
-  // The core reads nothing while it requests, so the write pointer is cleared
-  // only then or in the ring reset, and never under a running read side.
-  assign ring_clear = ring_reset | request_ring;
+  // Frames are taken from the first ring edge that sees the answer low, so
+  // that the first frame that can follow a ring reset of two cycles is queued.
+  // The write pointer is cleared only while the core side is in reset, so a
+  // cleared pointer never reaches a running read side.
+  assign ring_ready = !ring_hold && !hold_answer;
+  assign ring_clear = ring_hold && hold_answer;
 
   // CORE SIDE
-  // After each ring reset the core requests until the ring side acknowledges,
-  // and reads only once the acknowledge has dropped again.
-  bzura_sync u_acknowledge_sync (
+  bzura_sync u_hold_sync (
     .clk (clk),
-    .d   (ring_acknowledge),
-    .q   (acknowledge_core)
+    .d   (ring_hold),
+    .q   (config_reset)
   );
 
+  // The read side starts two core edges after the reset, once the write
+  // pointer's synchronizer holds the cleared pointer.
   always_ff @(posedge clk) begin
-    if (config_reset) begin
-      core_request <= 1'b1;
-      core_released <= 1'b0;
-    end else if (core_request && acknowledge_core) begin
-      core_request <= 1'b0;
-    end else if (!core_request && !core_released && !acknowledge_core) begin
-      core_released <= 1'b1;
-    end
+    if (config_reset)
+      core_settle <= 2'b00;
+    else
+      core_settle <= {core_settle[0], 1'b1};
   end
 
-  assign core_ready = core_released;
+  assign core_ready = core_settle[1];
 
 endmodule

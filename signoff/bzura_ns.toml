@@ -46,8 +46,8 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.u_fifo.read_gray", "u_ring.u_fifo.write_gray", "u_ring.u_handshake.core_request", "u_ring.u_handshake.ring_acknowledge", "u_ring_reset.u_sync.q"]
-reason = "Gray-coded FIFO pointers, the reset handshake's request and acknowledge levels, and the synchronized ring reset into the core's configuration path, each into a two-flop synchronizer"
+from = ["u_ring.u_fifo.read_gray", "u_ring.u_fifo.write_gray", "u_ring.u_handshake.ring_hold", "u_ring.u_handshake.u_hold_sync.q"]
+reason = "Gray-coded FIFO pointers, the ring reset's hold level into the core's configuration path, and that path's reset answered back to the ring side, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
