@@ -123,17 +123,27 @@ print('removed', len(buffers), 'clock buffers', file=sys.stderr)
 # GATE COPIES
 # Move the loads of each gate copy to its original, which has the same clock, enable and test enable
 # once the buffers are gone
-# The repair may buffer a copy's enable or test enable on its own, so these are traced back through
-# buffers to the net that they share
+# The repair may buffer a copy's enable or test enable on its own, with a buffer or a pair of
+# inverters, so these are traced back through both to the net that they share
 data_buffers = {}
 for m in pattern.finditer(text):
     pins = {pin: net.strip() for pin, net in re.findall(r'\.(\w+)\(([^()]*)\)', m.group(3))}
     if 'Y' in pins and 'A' in pins:
         data_buffers[pins['Y']] = pins['A']
+inverters = {}
+for m in re.finditer(r'^\s*(INV\w+)\s+(\\\S+\s|\S+)\s*\((.*?)\);', text, re.S | re.M):
+    pins = {pin: net.strip() for pin, net in re.findall(r'\.(\w+)\(([^()]*)\)', m.group(3))}
+    if 'Y' in pins and 'A' in pins:
+        inverters[pins['Y']] = pins['A']
 def driver(net):
     seen = 0
-    while net in data_buffers and seen < 64:
-        net = data_buffers[net]
+    while seen < 64:
+        if net in data_buffers:
+            net = data_buffers[net]
+        elif net in inverters and inverters[net] in inverters:
+            net = inverters[inverters[net]]
+        else:
+            break
         seen += 1
     return net
 gates = {}
