@@ -103,7 +103,7 @@ clean-flow:
 	rm -rf $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/synth.v
 
 # VERIFICATION
-BENCH_RUNS := workload empty onejet collide protocol reload ringreset corereset fiforeset random powerup
+BENCH_RUNS := workload empty onejet collide protocol reload ringreset corereset fiforeset random powerup lateclock
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/bzura.toml
 SIGNOFF_JOBS ?= 8
@@ -169,12 +169,13 @@ check-power: $(BUILD)/eco/7_eco.odb
 own-checks: check-clock check-gating check-slvt check-power xcheck equiv scan-shift
 
 # SIGN-OFF
-# The delivered part, release 4.1 (bzura_ns, the north-south outline), from the clean build to GDS, its
+# The delivered part, release 4.2 (bzura_ns, the north-south outline), from the clean build to GDS, its
 # sign-off run under the release bars, its own checks, and its views with their read-back. A failing
 # run or check is written down and the rest go on, and the target fails at the end.
 # Releases 1.0 to 4.0 were laid out from the RTL before the reset mend, so their runs, checks and
 # layout targets below build those releases only at commit 320313b. At later commits they build new
-# layouts that no configuration signs off, and neither this target nor CI runs them.
+# layouts that no configuration signs off, and neither this target nor CI runs them. The targets of
+# the derivative build release 4.1 at commit 6116391 and release 4.2 after it.
 SIGNOFF_RELEASE ?= --release
 SIGNOFF_STATUS := build/signoff/status
 
@@ -238,8 +239,8 @@ signoff-checks-lp: | signoff-run-lp
 	$(MAKE) -k lp-own-checks $(call signoff_mark,release 3.0 own checks)
 
 signoff-checks-ns: | signoff-run-ns
-	$(MAKE) -k ns-own-checks $(call signoff_mark,release 4.1 own checks)
-	$(MAKE) ns-views ns-read-views $(call signoff_mark,release 4.1 views and their read-back)
+	$(MAKE) -k ns-own-checks $(call signoff_mark,release 4.2 own checks)
+	$(MAKE) ns-views ns-read-views $(call signoff_mark,release 4.2 views and their read-back)
 
 release10-signoff: $(BUILD)/final.gds
 	@status=0; \
@@ -798,7 +799,8 @@ FAST_FLOW := $(FLOW_BACK) flow/settings_fast.tcl
 FAST_LAYOUT := $(FAST)/layout
 FAST_CONFIG := signoff/bzura_fast.toml
 FAST_SRC := $(FAST)/src
-FAST_RUNS := $(BENCH_RUNS) framing edges
+# The fast grade's cases hold no power-up run
+FAST_RUNS := $(filter-out powerup lateclock,$(BENCH_RUNS)) framing edges
 
 .PHONY: fast fast-synth fast-floorplan fast-place fast-cts fast-groute fast-route fast-final fast-eco \
 	fast-layout fast-gds
@@ -1261,13 +1263,13 @@ ci-lp-function: $(ECO2_SRC)/.patched
 	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 		--out build/signoff/ci-lp-function
 
-# NORTH-SOUTH OUTLINE (RELEASE 4.1)
+# NORTH-SOUTH OUTLINE (RELEASES 4.1 AND 4.2)
 # Release 3.0's part implemented afresh in an outline long north to south, 1:2 (doc/spec.rst, Release
 # 4.0): ECO 2's patched RTL at 693 ps, release 3.0's power measures, and a floorplan, clock entry, scan
-# chains and spare grid of its own. Release 4.1 is that part laid out again from the RTL with the reset
-# mend, in release 4.0's outline and with its pins (doc/spec.rst, Release 4.1). Its stages are release
-# 1.0's flow scripts in a build folder of their own, with the settings that differ in
-# flow/settings_ns.tcl, read after flow/settings_lp.tcl when BZURA_GRADE is ns.
+# chains and spare grid of its own. Releases 4.1 and 4.2 are that part laid out again from the RTL with
+# the reset mend, in release 4.0's outline and with its pins (doc/spec.rst, Releases 4.1 and 4.2). Its
+# stages are release 1.0's flow scripts in a build folder of their own, with the settings that differ
+# in flow/settings_ns.tcl, read after flow/settings_lp.tcl when BZURA_GRADE is ns.
 NS := build/ns
 NS_ABS := $(abspath $(NS))
 NS_ENV := BZURA_GRADE=ns
@@ -1389,7 +1391,7 @@ ns-equiv: $(NS_LAYOUT)/7_eco.odb $(ECO2_SRC)/.patched
 # The own power run on the routed derivative: ECO 2's workload, empty and onejet runs at 693 ps
 ns-power: $(NS_LAYOUT)/7_eco.odb $(ECO2_SRC)/.patched
 	NETLIST=$(NS_LAYOUT)/eco.v DEF=$(NS_LAYOUT)/eco.def SPEF=$(NS_LAYOUT)/eco_slow.spef OUT=$(NS)/activity \
-		LABEL="release 4.1" VERILATE="$(SIM_VERILATE)" SRC=$(ECO2_SRC) scripts/power_run.sh > $(NS)/power_run.log 2>&1 \
+		LABEL="release 4.2" VERILATE="$(SIM_VERILATE)" SRC=$(ECO2_SRC) scripts/power_run.sh > $(NS)/power_run.log 2>&1 \
 		|| { tail -n 20 $(NS)/power_run.log; exit 1; }
 	grep -h 'standard cells\|clock network' $(NS)/activity/*_breakdown.txt
 	$(NS_ENV) DEF=$(NS_LAYOUT)/eco.def SPEF=$(NS_LAYOUT)/eco_slow.spef ACTIVITY_DIR=$(NS)/activity \
@@ -1454,7 +1456,7 @@ ns-tables: $(NS_LAYOUT)/7_eco.odb
 	$(call layout_tables,$(NS),$(NS_LAYOUT),$(NS_ENV))
 
 # SIGN-OFF
-# The frozen start holds release 4.0's outline and pins, which release 4.1 keeps
+# The frozen start holds release 4.0's outline and pins, which releases 4.1 and 4.2 keep
 NS_SIGNOFF_FLAGS ?=
 ns-signoff: $(NS)/final.gds $(ECO2_SRC)/.patched
 	@status=0; \

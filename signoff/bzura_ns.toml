@@ -2,9 +2,9 @@ include = "signoff/bzura_ns.limits.toml"
 design = "eco/eco2.json"
 patience = 3
 
-# Release 4.1: release 4.0's part (ECO 2's patched RTL with the reset mend, its bench and cases at
+# Release 4.2: release 4.0's part (ECO 2's patched RTL with the reset mend, its bench and cases at
 # 693 ps, release 3.0's power measures) implemented afresh in release 4.0's outline long north to south,
-# with release 4.0's pins (doc/spec.rst, Release 4.0 and Release 4.1).
+# with release 4.0's pins (doc/spec.rst, Release 4.0, Release 4.1 and Release 4.2).
 [files]
 synth = "build/ns/synth.v"
 def = "build/ns/layout/eco.def"
@@ -15,7 +15,7 @@ gds = "build/ns/final.gds"
 [frozen]
 start = "tests/cases/release40/pins.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 4.1 is release 4.0's block laid out again with the reset mend of the RTL; the second chip keeps release 4.0's abstract, so the ports, pin shapes, pin order and outline stay, while everything inside the outline is built afresh"
+reason = "releases 4.1 and 4.2 are release 4.0's block laid out again with the reset mend of the RTL; the second chip keeps release 4.0's abstract, so the ports, pin shapes, pin order and outline stay, while everything inside the outline is built afresh"
 
 [[mode]]
 name = "func"
