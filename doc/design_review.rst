@@ -54,16 +54,19 @@ First review
      - A ring reset alone cleared the write pointer only, so the core read
        seven never-written entries.
      - high
-     - A reset handshake across the FIFO. The core side is reset by the
-       ring reset synchronized into ``clk``, from before the ring side's
-       first reset edge to after its last, and both pointers are released
-       after a request and acknowledge round trip. A core reset alone
-       leaves the crossing running.
+     - A reset handshake across the FIFO. A ring reset sets a hold level
+       that resets the core side once synchronized into ``clk``, and the
+       hold ends only when the core side's reset is seen back in the ring
+       domain. The ring side clears the write pointer only while the core
+       side is in reset and takes frames once it has left it. A core reset
+       alone leaves the crossing running.
      - run ``fiforeset`` (each reset alone with the write pointer non-zero
        and after it wrapped); run ``reload`` (core resets during two
-       reloads, every score checked); ``make powerup-replay`` (the core
-       reset ending before the first ring edge, from 600 random start states
-       and from X); the all-ones start of sign-off's gate-level runs
+       reloads, every score checked); ``make powerup-replay`` (``powerup``,
+       the core reset ending before the first ring edge, from 600 random
+       start states and from X, and ``lateclock``, ``clk`` starting 200 ns
+       to 1 us after ``ring_clk``, from 200 random start states and from X
+       at three starts); the all-ones start of sign-off's gate-level runs
    * - 5
      - A synchronous reset never reached registers behind a closed clock
        gate, so an image mask kept its power-up ones.

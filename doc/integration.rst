@@ -105,16 +105,20 @@ Resets
 ------
 
 Both resets are synchronized inside and may be driven asynchronously, in
-either order. Each must stay low for at least two cycles of its clock while
-that clock runs. A core reset alone drops the jets in flight and keeps the
-weights, the active set and every frame that the ring takes, so a node can be
-reset during a run without a reload. A ring reset alone discards the frames
-not yet applied and makes set 0 active. The FIFO between the domains is reset
-by the ring reset alone and takes frames again five ring cycles after
-``ring_rst_n`` is sampled high, in time for the first frame that the node can
-take (specification, Resets of one domain). The reset behaviour of the
-configuration path changed in release 4.1, and this section describes
-that release and later ones.
+either order, and either clock may start first. Each must stay low for at
+least two cycles of its clock while that clock runs. A core reset alone
+drops the jets in flight and keeps the weights, the active set and every
+frame that the ring takes, so a node can be reset during a run without a
+reload. A ring reset alone discards the frames not yet applied and makes
+set 0 active. The FIFO between the domains is reset by the ring reset alone,
+and the node takes frames again only once the core side has taken that
+reset. With ``clk`` running that is five ring cycles after ``ring_rst_n`` is
+sampled high, in time for the first frame that the node can take. When
+``clk`` starts later, the node waits for it and takes frames from about five
+ring cycles after it starts, and set 0 is active after power-up in every
+order (specification, Resets of one domain). The reset behaviour of the
+configuration path changed in releases 4.1 and 4.2, and this section
+describes release 4.2.
 
 Weight loading
 --------------
@@ -618,6 +622,45 @@ back against them (``make ns-views ns-read-views``).
 
 The figures are sign-off's run 61 and the own checks of run 60's layout
 (``runs/27_reset_mend.rst``).
+
+Release 4.2 (the configuration reset at power-up)
+-------------------------------------------------
+
+Release 4.2 is release 4.1's part laid out again from the RTL with the held
+configuration reset (Resets above, and ``doc/spec.rst``, Release 4.2). The
+core clock may start at any time after ``ring_clk``, also after
+``ring_rst_n`` has gone high, and set 0 is active after power-up. It is a
+drop-in for releases 4.0 and 4.1: outline, macros, pins, pin order, port
+budgets, cycle timing and ``bzura.lef`` are unchanged, and sign-off compares
+the ports, pin shapes, pin order and outline with release 4.0's
+(``[frozen]``, 0 changes). The netlist, SPEF, timing models and GDS are new
+files, and the timing models read back against the hand-off SDCs
+(``make ns-views ns-read-views``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 4.2 (release 4.1)
+   * - setup at SS, hold at FF (sign-off)
+     - +28.0 ps and +9.0 ps (+39.4 ps and +9.8 ps)
+   * - port-register skew (sign-off)
+     - 19.2 ps (17.0 ps), within 34.65 ps
+   * - register clock slew at TT (sign-off)
+     - 43.0 ps (46.2 ps), within 60 ps
+   * - clock insertion delay at SS
+     - 328.5 ps (326.4 ps)
+   * - block power at TT, workload (sign-off)
+     - 40.83 mW (40.51 mW), standard cells 23.21 mW (22.91 mW), leakage
+       1.553 mW
+   * - static drop with release 4.0's bump sites (sign-off)
+     - 0.79% on VDD and 1.24% on VSS (0.68% and 1.24%)
+   * - scan chains
+     - chains 0 to 13 on ``clk`` with 1,021 or 1,022 flops, chains 14 and
+       15 on ``ring_clk`` with 707 and 708 flops, 15,714 flops in all
+
+The figures are sign-off's run 65 and the own checks of run 64's layout
+(``runs/29_late_clock.rst``).
 
 Estimates and open items
 ------------------------

@@ -336,5 +336,10 @@ Where requests meet
      - cannot meet for a frame that the node takes, because the earliest
        such frame has its closing idle cycle at edge *r* + 5, and the FIFO
        queues every frame that closes at *r* + 5 or later
+   * - a ring frame before ``clk`` runs, or before the core side has taken
+       the ring reset
+     - discarded whole, and forwarded as usual. The node takes frames once
+       the core side has answered the ring reset, about five ring cycles
+       after ``clk`` starts (specification, Resets of one domain)
    * - two valid frames completing while the FIFO is full
      - the later frame is dropped (not reachable with well-formed frames)

@@ -1256,14 +1256,16 @@ Release 4.1: the reset mend
 
 Release 4.1 is release 4.0's part laid out again from the RTL with the
 reset mend of the configuration path (Resets of one domain, Weight sets and
-Configuration ring below). The mend is in the RTL that every release shares,
-and release 4.1 is the only release laid out with it. In short:
+Configuration ring below). The mend is in the RTL that every release shares.
+Release 4.1 has its first form, and release 4.2 the present one. In short:
 
 * The core side of the configuration path (the FIFO's read side, the entry
   port, the active set and the SRAM write port) is reset by the ring reset
-  alone, synchronized into ``clk``. A core reset alone keeps every frame
-  that the ring takes and the committed set, and entries are applied during
-  it. After power-up set 0 is active in whatever order the resets end.
+  alone. In release 4.1 a two-flop copy of the ring reset in ``clk`` resets
+  it, so it takes the ring reset only if ``clk`` runs while the ring side is
+  in reset, and after power-up set 0 is active only in that case. A core
+  reset alone keeps every frame that the ring takes and the committed set,
+  and entries are applied during it.
 * The frame parser takes only the words that the node forwards, so a node
   never takes a frame that it does not pass on.
 * The SRAM enable registers of the weight store, which also carry the
@@ -1282,6 +1284,25 @@ cycle timing as release 4.0, and the reset behaviour above.
 The hand-off SDCs of each mode and corner hold scan chains 14 and 15 to
 ``ring_clk``, as the part's constraints do, and the timing model reads back
 against them.
+
+Release 4.2: the configuration reset at power-up
+------------------------------------------------
+
+Release 4.2 is release 4.1's part laid out again from the RTL with the
+hold-and-answer handshake of the configuration path's reset (Resets of one
+domain). The ring side holds the core side's reset until the core side
+answers it, so the core side takes every ring reset in whatever order the
+clocks start and the resets end, also when ``clk`` starts after
+``ring_rst_n`` has gone high, and set 0 is active after power-up. The node
+takes no frame before the core side has taken the reset. The write pointer
+is cleared only while the core side is in reset. With ``clk`` running, the
+core side's reset starts one ring edge later than in release 4.1 (after
+ring edge *e* + 2 instead of *e* + 1), and the ring side queues frames from
+the same edge, *r* + 5, as before.
+
+Release 4.2 keeps release 4.1's outline, macros, pins, pin order, abstract,
+floorplan and flow. Every stage runs afresh from synthesis, so cells, tree,
+wires and figures are new.
 
 Clocks, resets and modes
 ------------------------
@@ -1590,37 +1611,55 @@ Resets of one domain
 
 The configuration path on the core side (the FIFO's read side, the entry
 port, the active set and the SRAM write port) is reset by the ring reset
-alone, synchronized into ``clk``. Let *e* be the first ring edge that samples
-``ring_rst_n`` low and *r* the first that samples it high again. The ring side
-is in reset at ring edges *e* + 2 to *r* + 1. The core side is in reset from
-the third core edge after ring edge *e* + 1 to the second core edge after ring
-edge *r* + 1, each one core edge later when the first synchronizer stage
-resolves late. It thus enters its reset before the ring side and leaves it
-after, and does not act on ring-side state that the reset has not reached.
-At power-up the core side takes this reset once ``ring_clk`` runs with
-``ring_rst_n`` low, and its state is unknown until then. This holds in
-whatever order the two resets end, so set 0 is active after both.
+alone, through a hold level that the ring side sets and the core side
+answers. Let *e* be the first ring edge that samples ``ring_rst_n`` low and
+*r* the first that samples it high again. The ring side is in reset at ring
+edges *e* + 2 to *r* + 1 and sets the hold level at *e* + 2. The core side
+takes the hold through a two-flop synchronizer and sends its own reset back
+through another. The hold ends at ring edge *h*, the first edge from *r* + 2
+on that sees the answer, and with ``clk`` running *h* is the later of
+*r* + 2 and *e* + 5. The core side is in reset from the third core edge
+after ring edge *e* + 2 to the second core edge after ring edge *h*. Each of
+these bounds is one edge later when a synchronizer's first stage resolves
+late. The core side thus enters its reset before the ring side leaves its
+own, leaves it after, and does not act on ring-side state that the reset
+has not reached.
 
 While in reset the core side applies no entry and reads the FIFO as empty,
-both pointers are cleared, and set 0 becomes active. A frame whose closing
-idle cycle is sampled at ring edge *e* or earlier is queued, and a later one
-is discarded whole until the handshake below ends. An entry not yet applied is
-applied by the third core edge after ring edge *e* + 1 or discarded, and every
-entry behind a discarded one is discarded. A jet keeps the set that its CNN
-took. A jet whose CNN cycle 2 ends at the third core edge after ring edge
-*e* + 1 or earlier uses the set active then, one whose cycle 2 ends at the
-fifth or later uses set 0 until a commit, and one whose cycle 2 ends at the
-fourth may use either.
+and set 0 becomes active. The ring side clears the write pointer only at
+edges that see the answer, when the core side is in reset. A frame whose
+closing idle cycle is sampled at ring edge *e* or earlier is queued, and a
+later one is discarded whole until the handshake ends. An entry not yet
+applied is applied by the third core edge after ring edge *e* + 2 or
+discarded, and every entry behind a discarded one is discarded. A jet keeps
+the set that its CNN took. A jet whose CNN cycle 2 ends at the third core
+edge after ring edge *e* + 2 or earlier uses the set active then, one whose
+cycle 2 ends at the fifth or later uses set 0 until a commit, and one whose
+cycle 2 ends at the fourth may use either.
 
-After the reset the FIFO has a handshake. The core side requests until the
-ring side acknowledges, and reads again once the acknowledge has dropped. The
-ring side clears the write pointer during the round trip and drops frames
-whole until it ends. A frame whose closing idle cycle is sampled at ring edge
-*r* + 5 or later is queued. The earliest frame that a node can take after the
-reset, a commit frame whose header is sampled at *r* + 3, closes at *r* + 5,
-so the handshake drops no frame that the node takes. The core side reads
-again from the fourth core edge after ring edge *r* + 5 (the fifth when a
-synchronizer resolves late), before the first such entry is queued.
+The ring side takes frames again from the first ring edge after *h* that
+sees the answer low. A frame whose closing idle cycle is sampled at ring
+edge *r* + 5 or later is queued. The earliest frame that a node can take
+after the reset, a commit frame whose header is sampled at *r* + 3, closes
+at *r* + 5, so the handshake drops no frame that the node takes. The core
+side applies entries again from the fifth core edge after ring edge *h*
+(the sixth when a synchronizer resolves late), before the first such entry
+is queued.
+
+At power-up neither side's state is known until its clock has clocked a
+reset in, and the clocks may start in either order. The ring side takes the
+ring reset while ``ring_clk`` runs with ``ring_rst_n`` low and sets the hold
+level. When ``clk`` does not run yet, the hold stays until ``clk`` starts
+and the answer comes back, however late that is, and the ring side takes no
+frame before. A core side whose unknown state already shows the answer is
+reset at the first core edge, because its reset level is high at that edge.
+The core side therefore takes the ring reset at one of the first three edges
+of ``clk`` in whatever order the clocks start and the resets end, and set 0
+is active after power-up. The first two core edges act on unknown state and
+may write unknown words into the weight SRAMs, whose contents are unknown
+after power-up in any case. When ``clk`` starts after the ring reset, a
+frame whose closing idle cycle is sampled at the fifth ring edge after the
+third rising edge of ``clk``, and at *r* + 5, or later, is queued.
 
 Microarchitecture
 -----------------

@@ -114,7 +114,7 @@ re-lock.
      - the directed cases above, gathered from the same builders for
        sign-off's bench, which takes twelve runs at most
 
-``make eco1-bench`` runs all 21. Sign-off's ECO configuration runs the ten
+``make eco1-bench`` runs all 23, the two power-up cases included. Sign-off's ECO configuration runs the ten
 release runs with ``framing`` and ``edges``. The patched bench failed on
 release 1.0's RTL (``onejet``) and on a copy without ``& ~flush`` in
 ``send_word`` (``relockedge`` and ``edges``). Sign-off's mutant check on ECO 1
@@ -189,7 +189,7 @@ runs are added:
 
 Sign-off takes twelve runs, so ``framing`` also gathers ``symmetric`` and
 ``edges`` also gathers ``saturatededge`` in ``eco/eco2.json``. ``make
-eco2-bench`` runs all 23 runs alone. The fields that reach -512 before the
+eco2-bench`` runs all 25 runs alone, the two power-up cases included. The fields that reach -512 before the
 rule, by run: ``symmetric`` 17, ``saturatededge`` 114, ``framing`` 18,
 ``edges`` 114, ``collide`` 9, ``reload`` 1, ``samecrossing`` 1, and none in
 the others. On ECO 1's RTL the new cases fail in ``symmetric``,
@@ -538,8 +538,9 @@ start drawn from its seed over 200 ns to 1 us. Each run reads a copy of the
 case in a folder of its own under the build folder, with its start as the
 third line of ``run.hex``. Assertions at the first two core edges after
 ``clk`` starts are counted and do not fail a run, any later message does.
-Results of the replay at ``7316bf1``, on the committed RTL and on a copy
-with the mended ``rtl/bzura_ring_handshake.sv``:
+Results of the replay at ``58bd329``, on release 4.1's RTL (its
+``rtl/bzura_ring_handshake.sv`` in that tree) and on the RTL of that
+commit, which holds the configuration reset until the core side answers it:
 
 .. list-table::
    :header-rows: 1
@@ -553,17 +554,18 @@ with the mended ``rtl/bzura_ring_handshake.sv``:
      - all fail, unknown score words from the first jet on
      - 50 fail (13 with every jet on set 1, 37 with other wrong scores),
        the same seeds in both
-   * - mended, base and ECO 2
+   * - ``58bd329``, base and ECO 2
      - all pass
      - all pass
      - all pass
 
-The failing starts spread over the whole range. At one start in four, 200
+On release 4.1's RTL the failing starts spread over the whole range, and
+the base tree failed 53 of 203 ``lateclock`` runs. At one start in four, 200
 starts all miss the fault with a chance below 1e-24. The whole replay took
-100 s on six cores on the mended ECO 2 RTL (81 s on the mended base RTL),
-of which about 33 s are ``lateclock``. With the mended module every bench
-run of the RTL, ECO 1 and ECO 2, ``lateclock`` included, and the twelve runs
-of the fast grade pass in Verilator (cases at ``0821521``).
+61 s with six jobs on ECO 2's RTL (``make powerup-replay``) and 48 s on the
+base RTL. At ``58bd329`` every bench run of the RTL, ECO 1 and ECO 2,
+``lateclock`` included, passes in Verilator (``make bench``, ``eco1-bench``
+and ``eco2-bench``: 12, 23 and 25 runs).
 
 Mutants
 -------

@@ -754,6 +754,42 @@ on the RTL of the first integration, before the ring forwarding fix.
      - 
      - 
 
+   * - 64, release 4.2's layout: ``make ns-gds`` on ``846ea8a``
+     - ``846ea8a``
+     - spare stage, GDS
+     - 
+     - 
+     - 
+     - 8
+     - 0
+     - 89,849
+     - 
+     - 
+
+   * - 65, sign-off of run 64, ``--record``
+     - ``846ea8a``
+     - whole sign-off run (SIGNOFF PASS, 29 checks)
+     - +28.0 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 8
+     - 0
+     - 89,849
+     - 13,576
+     - 62.1%
+
+   * - 66, own checks, views and tables of run 64
+     - ``d4ac7c5``
+     - own checks pass after the proof's preparation was mended; views read back
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
 The power ratios of the frozen design are in ``06_power_ratio.rst``, the
 hand-off views and their read-back in ``07_views.rst``, the outline change
 in ``08_outline.rst``, the two-level clock plan with its power ratios in
@@ -767,7 +803,8 @@ grade's first run and plan in ``18_fast_plan.rst``, its closure in
 ``22_lp_baseline.rst``, its measures in ``23_lp_closure.rst``, release
 3.0 in ``24_release30.rst``, the north-south outline's plan, measures and
 closure in ``25_ns_closure.rst``, release 4.0 in ``26_release40.rst``, the
-reset mend with release 4.1's layout in ``27_reset_mend.rst`` and release
-4.1 in ``28_release41.rst``. Run 29
+reset mend with release 4.1's layout in ``27_reset_mend.rst``, release
+4.1 in ``28_release41.rst``, and the configuration reset at power-up with
+release 4.2 in ``29_late_clock.rst``. Run 29
 still counted 38 ``VIA12`` landings under ECO 2's ``layer/M1``, so that
 pending row stays, and so did run 63.

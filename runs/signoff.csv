@@ -77,20 +77,20 @@ bzura_lp,timed_endpoints,68324
 bzura_lp,wire_length_um,556889
 bzura_ns,bench_jet_interval_cycles,216
 bzura_ns,bench_traffic_start_ns,14915
-bzura_ns,cell_area_um2,13507.4
-bzura_ns,cell_power_mw,22.9069
+bzura_ns,cell_area_um2,13575.6
+bzura_ns,cell_power_mw,23.2127
 bzura_ns,core_area_um2,34379.9
 bzura_ns,die_area_um2,36100.5
-bzura_ns,excepted_endpoints,1136
+bzura_ns,excepted_endpoints,1132
 bzura_ns,exceptions,10
-bzura_ns,hold_slack_ns,0.00984
+bzura_ns,hold_slack_ns,0.009043
 bzura_ns,max_delays_ns,0.693
 bzura_ns,period_ns,0.693
-bzura_ns,power_mw,40.5051
-bzura_ns,setup_slack_ns,0.039395
-bzura_ns,synth_cells,79000
+bzura_ns,power_mw,40.8266
+bzura_ns,setup_slack_ns,0.027971
+bzura_ns,synth_cells,79133
 bzura_ns,timed_endpoints,68310
-bzura_ns,wire_length_um,553582
+bzura_ns,wire_length_um,560837
 bzura_spare,bench_jet_interval_cycles,216
 bzura_spare,bench_traffic_start_ns,14937
 bzura_spare,cell_area_um2,13868.5
