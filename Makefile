@@ -1060,14 +1060,14 @@ ci-fast-function: $(ECO2_SRC)/.patched $(FAST_SRC)/.patched
 		--out build/signoff/ci-fast-function
 
 # RELEASE HASHES
-# Release 4.1 rebuilds to the synthesized and routed netlists, DEF and GDS of its release build
-# (runs/28_release41.rst). The GDS is compared without the dates that the writer stamps in it. The
+# Release 4.2 rebuilds to the synthesized and routed netlists, DEF and GDS of its release build
+# (runs/29_late_clock.rst). The GDS is compared without the dates that the writer stamps in it. The
 # hashes of releases 1.0 to 4.0 (tests/cases/release_hashes.md5, release_gds.txt) hold at commit
-# 320313b.
+# 320313b, and release 4.1's (release41_hashes.md5, release41_gds.txt) at 6116391.
 .PHONY: release-hashes
 release-hashes: build/ns/final.gds
-	md5sum -c tests/cases/release41_hashes.md5
-	python3 scripts/gds_digest.py --check tests/cases/release41_gds.txt
+	md5sum -c tests/cases/release42_hashes.md5
+	python3 scripts/gds_digest.py --check tests/cases/release42_gds.txt
 
 # The grade's period, as the Makefile gives it, against the sign-off configuration's and the limits'
 .PHONY: fast-period-check
