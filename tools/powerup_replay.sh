@@ -22,7 +22,36 @@ rm -rf "$build"
 mkdir -p "$build/runs"
 build=$(realpath "$build")
 root=$PWD
-printf '%s\n' rtl/bzura*.sv rtl/models/*.sv tb/models/*.v tb/bzura_tb.sv | sed "s|^|$root/|" > "$build/files.f"
+netlist_options=""
+if [ -n "${NETLIST:-}" ]; then
+  if [ ! -f "$NETLIST" ]; then
+    echo "powerup-replay: no netlist $NETLIST" >&2
+    exit 1
+  fi
+
+  # CELL MODELS
+  # As in the four-state check, with 10 ps on QN and the SRAM outputs. A netlist
+  # runs from random starts alone, because from X its scan flops, which no reset
+  # reaches, leave scan_out unknown.
+  platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
+  mkdir -p "$build/cells"
+  for flavour in R L SL; do
+    for model in "$platform"/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v; do
+      sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" -e 's/^\(\s*\)buf (\(QN\?\), /\1buf #(0.01) (\2, /' \
+        "$model" > "$build/cells/${flavour}_$(basename "$model")"
+    done
+  done
+  for model in rtl/models/*.sv; do
+    sed 's/rd_out <= /rd_out <= #(0.01) /' "$model" > "$build/cells/$(basename "$model")"
+  done
+  { printf '%s\n' "$build"/cells/*.v "$build"/cells/*.sv "$(realpath "$NETLIST")"
+    printf '%s\n' tb/models/*.v tb/bzura_tb.sv | sed "s|^|$root/|"; } > "$build/files.f"
+  netlist_options="-nospecify +netlist"
+else
+  printf '%s\n' rtl/bzura*.sv rtl/models/*.sv tb/models/*.v tb/bzura_tb.sv | sed "s|^|$root/|" > "$build/files.f"
+fi
+first_seed=0
+[ -n "${NETLIST:-}" ] && first_seed=1
 
 # Assertions may fire at the first two core edges after clk starts, where the
 # random start state has not yet met the synchronized reset. Such messages are
@@ -83,26 +112,28 @@ run_one() {
       > "$folder/$late_cases/lateclock/run.hex"
   fi
   (cd "$folder" && poppy sim -f "$build/files.f" --top bzura_tb --timescale 1ns/1ps --cache "$build/cache" \
-    "${options[@]}" +test="$name" +period_ns="$period_ns") > "$log" 2>&1
+    $netlist_options "${options[@]}" +test="$name" +period_ns="$period_ns") > "$log" 2>&1
   judge "$name $seed $start" $? "$log" $(( start + 5 * period_ps / 2 ))
 }
 export -f run_one judge
-export build root period_ns period_ps late_cases
+export build root period_ns period_ps late_cases netlist_options
 
 {
-  for seed in $(seq 0 "$seeds"); do
+  for seed in $(seq "$first_seed" "$seeds"); do
     echo "powerup $seed 0"
   done
-  for start in $late_first_ps $late_committed_ps $late_last_ps; do
-    echo "lateclock 0 $start"
-  done
+  if [ "$first_seed" -eq 0 ]; then
+    for start in $late_first_ps $late_committed_ps $late_last_ps; do
+      echo "lateclock 0 $start"
+    done
+  fi
   for seed in $(seq 1 "$late_seeds"); do
     echo "lateclock $seed $(draw_start "$seed")"
   done
 } > "$build/jobs.txt"
 
 start=$(date +%s)
-poppy sim -f "$build/files.f" --top bzura_tb --timescale 1ns/1ps --cache "$build/cache" --lint-only \
+poppy sim -f "$build/files.f" --top bzura_tb --timescale 1ns/1ps --cache "$build/cache" $netlist_options --lint-only \
   > "$build/compile.log" 2>&1 || { tail -n 20 "$build/compile.log"; echo "powerup-replay: compile failed" >&2; exit 1; }
 xargs -P "$jobs" -L 1 bash -c 'run_one "$@"' run_one < "$build/jobs.txt" | sort -k1,1 -k2,2n -k3,3n > "$build/summary.txt"
 seconds=$(( $(date +%s) - start ))
@@ -115,9 +146,14 @@ for name in powerup lateclock; do
   early=$(awk -v name="$name" '$1 == name && $5 > 0' "$build/summary.txt" | wc -l)
   echo "powerup-replay: $name $runs runs, $failed failed, $early with assertions before the reset acted"
 done
-echo "powerup-replay: powerup from X and seeds 1 to $seeds, lateclock from X with clk starting at" \
-  "$late_first_ps, $late_committed_ps and $late_last_ps ps and seeds 1 to $late_seeds, $seconds s"
-expected=$(( seeds + 1 + 3 + late_seeds ))
+if [ "$first_seed" -eq 0 ]; then
+  echo "powerup-replay: powerup from X and seeds 1 to $seeds, lateclock from X with clk starting at" \
+    "$late_first_ps, $late_committed_ps and $late_last_ps ps and seeds 1 to $late_seeds, $seconds s"
+  expected=$(( seeds + 1 + 3 + late_seeds ))
+else
+  echo "powerup-replay: netlist $NETLIST, powerup seeds 1 to $seeds, lateclock seeds 1 to $late_seeds, $seconds s"
+  expected=$(( seeds + late_seeds ))
+fi
 if [ "$(wc -l < "$build/summary.txt")" -ne "$expected" ] || grep -q ' FAIL' "$build/summary.txt"; then
   echo "powerup-replay: FAIL"
   exit 1
