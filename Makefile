@@ -133,11 +133,12 @@ ci-early: $(BUILD)/2_place.odb
 # ones. Then, side by side, sign-off's function checks on the delivered part's configuration (ECO 2's
 # patched RTL, bench and cases), and its layout from synthesis through the spare stage with sign-off's
 # early check, the routed flow gate, the floorplan check and its fault, the proof against the RTL, and
-# the hand-off views with their read-back, and the power-up case from random start states. Releases
-# 1.0 to 4.0 are not built (see SIGN-OFF).
+# the hand-off views with their read-back, and the power-up cases from random start states on the RTL
+# and on the routed netlist. Releases 1.0 to 4.1 are not built (see SIGN-OFF).
 CI_SIGNOFF_JOBS ?= 4
 ci: cases eco1-cases eco2-cases
-	$(MAKE) -j 3 -O SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) ci-ns-function ci-ns-layout ci-ns-views powerup-replay
+	$(MAKE) -j 3 -O SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) ci-ns-function ci-ns-layout ci-ns-views powerup-replay \
+		ns-netlist-replay
 
 ci-layouts: check-floorplan ci-early check-routed equiv eco1-check-routed spare-check-routed ci-spare-frozen \
 	eco2-check-routed ci-eco2-frozen eco2-equiv eco2-layer-diff
@@ -1353,7 +1354,7 @@ $(NS)/final.gds: $(NS_LAYOUT)/7_eco.odb flow/gds.py
 
 # NORTH-SOUTH OUTLINE CHECKS
 .PHONY: ns-own-checks ns-equiv ns-check-routed ns-floorplan-fault ns-power ns-clock-checks ns-signoff ns-views \
-	ns-read-views ns-picture ci-ns-early ci-ns-layout ci-ns-function ci-ns-views powerup-replay
+	ns-read-views ns-picture ci-ns-early ci-ns-layout ci-ns-function ci-ns-views powerup-replay ns-netlist-replay
 
 # The routed flow gate and the floorplan check at each stage, on the derivative's layout
 ns-check-routed: $(NS_LAYOUT)/7_eco.odb
@@ -1417,6 +1418,7 @@ ns-own-checks: $(NS_LAYOUT)/7_eco.odb $(ECO2_SRC)/.patched
 	python3 scripts/spares.py reach $(NS_LAYOUT)/eco.def || status=1; \
 	$(MAKE) ns-clock-checks || status=1; \
 	$(MAKE) powerup-replay || status=1; \
+	$(MAKE) ns-netlist-replay || status=1; \
 	if [ $$status -ne 0 ]; then echo "ns-own-checks: a check failed, see above"; fi; \
 	exit $$status
 
@@ -1501,10 +1503,16 @@ ci-ns-layout: ci-ns-early ns-check-routed ns-floorplan-fault ns-equiv
 ci-ns-views: ns-views
 	$(MAKE) ns-read-views
 
-# The power-up case from random start states and from X on ECO 2's patched RTL (tools/powerup_replay.sh),
-# where the core reset ends before the first ring edge. The bench from a start of zeros cannot see it.
+# The power-up cases from random start states and from X on ECO 2's patched RTL (tools/powerup_replay.sh):
+# powerup, where the core reset ends before the first ring edge, and lateclock, where clk starts after
+# the ring reset. The bench from a start of zeros sees neither fault.
 powerup-replay: $(ECO2_SRC)/.patched
 	cd $(ECO2_SRC) && BUILD=$(abspath $(NS)/powerup) tools/powerup_replay.sh
+
+# The same cases on the derivative's routed netlist, from random start states alone
+ns-netlist-replay: $(NS_LAYOUT)/7_eco.odb $(ECO2_SRC)/.patched
+	cd $(ECO2_SRC) && NETLIST=$(NS_ABS)/layout/eco.v SEEDS=30 LATE_SEEDS=60 BUILD=$(NS_ABS)/powerup_netlist \
+		tools/powerup_replay.sh
 
 ci-ns-function: $(ECO2_SRC)/.patched
 	$(SIGNOFF) run $(NS_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
