@@ -66,7 +66,9 @@ First review
        the core reset ending before the first ring edge, from 600 random
        start states and from X, and ``lateclock``, ``clk`` starting 200 ns
        to 1 us after ``ring_clk``, from 200 random start states and from X
-       at three starts); the all-ones start of sign-off's gate-level runs
+       at three starts), and ``make ns-netlist-replay`` (both cases on the
+       routed netlist from random start states); the all-ones start of
+       sign-off's gate-level runs
    * - 5
      - A synchronous reset never reached registers behind a closed clock
        gate, so an image mask kept its power-up ones.

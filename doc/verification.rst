@@ -567,6 +567,14 @@ base RTL. At ``58bd329`` every bench run of the RTL, ECO 1 and ECO 2,
 ``lateclock`` included, passes in Verilator (``make bench``, ``eco1-bench``
 and ``eco2-bench``: 12, 23 and 25 runs).
 
+``make ns-netlist-replay`` runs the same script on the derivative's routed
+netlist with the kit's cell models, from 30 random start states of
+``powerup`` and 60 of ``lateclock``, each with its own start of ``clk``. It
+runs nothing from X, because the scan flops, which no reset reaches, leave
+``scan_out`` unknown there. On release 4.1's routed netlist 5 of 24
+``lateclock`` starts failed, and on release 4.2's (run 64) all 90 runs
+passed in 323 s with six jobs.
+
 Mutants
 -------
 

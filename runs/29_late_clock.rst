@@ -146,3 +146,48 @@ wrote the views and read them back, and ``make ns-tables`` counted 5,971
 hold cells (4.1: 4,835), 1,074 of them on SRAM inputs (4.1: 462) and 3,610
 on scan hops. The SLVT share and the hold cells moved with the new
 synthesis, and neither has a limit near.
+
+Release build and CI (runs 67 to 69)
+------------------------------------
+
+Run 67 is the release build of ``3ccc244`` in a fresh clone beside the
+lock, with an empty build folder under ``/var/cache`` and 86 GB free. ``make
+signoff`` wrote the GDS at 07:52, and the sign-off run under the release bars
+ended:
+
+::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bzura_ns: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The own checks, the views and their read-back passed after it, the power-up
+replay with them (601 and 203 runs), and ``make signoff`` ended with
+"signoff: every sign-off run and own check passed" after 56 min 38 s. The
+synthesized netlist (``5fc6701d``), the routed netlist (``9749d474``), the
+routed DEF (``ee8b68ec``) and the GDS digest (``34970c45``) equal run 64's,
+and ``make release-hashes`` holds them in ``tests/cases/release42_hashes.md5``
+and ``release42_gds.txt``. That commit's own ``release-hashes`` still named
+release 4.1's files and failed on them, as it must.
+
+Run 68, ``.ci/run`` on a clean clone of ``3ccc244`` with an empty ``HOME``,
+passed in 6 min 44 s beside the release build and rebuilt the same synthesized
+netlist and DEF.
+
+Run 69, ``make ns-netlist-replay`` (``541c641``, ``d61fd97``), runs both
+power-up cases on the routed netlist with the kit's cell models from random
+start states. On release 4.1's routed netlist (CI build of ``0835b3e``) 5 of
+24 ``lateclock`` starts failed, with wrong score words from the first jet. On
+run 64's netlist 30 ``powerup`` and 60 ``lateclock`` starts passed in 323 s
+with six jobs. It runs in the own checks and in CI from ``d61fd97`` on, so
+run 67 did not run it.
+
+Open
+----
+
+* Mutant 22 survives, by the reasoning above, and was not proved
+  equivalent.
+* The replay on the netlist runs nothing from X, because the scan flops,
+  which no reset reaches, leave ``scan_out`` unknown.
+* Hold cells rose to 5,971 with the new synthesis, 1,074 of them on SRAM
+  inputs. The cause was not traced.

@@ -790,6 +790,42 @@ on the RTL of the first integration, before the ring forwarding fix.
      - 
      - 
 
+   * - 67, release build of ``3ccc244``: ``make signoff``
+     - ``3ccc244``
+     - SIGNOFF PASS under the release bars, 30 checks
+     - +28.0 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 8
+     - 0
+     - 89,849
+     - 13,576
+     - 62.1%
+
+   * - 68, CI on a clean clone of ``3ccc244``
+     - ``3ccc244``
+     - ``make ci`` passed, 6 min 44 s, same DEF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+   * - 69, ``make ns-netlist-replay`` on run 64's netlist
+     - ``d61fd97``
+     - 90 of 90 random starts pass (release 4.1's netlist: 5 of 24 ``lateclock`` fail)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
 The power ratios of the frozen design are in ``06_power_ratio.rst``, the
 hand-off views and their read-back in ``07_views.rst``, the outline change
 in ``08_outline.rst``, the two-level clock plan with its power ratios in
