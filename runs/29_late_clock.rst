@@ -182,6 +182,10 @@ run 64's netlist 30 ``powerup`` and 60 ``lateclock`` starts passed in 323 s
 with six jobs. It runs in the own checks and in CI from ``d61fd97`` on, so
 run 67 did not run it.
 
+Run 70, ``.ci/run`` on a clean clone of ``f2f8204`` with an empty ``HOME``,
+passed in 12 min 21 s with the replay on the netlist (90 runs, 392 s) and
+rebuilt the same DEF.
+
 Open
 ----
 

@@ -826,6 +826,18 @@ on the RTL of the first integration, before the ring forwarding fix.
      - 
      - 
 
+   * - 70, CI on a clean clone of ``f2f8204``
+     - ``f2f8204``
+     - ``make ci`` passed, 12 min 21 s, same DEF, with the replay on the netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
 The power ratios of the frozen design are in ``06_power_ratio.rst``, the
 hand-off views and their read-back in ``07_views.rst``, the outline change
 in ``08_outline.rst``, the two-level clock plan with its power ratios in
