@@ -826,6 +826,18 @@ on the RTL of the first integration, before the ring forwarding fix.
      - 
      - 
 
+   * - 71, sign-off's ``--only frozen`` on release 1.3's layout rebuilt at ``a3c6182``, again
+     - ``a3c6182``
+     - SIGNOFF PARTIAL, ``frozen`` open on ``layer/M1`` alone (38 ``VIA12``), signoff 1.6d
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
    * - 70, CI on a clean clone of ``f2f8204``
      - ``f2f8204``
      - ``make ci`` passed, 12 min 21 s, same DEF, with the replay on the netlist
@@ -855,4 +867,4 @@ reset mend with release 4.1's layout in ``27_reset_mend.rst``, release
 4.1 in ``28_release41.rst``, and the configuration reset at power-up with
 release 4.2 in ``29_late_clock.rst``. Run 29
 still counted 38 ``VIA12`` landings under ECO 2's ``layer/M1``, so that
-pending row stays, and so did run 63.
+pending row stays, and so did runs 63 and 71.
